@@ -1,0 +1,110 @@
+module shr_broadcast
+  import shr_pkg::*;
+#(
+  parameter int COPIES = 2
+) (
+  input  logic                             clk,
+  input  logic                             reset,
+  input  logic                             stall,
+
+  input  logic                             read_valid,
+  input  logic                             read_last,
+  input  logic [LANES-1:0]                 read_take,
+  input  logic [1:0]                       read_cascade,
+  input  logic [4:0]                       read_base_u,
+  input  logic [4:0]                       read_base_v,
+  input  logic [LANES*SAMPLE_W-1:0]        read_samples,
+  input  logic [WINDOW_W-1:0]              read_window,
+
+  input  logic [15:0]                      bias0,
+  input  logic [15:0]                      bias1,
+  input  logic [15:0]                      bias2,
+  input  logic [15:0]                      bias3,
+  input  logic [11:0]                      lit_threshold,
+  input  logic [11:0]                      shadow_threshold,
+  input  logic [15:0]                      ambiguous_threshold,
+
+  output logic [LANES-1:0]                 bc_valid,
+  output logic [LANES-1:0]                 bc_last,
+  output logic [LANES-1:0][4:0]            bc_base_u,
+  output logic [LANES-1:0][4:0]            bc_base_v,
+  output logic [LANES-1:0][WINDOW_W-1:0]   bc_window,
+  output logic [LANES-1:0][15:0]           bc_bias,
+  output logic [LANES-1:0][11:0]           bc_lit_threshold,
+  output logic [LANES-1:0][11:0]           bc_shadow_threshold,
+  output logic [LANES-1:0][15:0]           bc_ambiguous_threshold,
+  output logic [LANES-1:0]                 smp_take,
+  output logic [LANES-1:0][SAMPLE_W-1:0]   smp_data
+);
+
+  localparam int TILES_PER_COPY = LANES / COPIES;
+
+  logic [15:0] bias;
+
+  always_comb begin
+    case (read_cascade)
+      2'd0: bias = bias0;
+      2'd1: bias = bias1;
+      2'd2: bias = bias2;
+      default: bias = bias3;
+    endcase
+  end
+
+  // shared fields, one copy per group of tiles
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    logic                valid;
+    logic                last;
+    logic [4:0]          base_u;
+    logic [4:0]          base_v;
+    logic [WINDOW_W-1:0] window;
+    logic [15:0]         copy_bias;
+    logic [11:0]         copy_lit_threshold;
+    logic [11:0]         copy_shadow_threshold;
+    logic [15:0]         copy_ambiguous_threshold;
+
+    // keep marks the copies, which synthesis would otherwise merge into one register
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        valid <= 1'b0;
+      end else if (~stall) begin
+        valid <= read_valid;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (~stall) begin
+        last <= read_last;
+        base_u <= read_base_u;
+        base_v <= read_base_v;
+        window <= read_window;
+        copy_bias <= bias;
+        copy_lit_threshold <= lit_threshold;
+        copy_shadow_threshold <= shadow_threshold;
+        copy_ambiguous_threshold <= ambiguous_threshold;
+      end
+    end
+
+    for (genvar tile = copy * TILES_PER_COPY; tile < (copy + 1) * TILES_PER_COPY; tile++) begin : g_tile
+      assign bc_valid[tile] = valid;
+      assign bc_last[tile] = last;
+      assign bc_base_u[tile] = base_u;
+      assign bc_base_v[tile] = base_v;
+      assign bc_window[tile] = window;
+      assign bc_bias[tile] = copy_bias;
+      assign bc_lit_threshold[tile] = copy_lit_threshold;
+      assign bc_shadow_threshold[tile] = copy_shadow_threshold;
+      assign bc_ambiguous_threshold[tile] = copy_ambiguous_threshold;
+    end
+  end
+
+  // lane fields, one register per tile
+  for (genvar tile = 0; tile < LANES; tile++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (~stall) begin
+        smp_take[tile] <= read_take[tile];
+        smp_data[tile] <= read_samples[tile*SAMPLE_W +: SAMPLE_W];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,94 @@
+module shr_ray_link
+  import shr_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+
+  // from the ray queue
+  input  logic request_valid,
+  input  logic [RAY_REQ_W-1:0] request_data,
+  output logic request_ready,
+
+  output logic ray_req_valid,
+  input  logic ray_req_ready,
+  output logic [RAY_REQ_W-1:0] ray_req_data,
+
+  input  logic ray_ret_valid,
+  input  logic [RAY_RET_W-1:0] ray_ret_data,
+
+  // to the reorder buffer
+  output logic return_valid,
+  output logic [SLOT_W-1:0] return_slot,
+  output logic [2:0] return_lane,
+  output logic [7:0] return_visibility
+);
+
+  localparam int HOLDOFF_W = $clog2(RAY_HOLDOFF_CYCLES + 1);
+
+  logic [HOLDOFF_W-1:0] holdoff_count;
+  logic open;
+  logic spare_valid;
+  logic [RAY_REQ_W-1:0] spare_data;
+  logic take;
+  logic advance;
+
+  // hold-off after reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      holdoff_count <= HOLDOFF_W'(RAY_HOLDOFF_CYCLES);
+      open <= 1'b0;
+    end else begin
+      if (holdoff_count != '0) begin
+        holdoff_count <= holdoff_count - 1'b1;
+      end
+      open <= holdoff_count <= HOLDOFF_W'(1);
+    end
+  end
+
+  // request register and spare
+  // ray_req_ready only picks whether the registers load, which keeps the
+  // port one gate away from the enables. a request taken while the output
+  // is held goes to the spare.
+  assign request_ready = open & ~spare_valid;
+  assign take = request_valid & request_ready;
+  assign advance = ~ray_req_valid | ray_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ray_req_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (advance) begin
+        ray_req_valid <= spare_valid | take;
+        spare_valid <= 1'b0;
+      end else if (take) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      ray_req_data <= spare_valid ? spare_data : request_data;
+    end
+    if (take) begin
+      spare_data <= request_data;
+    end
+  end
+
+  // return register, closed during the hold-off
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= ray_ret_valid & open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_slot <= ray_ret_data[17:11];
+    return_lane <= ray_ret_data[10:8];
+    return_visibility <= ray_ret_data[7:0];
+  end
+
+endmodule

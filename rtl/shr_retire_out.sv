@@ -1,0 +1,55 @@
+module shr_retire_out
+  import shr_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+
+  // retired group from the reorder buffer
+  input  logic group_valid,
+  output logic group_ready,
+  input  logic [RETIRE_W-1:0] group_data,
+
+  output logic ret_valid,
+  input  logic ret_ready,
+  output logic [RETIRE_W-1:0] ret_data,
+
+  output logic output_blocked
+);
+
+  logic spare_valid;
+  logic [RETIRE_W-1:0] spare_data;
+  logic advance;
+  logic take;
+
+  assign group_ready = ~spare_valid;
+  assign advance = ~ret_valid | ret_ready;
+  assign take = group_valid & ~spare_valid;
+
+  // valid bits
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ret_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      output_blocked <= 1'b0;
+    end else begin
+      if (advance) begin
+        ret_valid <= spare_valid | take;
+        spare_valid <= 1'b0;
+      end else if (take) begin
+        spare_valid <= 1'b1;
+      end
+      output_blocked <= spare_valid & ~ret_ready;
+    end
+  end
+
+  // data
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      ret_data <= spare_valid ? spare_data : group_data;
+    end
+    if (take) begin
+      spare_data <= group_data;
+    end
+  end
+
+endmodule

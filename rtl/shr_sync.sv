@@ -1,0 +1,16 @@
+module shr_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] first;
+
+  always_ff @(posedge clk) begin
+    first <= async_in;
+    sync_out <= first;
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+module shr_tile_taps #(
+  parameter int FOOTPRINT = shr_pkg::FOOTPRINT
+) (
+  input  logic                              clk,
+  input  logic [shr_pkg::WINDOW_W-1:0]      window,
+  input  logic [2:0]                        base_u,
+  input  logic [2:0]                        base_v,
+  input  logic [12:7]                       u,
+  input  logic [12:7]                       v,
+  output logic [FOOTPRINT*FOOTPRINT*16-1:0] taps
+);
+
+  localparam int HALF = (FOOTPRINT - 1) / 2;
+  localparam int SIZE = shr_pkg::WINDOW_SIZE;
+
+  // clamp to the map, then offset into the window
+  function automatic logic [2:0] window_index(
+    input logic [12:7] coordinate,
+    input logic [2:0]  base,
+    input int          offset
+  );
+    logic [7:0] position;
+    logic [2:0] texel;
+    position = 8'(coordinate[12:8]) + 8'(coordinate[7]) + 8'(offset - HALF - 1);
+    if (position[7])
+      texel = '0;
+    else if (|position[6:5])
+      texel = '1;
+    else
+      texel = position[2:0];
+    return texel - base;
+  endfunction
+
+  logic [SIZE-1:0][SIZE*16-1:0]         window_rows;
+  logic [FOOTPRINT-1:0][SIZE-1:0][15:0] footprint_rows;
+  logic [FOOTPRINT-1:0][2:0]            row;
+  logic [FOOTPRINT-1:0][2:0]            column;
+  logic [FOOTPRINT*FOOTPRINT*16-1:0]    taps_next;
+
+  assign window_rows = window;
+
+  // rows first
+  for (genvar b = 0; b < FOOTPRINT; b++) begin : rows
+    assign row[b] = window_index(v, base_v, b);
+    assign footprint_rows[b] = window_rows[row[b]];
+  end
+
+  // then columns
+  for (genvar a = 0; a < FOOTPRINT; a++) begin : columns
+    assign column[a] = window_index(u, base_u, a);
+    for (genvar b = 0; b < FOOTPRINT; b++) begin : taps_of_column
+      assign taps_next[(FOOTPRINT*b+a)*16 +: 16] = footprint_rows[b][column[a]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taps <= taps_next;
+  end
+
+endmodule
