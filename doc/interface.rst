@@ -85,7 +85,7 @@ Shadow-map fill
    * - texel (row 4 n[5:3] + ty, column 4 n[2:0] + tx)
      - ``fill_data[16(4ty+tx)+15 : 16(4ty+tx)]``
 
-Map depths are 16 bits. The block takes beats of map i + 1 while screen tile i is resolved, and may accept a few beats of map i + 2 ahead of time. Samples of screen tile i are held back (``smp_ready`` low) until map i is complete. Fill and samples are otherwise independent, and either may run ahead.
+Map depths are 16 bits. The block takes beats of map i + 1 while screen tile i is resolved, and may accept up to five beats of map i + 2 ahead of time. No group of screen tile i is filtered before map i is complete. Meanwhile the sample input holds at most the first two groups of the screen tile, and ``smp_ready`` is low while it holds two. Fill and samples are otherwise independent, and either may run ahead.
 
 Ray requests and returns
 ------------------------
@@ -122,7 +122,7 @@ Ray requests and returns
 
 The ray unit returns each request once, 60 to 110 cycles after it was accepted, in any order.
 
-A return is taken when the pending bit of its slot and lane is set. The visibility is written for that lane and the pending bit clears in the same cycle. A return whose pending bit is clear (a stray or duplicate return) is dropped and sets bit 0 of STATUS. While the core is in reset and for 110 cycles after the reset ends, every return is dropped without setting the flag, and ``ray_req_valid`` is low.
+A return is taken when the pending bit of its slot and lane is set. The visibility is written for that lane and the pending bit clears in the same cycle. A return whose pending bit is clear (a stray or duplicate return) is dropped and sets bit 0 of STATUS. While the core is in reset and for 110 cycles after the synchronized reset ends, every return is dropped without setting the flag, and ``ray_req_valid`` is low. Counting the synchronizer, the first request can leave 114 edges after ``rst_n`` rises.
 
 Retire
 ------
@@ -194,7 +194,7 @@ A group is issued in one or more beats. At each beat the waiting lanes are those
 #. If the lowest-numbered waiting lane does not fit, the base on each axis is taken from that lane alone: its su rounded down to a multiple of four and limited to 24, and the same for v. That lane then fits, so every beat takes at least one lane.
 #. The beat takes every candidate that fits, and they stop waiting. The beat that leaves no lane waiting is the group's last.
 
-A group whose lanes all lie in one window of one cascade takes one beat. The throughput is one beat per cycle, so a group of k beats occupies the feeder for k cycles.
+A group whose lanes all lie in one window of one cascade takes one beat, and the feeder issues one such group per cycle. A group that needs k > 1 beats is found to need more than one window in the cycle after it reaches the feeder, so its first beat leaves one cycle later and the group occupies the feeder for k + 1 cycles.
 
 Throughput and latency
 ----------------------
@@ -318,7 +318,7 @@ Work accepted before a core reset is lost, and nothing of it appears after the r
 
 A register port reset (``cfg_rst_n`` low for at least two ``cfg_clk`` cycles) clears the ``cfg_clk`` front end and holds ``cfg_ack`` low, and the core keeps running. A write that is in progress when it starts may or may not take effect. A request raised in the first cycle after the reset ends waits until any earlier handshake has cleared in the ``clk`` domain and is then performed once.
 
-The register port never raises ``cfg_ack`` while either domain is in reset. A core reset clears the ``clk`` side of the handshake, so ``cfg_ack`` falls within three ``cfg_clk`` cycles of the synchronized core reset.
+The register port never raises ``cfg_ack`` while either domain is in reset, counted from the end of the two-flop synchronizers. A core reset holds the ``clk`` side of the handshake as it is rather than clearing it, because a request held across the reset would otherwise be performed twice. ``cfg_ack`` is withheld within three ``cfg_clk`` cycles of the synchronized core reset. A write performed just before a core reset may be acknowledged after it, and its value is lost to the reset. Only ``cfg_rst_n`` clears the ``clk`` side of the handshake, so both resets must be asserted at power-up.
 
 Filter tile ``shr_tile``
 ------------------------
