@@ -93,6 +93,8 @@ module shr_tile #(
   end
 
   // input register
+  // a taken lane's footprint lies inside the window, so the tap offsets
+  // wrap correctly with the low three bits of the window base alone.
   logic [WINDOW_W-1:0]  window_q;
   logic [2:0]           base_u_q;
   logic [2:0]           base_v_q;

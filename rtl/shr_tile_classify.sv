@@ -35,7 +35,7 @@ module shr_tile_classify #(
   assign product = product_sum + product_carry;
   assign scaled = product >> shift;
 
-  // The blocker average reaches d16 - A + 1 exactly when the product reaches
+  // the blocker average reaches d16 - A + 1 exactly when the product reaches
   // that margin times 2^(20 + s), so the test runs on the carry-save product
   // in parallel with its final add.
   assign margin_scaled = EXCESS_W'(ambiguous_margin) <<< shift;

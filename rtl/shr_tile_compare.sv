@@ -38,7 +38,7 @@ module shr_tile_compare #(
     assign column_carry = {majority[24:0], OFFSET < 0};
 
     // per-tap test
-    // The receiver depth t is compared unclamped: floor(t / 256) <= m is the
+    // the receiver depth t is compared unclamped: floor(t / 256) <= m is the
     // same test as on the clamped depth, except above 0xFFFFFF, where a map
     // depth of 0xFFFF still passes.
     for (genvar b = 0; b < FOOTPRINT; b++) begin : taps_of_column

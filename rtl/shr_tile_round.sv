@@ -13,7 +13,7 @@ module shr_tile_round #(
 
   // visible already holds V plus half the divisor
   if (FOOTPRINT == 4) begin : ninths
-    // The divisor is 144. floor((V + 72) / 16) is divided by 9 with the
+    // the divisor is 144. floor((V + 72) / 16) is divided by 9 with the
     // reciprocal 58255 / 2^19, which is exact below 2^16. The fraction bits of
     // that product stay below 1/16 exactly when the quotient has no remainder.
     logic [15:0]      scaled;

@@ -39,17 +39,39 @@ module shr_tile_taps #(
 
   assign window_rows = window;
 
+  // selects are decoded to one-hot and the texels merged by AND-OR. The kit
+  // has no multiplexer cell, and a binary select tree maps to about three
+  // times the cells.
+
   // rows first
   for (genvar b = 0; b < FOOTPRINT; b++) begin : rows
+    logic [SIZE-1:0] select;
+
     assign row[b] = window_index(v, base_v, b);
-    assign footprint_rows[b] = window_rows[row[b]];
+    assign select = SIZE'(1) << row[b];
+
+    always_comb begin
+      footprint_rows[b] = '0;
+      for (int k = 0; k < SIZE; k++) begin
+        footprint_rows[b] |= window_rows[k] & {SIZE*16{select[k]}};
+      end
+    end
   end
 
   // then columns
   for (genvar a = 0; a < FOOTPRINT; a++) begin : columns
+    logic [SIZE-1:0] select;
+
     assign column[a] = window_index(u, base_u, a);
+    assign select = SIZE'(1) << column[a];
+
     for (genvar b = 0; b < FOOTPRINT; b++) begin : taps_of_column
-      assign taps_next[(FOOTPRINT*b+a)*16 +: 16] = footprint_rows[b][column[a]];
+      always_comb begin
+        taps_next[(FOOTPRINT*b+a)*16 +: 16] = '0;
+        for (int k = 0; k < SIZE; k++) begin
+          taps_next[(FOOTPRINT*b+a)*16 +: 16] |= footprint_rows[b][k] & {16{select[k]}};
+        end
+      end
     end
   end
 

@@ -37,34 +37,46 @@ module shr_tile_weights #(
   logic [TAPS:0][20:0]                     reciprocal_table;
   logic [TAPS:0][2:0]                      shift_table;
 
-  // first tap weight 256 - fu
-  function automatic logic [8:0] first_weight(input int row);
-    return lit[FOOTPRINT*row] ? first_weight_u : '0;
-  endfunction
+  // edge tap weights of each row, and its lit inner taps at 256 each
+  logic [FOOTPRINT-1:0][8:0] first_weight;
+  logic [FOOTPRINT-1:0][7:0] last_weight;
+  logic [FOOTPRINT-1:0][1:0] inner_lit;
 
-  // last tap weight fu, with the lit inner taps of the row above it at 256 each
-  function automatic logic [9:0] last_weight(input int row);
-    logic [1:0] inner;
-    inner = '0;
-    for (int a = 1; a < LAST; a++) begin
-      inner += 2'(lit[FOOTPRINT*row+a]);
+  for (genvar b = 0; b < FOOTPRINT; b++) begin : row_weights
+    assign first_weight[b] = lit[FOOTPRINT*b] ? first_weight_u : '0;
+    assign last_weight[b] = lit[FOOTPRINT*b+LAST] ? fraction_u : '0;
+
+    always_comb begin
+      inner_lit[b] = '0;
+      for (int a = 1; a < LAST; a++) begin
+        inner_lit[b] += 2'(lit[FOOTPRINT*b+a]);
+      end
     end
-    return {inner, lit[FOOTPRINT*row+LAST] ? fraction_u : 8'h00};
-  endfunction
-
-  // The rows are folded to 256 sum(rows before the last) + fv (last - first),
-  // so only the two sums below are formed, straight from the taps.
-  logic [2*LAST-1:0][LEADING_W-1:0] leading_terms;
-  logic [LEADING_W-1:0]             leading_sum;
-  logic [LEADING_W-1:0]             leading_carry;
-
-  for (genvar b = 0; b < LAST; b++) begin : leading
-    assign leading_terms[2*b] = LEADING_W'(first_weight(b));
-    assign leading_terms[2*b+1] = LEADING_W'(last_weight(b));
   end
 
+  // the rows are folded to 256 sum(rows before the last) + fv (last - first),
+  // so only the two sums below are formed, straight from the taps.
+  logic [5:0]                     leading_inner_lit;
+  logic [2*LAST:0][LEADING_W-1:0] leading_terms;
+  logic [LEADING_W-1:0]           leading_sum;
+  logic [LEADING_W-1:0]           leading_carry;
+
+  always_comb begin
+    leading_inner_lit = '0;
+    for (int b = 0; b < LAST; b++) begin
+      leading_inner_lit += 6'(inner_lit[b]);
+    end
+  end
+
+  for (genvar b = 0; b < LAST; b++) begin : leading
+    assign leading_terms[2*b] = LEADING_W'(first_weight[b]);
+    assign leading_terms[2*b+1] = LEADING_W'(last_weight[b]);
+  end
+
+  assign leading_terms[2*LAST] = LEADING_W'({leading_inner_lit, 8'h00});
+
   shr_tile_compressor #(
-    .ROWS  (2 * LAST),
+    .ROWS  (2 * LAST + 1),
     .WIDTH (LEADING_W)
   ) leading_tree (
     .rows  (leading_terms),
@@ -75,18 +87,20 @@ module shr_tile_weights #(
   assign leading_rows_next = leading_sum + leading_carry;
 
   // last row less first row, the first negated by inversion
-  logic [4:0][ROW_W:0] difference_terms;
+  logic [6:0][ROW_W:0] difference_terms;
   logic [ROW_W:0]      difference_sum;
   logic [ROW_W:0]      difference_carry;
 
-  assign difference_terms[0] = (ROW_W+1)'(first_weight(LAST));
-  assign difference_terms[1] = (ROW_W+1)'(last_weight(LAST));
-  assign difference_terms[2] = ~(ROW_W+1)'(first_weight(0));
-  assign difference_terms[3] = ~(ROW_W+1)'(last_weight(0));
-  assign difference_terms[4] = (ROW_W+1)'(2);
+  assign difference_terms[0] = (ROW_W+1)'(first_weight[LAST]);
+  assign difference_terms[1] = (ROW_W+1)'(last_weight[LAST]);
+  assign difference_terms[2] = (ROW_W+1)'({inner_lit[LAST], 8'h00});
+  assign difference_terms[3] = ~(ROW_W+1)'(first_weight[0]);
+  assign difference_terms[4] = ~(ROW_W+1)'(last_weight[0]);
+  assign difference_terms[5] = ~(ROW_W+1)'({inner_lit[0], 8'h00});
+  assign difference_terms[6] = (ROW_W+1)'(3);
 
   shr_tile_compressor #(
-    .ROWS  (5),
+    .ROWS  (7),
     .WIDTH (ROW_W + 1)
   ) difference_tree (
     .rows  (difference_terms),
