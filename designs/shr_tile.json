@@ -31,12 +31,10 @@
   "bench": {
     "top": "shr_top_tb",
     "files": [
-      "rtl/shr_pkg.sv",
       "rtl/shr_broadcast.sv",
       "rtl/shr_cfg.sv",
       "rtl/shr_cfg_front.sv",
       "rtl/shr_cfg_regs.sv",
-      "rtl/shr_clock_gate.sv",
       "rtl/shr_collector.sv",
       "rtl/shr_feeder.sv",
       "rtl/shr_fill.sv",
