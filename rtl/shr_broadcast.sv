@@ -6,6 +6,7 @@ module shr_broadcast
   input  logic                             clk,
   input  logic                             reset,
   input  logic                             stall,
+  input  logic                             scan_en,
 
   input  logic                             read_valid,
   input  logic                             read_last,
@@ -61,6 +62,7 @@ module shr_broadcast
     logic [11:0]         copy_lit_threshold;
     logic [11:0]         copy_shadow_threshold;
     logic [15:0]         copy_ambiguous_threshold;
+    logic                copy_clock;
 
     // keep marks the copies, which synthesis would otherwise merge into one register
     (* keep *) always_ff @(posedge clk) begin
@@ -71,17 +73,22 @@ module shr_broadcast
       end
     end
 
-    (* keep *) always_ff @(posedge clk) begin
-      if (~stall) begin
-        last <= read_last;
-        base_u <= read_base_u;
-        base_v <= read_base_v;
-        window <= read_window;
-        copy_bias <= bias;
-        copy_lit_threshold <= lit_threshold;
-        copy_shadow_threshold <= shadow_threshold;
-        copy_ambiguous_threshold <= ambiguous_threshold;
-      end
+    shr_clock_gate copy_gate (
+      .clk         (clk),
+      .enable      (~stall),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clock)
+    );
+
+    (* keep *) always_ff @(posedge copy_clock) begin
+      last <= read_last;
+      base_u <= read_base_u;
+      base_v <= read_base_v;
+      window <= read_window;
+      copy_bias <= bias;
+      copy_lit_threshold <= lit_threshold;
+      copy_shadow_threshold <= shadow_threshold;
+      copy_ambiguous_threshold <= ambiguous_threshold;
     end
 
     for (genvar tile = copy * TILES_PER_COPY; tile < (copy + 1) * TILES_PER_COPY; tile++) begin : g_tile
@@ -99,12 +106,24 @@ module shr_broadcast
 
   // lane fields, one register per tile
   for (genvar tile = 0; tile < LANES; tile++) begin : g_lane
-    always_ff @(posedge clk) begin
-      if (~stall) begin
-        smp_take[tile] <= read_take[tile];
-        smp_data[tile] <= read_samples[tile*SAMPLE_W +: SAMPLE_W];
-      end
+    logic                lane_clock;
+    logic                take;
+    logic [SAMPLE_W-1:0] sample;
+
+    shr_clock_gate lane_gate (
+      .clk         (clk),
+      .enable      (~stall),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      take <= read_take[tile];
+      sample <= read_samples[tile*SAMPLE_W +: SAMPLE_W];
     end
+
+    assign smp_take[tile] = take;
+    assign smp_data[tile] = sample;
   end
 
 endmodule

@@ -19,7 +19,9 @@ module shr_cfg
   output logic [11:0] lit_threshold,
   output logic [11:0] shadow_threshold,
   output logic [15:0] ambiguous_threshold,
-  output logic [3:0] ray_enable
+  output logic [3:0] ray_enable,
+
+  input  logic scan_en
 );
 
   logic request;
@@ -53,7 +55,8 @@ module shr_cfg
     .acknowledge(acknowledge_synced),
     .port_reset_echo(port_reset_echo),
     .core_reset(core_reset_synced),
-    .read_data(read_data)
+    .read_data(read_data),
+    .scan_en(scan_en)
   );
 
   // cfg_clk to clk
@@ -103,7 +106,8 @@ module shr_cfg
     .lit_threshold(lit_threshold),
     .shadow_threshold(shadow_threshold),
     .ambiguous_threshold(ambiguous_threshold),
-    .ray_enable(ray_enable)
+    .ray_enable(ray_enable),
+    .scan_en(scan_en)
   );
 
 endmodule

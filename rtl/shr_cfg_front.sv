@@ -20,7 +20,9 @@ module shr_cfg_front (
   input  logic acknowledge,
   input  logic port_reset_echo,
   input  logic core_reset,
-  input  logic [31:0] read_data
+  input  logic [31:0] read_data,
+
+  input  logic scan_en
 );
 
   typedef enum logic [2:0] {
@@ -32,6 +34,10 @@ module shr_cfg_front (
   } state_t;
 
   state_t state;
+  logic field_load;
+  logic field_clock;
+  logic read_load;
+  logic read_clock;
 
   // handshake
   always_ff @(posedge cfg_clk) begin
@@ -66,7 +72,11 @@ module shr_cfg_front (
         // acknowledge, but cfg_ack stays low.
         REQUEST: begin
           if (acknowledge && !core_reset) begin
-            state <= cfg_req ? ACKNOWLEDGE : RELEASE;
+            if (cfg_req) begin
+              state <= ACKNOWLEDGE;
+            end else begin
+              state <= RELEASE;
+            end
             request <= cfg_req;
             cfg_ack <= cfg_req;
           end
@@ -99,19 +109,33 @@ module shr_cfg_front (
   end
 
   // access fields
-  always_ff @(posedge cfg_clk) begin
-    if (state == IDLE && cfg_req) begin
-      write <= cfg_we;
-      address <= cfg_addr;
-      write_data <= cfg_wdata;
-    end
+  assign field_load = (state == IDLE) && cfg_req;
+
+  shr_clock_gate field_gate (
+    .clk         (cfg_clk),
+    .enable      (field_load),
+    .test_enable (scan_en),
+    .gated_clk   (field_clock)
+  );
+
+  always_ff @(posedge field_clock) begin
+    write <= cfg_we;
+    address <= cfg_addr;
+    write_data <= cfg_wdata;
   end
 
   // read data is stable on the clk side once acknowledge is seen
-  always_ff @(posedge cfg_clk) begin
-    if (state == REQUEST && acknowledge && !core_reset) begin
-      cfg_rdata <= read_data;
-    end
+  assign read_load = (state == REQUEST) && acknowledge && !core_reset;
+
+  shr_clock_gate read_gate (
+    .clk         (cfg_clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    cfg_rdata <= read_data;
   end
 
 endmodule

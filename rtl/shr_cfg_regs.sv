@@ -19,16 +19,25 @@ module shr_cfg_regs
   output logic [11:0] lit_threshold,
   output logic [11:0] shadow_threshold,
   output logic [15:0] ambiguous_threshold,
-  output logic [3:0] ray_enable
+  output logic [3:0] ray_enable,
+
+  input  logic scan_en
 );
 
   logic access;
   logic clear_stray;
   logic stray_seen;
   logic [31:0] register_value;
+  logic store;
+  logic threshold_load;
+  logic threshold_clock;
+  logic ambiguous_load;
+  logic ambiguous_clock;
+  logic read_clock;
 
   assign access = request & ~acknowledge & ~reset & ~port_reset;
-  assign clear_stray = access & write & (address == REG_STATUS) & write_data[0];
+  assign store = access & write;
+  assign clear_stray = store & (address == REG_STATUS) & write_data[0];
 
   // a core reset leaves acknowledge alone and only blocks new accesses, so a
   // handshake never loses its acknowledge half way. the cfg_clk side masks
@@ -41,32 +50,79 @@ module shr_cfg_regs
     end
   end
 
-  // register writes
+  // small registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      bias <= '0;
-      lit_threshold <= LIT_THRESHOLD_RESET;
-      shadow_threshold <= SHADOW_THRESHOLD_RESET;
-      ambiguous_threshold <= AMBIGUOUS_THRESHOLD_RESET;
       ray_enable <= RAY_ENABLE_RESET;
       stray_seen <= 1'b0;
     end else begin
-      if (access && write) begin
-        case (address)
-          REG_BIAS0: bias[0] <= write_data[15:0];
-          REG_BIAS1: bias[1] <= write_data[15:0];
-          REG_BIAS2: bias[2] <= write_data[15:0];
-          REG_BIAS3: bias[3] <= write_data[15:0];
-          REG_THRESHOLD: begin
-            lit_threshold <= write_data[11:0];
-            shadow_threshold <= write_data[27:16];
-          end
-          REG_AMBIGUOUS: ambiguous_threshold <= write_data[15:0];
-          REG_RAY_ENABLE: ray_enable <= write_data[3:0];
-          default: ;
-        endcase
+      if (store && (address == REG_RAY_ENABLE)) begin
+        ray_enable <= write_data[3:0];
       end
       stray_seen <= stray_return | (stray_seen & ~clear_stray);
+    end
+  end
+
+  // gated registers
+  // every gate opens during reset as well, to load the reset value
+  for (genvar index = 0; index < 4; index++) begin : g_bias
+    logic        load;
+    logic        clock;
+    logic [15:0] value;
+
+    assign load = reset | (store & (address == REG_BIAS0 + 8'(index)));
+
+    shr_clock_gate gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (clock)
+    );
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        value <= '0;
+      end else begin
+        value <= write_data[15:0];
+      end
+    end
+
+    assign bias[index] = value;
+  end
+
+  assign threshold_load = reset | (store & (address == REG_THRESHOLD));
+
+  shr_clock_gate threshold_gate (
+    .clk         (clk),
+    .enable      (threshold_load),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clock)
+  );
+
+  always_ff @(posedge threshold_clock) begin
+    if (reset) begin
+      lit_threshold <= LIT_THRESHOLD_RESET;
+      shadow_threshold <= SHADOW_THRESHOLD_RESET;
+    end else begin
+      lit_threshold <= write_data[11:0];
+      shadow_threshold <= write_data[27:16];
+    end
+  end
+
+  assign ambiguous_load = reset | (store & (address == REG_AMBIGUOUS));
+
+  shr_clock_gate ambiguous_gate (
+    .clk         (clk),
+    .enable      (ambiguous_load),
+    .test_enable (scan_en),
+    .gated_clk   (ambiguous_clock)
+  );
+
+  always_ff @(posedge ambiguous_clock) begin
+    if (reset) begin
+      ambiguous_threshold <= AMBIGUOUS_THRESHOLD_RESET;
+    end else begin
+      ambiguous_threshold <= write_data[15:0];
     end
   end
 
@@ -87,10 +143,15 @@ module shr_cfg_regs
   end
 
   // held until the next access, read by the cfg_clk side after acknowledge
-  always_ff @(posedge clk) begin
-    if (access) begin
-      read_data <= write ? '0 : register_value;
-    end
+  shr_clock_gate read_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= write ? '0 : register_value;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module shr_collector
   input  logic clk,
   input  logic reset,
   input  logic stall,
+  input  logic scan_en,
 
   // tile results, valid and last taken from tile 0
   input  logic res_valid,
@@ -49,18 +50,43 @@ module shr_collector
   end
 
   // merge the lanes of each beat
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (!stall && res_valid && res_take[lane]) begin
-        lane_visibility[lane] <= res_visibility[lane];
-        lane_class[lane] <= res_class[lane];
-        lane_rayed[lane] <= ray_enable[res_class[lane]];
-        lane_blocker[lane] <= res_blocker[lane];
-        lane_tag[lane] <= res_tag[lane];
-        lane_depth[lane] <= res_depth[lane];
-        lane_cascade[lane] <= res_cascade[lane];
-      end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_load;
+    logic lane_clock;
+    logic [11:0] visibility;
+    logic [1:0] class_code;
+    logic rayed;
+    logic [15:0] blocker;
+    logic [11:0] tag;
+    logic [23:0] depth;
+    logic [1:0] cascade;
+
+    assign lane_load = !stall && res_valid && res_take[lane];
+
+    shr_clock_gate gate (
+      .clk         (clk),
+      .enable      (lane_load),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      visibility <= res_visibility[lane];
+      class_code <= res_class[lane];
+      rayed <= ray_enable[res_class[lane]];
+      blocker <= res_blocker[lane];
+      tag <= res_tag[lane];
+      depth <= res_depth[lane];
+      cascade <= res_cascade[lane];
     end
+
+    assign lane_visibility[lane] = visibility;
+    assign lane_class[lane] = class_code;
+    assign lane_rayed[lane] = rayed;
+    assign lane_blocker[lane] = blocker;
+    assign lane_tag[lane] = tag;
+    assign lane_depth[lane] = depth;
+    assign lane_cascade[lane] = cascade;
   end
 
   // allocation and ray push

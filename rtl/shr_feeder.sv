@@ -4,6 +4,7 @@ module shr_feeder
   input  logic                      clk,
   input  logic                      reset,
   input  logic                      stall,
+  input  logic                      scan_en,
 
   input  logic                      group_valid,
   input  logic [LANES*SAMPLE_W-1:0] group_samples,
@@ -109,6 +110,7 @@ module shr_feeder
   logic [BASES-1:0]   next_base_u;
   logic [BASES-1:0]   next_base_v;
   logic               issue;
+  logic               beat_clock;
 
   // footprint span of every lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -275,26 +277,29 @@ module shr_feeder
   end
 
   // beat register
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      beat_last <= ~relations_valid | last;
-      beat_take <= relations_valid ? take : '1;
-      beat_cascade <= relations_valid ? lowest_cascade : fresh_cascade;
-      beat_base_u <= {block_index(next_base_u), 2'b00};
-      beat_base_v <= {block_index(next_base_v), 2'b00};
-      beat_buffer <= front_buffer;
-      beat_samples <= group_samples;
-    end
+  shr_clock_gate beat_gate (
+    .clk         (clk),
+    .enable      (~stall),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_last <= ~relations_valid | last;
+    beat_take <= relations_valid ? take : '1;
+    beat_cascade <= relations_valid ? lowest_cascade : fresh_cascade;
+    beat_base_u <= {block_index(next_base_u), 2'b00};
+    beat_base_v <= {block_index(next_base_v), 2'b00};
+    beat_buffer <= front_buffer;
+    beat_samples <= group_samples;
   end
 
   // bank word address, bank = {block row[0], block column[0]}
   for (genvar bank = 0; bank < MAP_BANKS; bank++) begin : g_address
-    always_ff @(posedge clk) begin
-      if (~stall) begin
-        beat_address[bank] <= {relations_valid ? lowest_cascade : fresh_cascade,
-                               block_pair(next_base_v, 1'(bank / 2)),
-                               block_pair(next_base_u, 1'(bank % 2))};
-      end
+    always_ff @(posedge beat_clock) begin
+      beat_address[bank] <= {relations_valid ? lowest_cascade : fresh_cascade,
+                             block_pair(next_base_v, 1'(bank / 2)),
+                             block_pair(next_base_u, 1'(bank % 2))};
     end
   end
 

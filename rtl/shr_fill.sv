@@ -3,6 +3,7 @@ module shr_fill
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
 
   input  logic              fill_valid,
   output logic              fill_ready,
@@ -29,6 +30,7 @@ module shr_fill
   logic [2:0]        count_next;
   logic              accept;
   logic              load;
+  logic              write_clock;
 
   logic [7:0]        beat_count;
   logic [1:0]        buffer_valid;
@@ -57,9 +59,24 @@ module shr_fill
   end
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (fill_ready & (write_pointer == 2'(slot))) entry[slot] <= fill_data;
+    logic              entry_load;
+    logic              entry_clock;
+    logic [FILL_W-1:0] value;
+
+    assign entry_load = fill_ready & (write_pointer == 2'(slot));
+
+    shr_clock_gate gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      value <= fill_data;
     end
+
+    assign entry[slot] = value;
   end
 
   // write register, one block per beat
@@ -75,13 +92,18 @@ module shr_fill
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      write_buffer <= ~front_buffer;
-      write_bank <= {beat_count[3], beat_count[0]};
-      write_word <= {beat_count[7:4], beat_count[2:1]};
-      write_data <= entry[read_pointer];
-    end
+  shr_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_buffer <= ~front_buffer;
+    write_bank <= {beat_count[3], beat_count[0]};
+    write_word <= {beat_count[7:4], beat_count[2:1]};
+    write_data <= entry[read_pointer];
   end
 
   // buffer valid bits and swap

@@ -4,6 +4,7 @@ module shr_map_buffer
   input  logic                      clk,
   input  logic                      reset,
   input  logic                      stall,
+  input  logic                      scan_en,
 
   input  logic                      beat_valid,
   input  logic                      beat_last,
@@ -32,6 +33,7 @@ module shr_map_buffer
   output logic [WINDOW_W-1:0]       read_window
 );
 
+  logic                                read_clock;
   logic                                read_buffer;
   logic [MAP_BANKS-1:0][5:0]           read_address;
 
@@ -51,17 +53,22 @@ module shr_map_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      read_last <= beat_last;
-      read_take <= beat_take;
-      read_cascade <= beat_cascade;
-      read_base_u <= beat_base_u;
-      read_base_v <= beat_base_v;
-      read_buffer <= beat_buffer;
-      read_address <= beat_address;
-      read_samples <= beat_samples;
-    end
+  shr_clock_gate read_gate (
+    .clk         (clk),
+    .enable      (~stall),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_last <= beat_last;
+    read_take <= beat_take;
+    read_cascade <= beat_cascade;
+    read_base_u <= beat_base_u;
+    read_base_v <= beat_base_v;
+    read_buffer <= beat_buffer;
+    read_address <= beat_address;
+    read_samples <= beat_samples;
   end
 
   // macro access

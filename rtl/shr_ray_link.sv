@@ -3,6 +3,7 @@ module shr_ray_link
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   // from the ray queue
   input  logic request_valid,
@@ -30,6 +31,8 @@ module shr_ray_link
   logic spare_valid;
   logic [RAY_REQ_W-1:0] spare_data;
   logic take;
+  logic spare_clock;
+  logic output_clock;
   logic advance;
 
   // hold-off after reset
@@ -67,13 +70,28 @@ module shr_ray_link
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      ray_req_data <= spare_valid ? spare_data : request_data;
-    end
-    if (take) begin
-      spare_data <= request_data;
-    end
+  // ray_req_ready reaches the output gate enable through a single OR, which
+  // leaves more slack ahead of the gate's early clock than a fanout to 64 hold multiplexers.
+  shr_clock_gate output_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    ray_req_data <= spare_valid ? spare_data : request_data;
+  end
+
+  shr_clock_gate spare_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= request_data;
   end
 
   // return register, closed during the hold-off

@@ -3,6 +3,7 @@ module shr_ray_queue
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   input  logic [LANES-1:0] push_valid,
   input  logic [SLOT_W-1:0] push_slot,
@@ -101,15 +102,46 @@ module shr_ray_queue
   // a push is written into the ring even when it goes to the head or
   // bypasses, so that the ring enables do not depend on request_ready. only
   // a kept entry moves the pointer.
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (push_valid[lane]) begin
-        ring[lane][ring_write[lane]] <= entry[lane];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    for (genvar slot = 0; slot < RING_DEPTH; slot++) begin : g_slot
+      logic               load;
+      logic               clock;
+      logic [ENTRY_W-1:0] value;
+
+      assign load = push_valid[lane] & (ring_write[lane] == 3'(slot));
+
+      shr_clock_gate gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (clock)
+      );
+
+      always_ff @(posedge clock) begin
+        value <= entry[lane];
       end
-      if (!occupied[lane] || pop[lane]) begin
-        head[lane] <= several[lane] ? ring[lane][ring_read[lane]] : entry[lane];
-      end
+
+      assign ring[lane][slot] = value;
     end
+
+    logic               head_load;
+    logic               head_clock;
+    logic [ENTRY_W-1:0] head_value;
+
+    assign head_load = !occupied[lane] || pop[lane];
+
+    shr_clock_gate head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      head_value <= several[lane] ? ring[lane][ring_read[lane]] : entry[lane];
+    end
+
+    assign head[lane] = head_value;
   end
 
   // pointers and counts

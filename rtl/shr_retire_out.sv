@@ -3,6 +3,7 @@ module shr_retire_out
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   // retired group from the reorder buffer
   input  logic group_valid,
@@ -20,6 +21,8 @@ module shr_retire_out
   logic [RETIRE_W-1:0] spare_data;
   logic advance;
   logic take;
+  logic spare_clock;
+  logic output_clock;
 
   assign group_ready = ~spare_valid;
   assign advance = ~ret_valid | ret_ready;
@@ -43,13 +46,28 @@ module shr_retire_out
   end
 
   // data
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      ret_data <= spare_valid ? spare_data : group_data;
-    end
-    if (take) begin
-      spare_data <= group_data;
-    end
+  // ret_ready reaches the output gate enable through a single OR, which
+  // leaves more slack ahead of the gate's early clock than a fanout to 128 hold multiplexers.
+  shr_clock_gate output_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    ret_data <= spare_valid ? spare_data : group_data;
+  end
+
+  shr_clock_gate spare_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= group_data;
   end
 
 endmodule

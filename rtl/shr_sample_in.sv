@@ -3,6 +3,7 @@ module shr_sample_in
 (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      scan_en,
 
   input  logic                      smp_valid,
   output logic                      smp_ready,
@@ -57,9 +58,25 @@ module shr_sample_in
   end
 
   // the free entry follows the port whenever smp_ready is high, so smp_valid never reaches a data enable
-  always_ff @(posedge clk) begin
-    if (smp_ready & ~write_pointer) entry[0] <= smp_data;
-    if (smp_ready & write_pointer) entry[1] <= smp_data;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+    logic                      load;
+    logic                      clock;
+    logic [LANES*SAMPLE_W-1:0] value;
+
+    assign load = smp_ready & (write_pointer == 1'(slot));
+
+    shr_clock_gate gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (clock)
+    );
+
+    always_ff @(posedge clock) begin
+      value <= smp_data;
+    end
+
+    assign entry[slot] = value;
   end
 
   assign group_valid = count != 2'd0;

@@ -77,7 +77,8 @@ module shr_top
     .lit_threshold       (lit_threshold),
     .shadow_threshold    (shadow_threshold),
     .ambiguous_threshold (ambiguous_threshold),
-    .ray_enable          (ray_enable)
+    .ray_enable          (ray_enable),
+    .scan_en             (scan_en)
   );
 
   // stall and tile reset replicas
@@ -114,6 +115,7 @@ module shr_top
   shr_sample_in u_sample_in (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .smp_valid     (smp_valid),
     .smp_ready     (smp_ready),
     .smp_data      (smp_data),
@@ -139,6 +141,7 @@ module shr_top
   shr_fill u_fill (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .fill_valid       (fill_valid),
     .fill_ready       (fill_ready),
     .fill_data        (fill_data),
@@ -168,6 +171,7 @@ module shr_top
     .clk              (clk),
     .reset            (reset),
     .stall            (stall_feeder),
+    .scan_en          (scan_en),
     .group_valid      (group_valid),
     .group_samples    (group_samples),
     .group_pop        (group_pop),
@@ -202,6 +206,7 @@ module shr_top
     .clk          (clk),
     .reset        (reset),
     .stall        (stall_spine),
+    .scan_en      (scan_en),
     .beat_valid   (beat_valid),
     .beat_last    (beat_last),
     .beat_take    (beat_take),
@@ -244,6 +249,7 @@ module shr_top
     .clk                    (clk),
     .reset                  (reset),
     .stall                  (stall_spine),
+    .scan_en                (scan_en),
     .read_valid             (read_valid),
     .read_last              (read_last),
     .read_take              (read_take),
@@ -332,6 +338,7 @@ module shr_top
     .clk             (clk),
     .reset           (reset),
     .stall           (stall_collector),
+    .scan_en         (scan_en),
     .res_valid       (res_valid[0]),
     .res_last        (res_last[0]),
     .res_take        (res_take),
@@ -359,6 +366,7 @@ module shr_top
   shr_ray_queue u_ray_queue (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .push_valid    (push_valid),
     .push_slot     (push_slot),
     .push_payload  (push_payload),
@@ -377,6 +385,7 @@ module shr_top
   shr_ray_link u_ray_link (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .request_valid     (request_valid),
     .request_data      (request_data),
     .request_ready     (request_ready),
@@ -418,6 +427,7 @@ module shr_top
   shr_retire_out u_retire_out (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .group_valid    (retire_valid),
     .group_ready    (retire_ready),
     .group_data     (retire_data),
