@@ -45,21 +45,32 @@ shift-report: $(BUILD_DIR)/reports/shift.txt
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(DESIGN)/config.mk \
   WORK_HOME=$(BUILD_DIR)/orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-$(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/config.mk
+# stages start again when the content of their checked-in inputs changes,
+# not their dates, since every checkout is laid anew
+SIGNATURE = $(PROJECT_ROOT)/scripts/signature.sh
+.PHONY: FORCE
+$(BUILD_DIR)/sig/synth: FORCE
+	@$(SIGNATURE) $@ $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/config.mk
+$(BUILD_DIR)/sig/floorplan: FORCE
+	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
+$(BUILD_DIR)/sig/place: FORCE
+	@$(SIGNATURE) $@ $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/report.tcl
+$(BUILD_DIR)/sig/shift: FORCE
+	@$(SIGNATURE) $@ $(SHIFT_SDC_FILE) $(FLOW_DIR)/scripts/shift_report.tcl
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/sig/synth
 	mkdir -p $(BUILD_DIR)/logs
 	$(ORFS) clean_synth > $(BUILD_DIR)/logs/1_synth.log 2>&1
 	$(ORFS) synth >> $(BUILD_DIR)/logs/1_synth.log 2>&1
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(BUILD_DIR)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(BUILD_DIR)/1_synth_stat.txt
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/layout.mk \
-                              $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/sig/floorplan
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(OPENROAD) $(FLOW_DIR)/scripts/floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/place.tcl \
-                          $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/report.tcl
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/sig/place
 	$(OPENROAD) $(FLOW_DIR)/scripts/place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1
 
-$(BUILD_DIR)/reports/shift.txt: $(BUILD_DIR)/3_place.odb $(SHIFT_SDC_FILE) $(FLOW_DIR)/scripts/shift_report.tcl
+$(BUILD_DIR)/reports/shift.txt: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/sig/shift
 	$(OPENROAD) $(FLOW_DIR)/scripts/shift_report.tcl > $(BUILD_DIR)/logs/3_shift_report.log 2>&1

@@ -1,0 +1,61 @@
+SHELL := /bin/bash
+JOBS ?= 4
+
+TILE_FLOW = $(MAKE) -f flow/common.mk DESIGN=shr_tile
+TOP_FLOW = $(MAKE) -f flow/top.mk
+SIGNOFF = signoff run -j $(JOBS)
+
+.PHONY: all test cases check-cases model bench-top bench-tile tile-bench xcheck \
+        tile-place top-synth top-place floorplan-check early signoff clean
+
+all: test
+
+# test vectors from the reference model
+cases:
+	python3 model/gen_cases.py
+
+check-cases:
+	python3 model/shr_model.py --selftest
+	python3 model/shr_model.py --check tests/cases/*
+
+# protocol models, run outside CI
+include formal/model.mk
+
+# testbench, coverage and mutants
+bench-top:
+	$(SIGNOFF) signoff/shr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
+
+bench-tile:
+	$(SIGNOFF) signoff/shr_tile.toml --only lock,design,bench --out build/signoff/ci_tile
+
+tile-bench:
+	scripts/run_tile_bench.sh
+
+xcheck:
+	scripts/run_xcheck.sh
+
+# flow through placement
+tile-place:
+	$(TILE_FLOW) place
+
+top-synth:
+	$(TOP_FLOW) synth
+
+top-place:
+	$(TOP_FLOW) place
+
+floorplan-check: tile-place
+	python3 scripts/check_floorplan.py shr_tile build/shr_tile/3_place.odb
+
+# constraints and taps before routing
+early: tile-place top-synth
+	$(SIGNOFF) signoff/shr_tile.toml --early build/shr_tile/3_place.odb --out build/signoff/early_tile
+	$(SIGNOFF) signoff/shr_top.toml --early build/shr_top/1_synth.v --out build/signoff/early_top
+
+# the CI run
+test: check-cases
+	$(MAKE) -j 3 bench-top tile-bench xcheck tile-place
+	$(MAKE) bench-tile floorplan-check early
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup at the SS corner with 5% OCV and 30 ps uncertainty, from the flow's own report at the stage reached, with ideal clocks before the clock tree. Hold is the worst hold slack at FF. Overflow and DRC count are blank for runs that did not reach global or detailed routing. Area is the placed cell area, or the synthesized cell count where the run ended at synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - tile-a
+     - shr_tile
+     - placement
+     - -0.1105
+     - -1.417
+     - 0.0047
+     -
+     -
+     - 24,464 cells (synthesis)
+   * - tile-b
+     - shr_tile
+     - placement
+     - -0.0167
+     - -0.23
+     -
+     -
+     -
+     - 58.3% utilization
+   * - tile-c
+     - shr_tile
+     - placement
+     - +0.0043
+     - 0
+     -
+     -
+     -
+     - 54.8%, SLVT 32.3% (over the limit)
+   * - tile-d
+     - shr_tile
+     - placement
+     - -0.0215
+     - -9.18
+     - 0.0066
+     -
+     -
+     - 58.5%, SLVT 23.5%
+   * - tile-e
+     - shr_tile
+     - placement
+     - -0.0076
+     - -0.258
+     - 0.0049
+     -
+     -
+     - 3,204.5 um2, 57.7%, 23,458 cells
+   * - top-a
+     - shr_top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 77,486 cells (71,100 without buffers)
+   * - top-b
+     - shr_top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 52,576 cells (48,708 without buffers)
+
+The records below give the cause and the fix of each.
+
+.. toctree::
+
+   tile-placement
+   top-size
+   bench
