@@ -389,6 +389,92 @@ def diagonal_group(rng, cascade, footprint):
     return [lane_0, lane_1] + [lane_0] * 6
 
 
+def tap_depths(sample, bias, footprint):
+    half = (footprint - 1) // 2
+    along_u = model.axis_taps(sample.u, footprint)
+    along_v = model.axis_taps(sample.v, footprint)
+    pu = (sample.gx * along_u.frac) >> 8
+    pv = (sample.gy * along_v.frac) >> 8
+    base = sample.depth - bias - pu - pv
+    return {(a, b): base + sample.gx * (a - half) + sample.gy * (b - half)
+            for b in range(footprint) for a in range(footprint)}
+
+
+def compare_flips(depth, texel, shift):
+    lit = model.clamp(depth, 0, model.MAX_DEPTH) >> 8 <= texel
+    return lit != (model.clamp(depth + shift, 0, model.MAX_DEPTH) >> 8 <= texel)
+
+
+def seen_at_ports(result, registers):
+    rayed = bool(registers.ray_enable >> result.cls & 1)
+    return (result.cls, rayed, result.blocker if rayed else result.visibility)
+
+
+def boundary_lane(rng, sample, shadow_map, registers, footprint, tries=200):
+    # the tap at column h of the first row sits within 8 LSBs of its compare boundary, and
+    # no other tap does. the sign of the step follows bit 3 of the bias, so inverting that
+    # bit flips exactly this tap.
+    half = (footprint - 1) // 2
+    bias = registers.bias[sample.cascade]
+    shift = 8 if bias & 8 else -8
+    plane = shadow_map[sample.cascade]
+    for _ in range(tries):
+        v = 256 * ((sample.v - 128) >> 8) + 128 + rng.randint(0, 128)
+        moved = sample._replace(v=model.clamp(v, 0, 8191))
+        along_u = model.axis_taps(moved.u, footprint)
+        along_v = model.axis_taps(moved.v, footprint)
+        texel = plane[along_v.taps[0]][along_u.taps[half]]
+        target = 256 * texel + 248 + rng.randint(0, 7) if shift > 0 else \
+            256 * (texel + 1) + rng.randint(0, 7)
+        if target > model.MAX_DEPTH:
+            continue
+        depth = moved.depth + target - tap_depths(moved, bias, footprint)[(half, 0)]
+        if not 0 <= depth <= model.MAX_DEPTH:
+            continue
+        moved = moved._replace(depth=depth)
+        flips = [tap for tap, t in tap_depths(moved, bias, footprint).items()
+                 if compare_flips(t, plane[along_v.taps[tap[1]]][along_u.taps[tap[0]]], shift)]
+        if flips != [(half, 0)]:
+            continue
+        shifted = moved._replace(depth=depth + shift)
+        before = model.filter_lane(moved, shadow_map, registers, footprint)
+        after = model.filter_lane(shifted, shadow_map, registers, footprint)
+        if seen_at_ports(before, registers) != seen_at_ports(after, registers):
+            return moved
+    return None
+
+
+def boundary_group(rng, layers, shadow_map, registers, footprint, ranges):
+    while True:
+        tags = [rng.getrandbits(12) for _ in range(model.LANES)]
+        cascade = rng.randrange(model.CASCADES)
+        group = [boundary_lane(rng, sample, shadow_map, registers, footprint)
+                 for sample in coherent_group(rng, layers, cascade, ranges, tags)]
+        if None not in group:
+            return group
+
+
+def straddle_group(rng, cascade, shadow_map, odd_lane, ranges, footprint):
+    # one lane reaches past texel 7 along u and the others start below texel 4, so the
+    # group needs two windows although all but one lane share the window at 0
+    inside = [u for u in range(ranges[0][0], ranges[0][1] + 1) if u < ranges[4][0]]
+    outside = [u for u in range(ranges[4][0], ranges[4][1] + 1) if u > ranges[0][1]]
+    base_v = rng.choice(WINDOW_BASES)
+    plane = shadow_map[cascade]
+    group = []
+    for lane in range(model.LANES):
+        u = rng.choice(outside if lane == odd_lane else inside)
+        v = rng.randint(*ranges[base_v])
+        along_u = model.axis_taps(u, footprint)
+        along_v = model.axis_taps(v, footprint)
+        texels = sorted(plane[y][x] for y in along_v.taps for x in along_u.taps)
+        depth = model.clamp(256 * texels[len(texels) // 2] + rng.randint(0, 255), 0,
+                            model.MAX_DEPTH)
+        group.append(Sample(cascade, u, v, depth, rng.randint(-300, 300), rng.randint(-300, 300),
+                            rng.getrandbits(12)))
+    return group
+
+
 # top-level cases
 
 class TopCase(NamedTuple):
@@ -469,12 +555,22 @@ def edges_case(rng, footprint):
         special += [shared_window_group(rng, c) for c in range(model.CASCADES)]
         special += [diagonal_group(rng, c, footprint) for c in range(model.CASCADES)]
 
-        kinds = (["edge"] * 70 + ["extreme"] * 40 + ["lit"] * 24 + ["coherent"] * 50
-                 + ["mixed"] * 30 + ["spread"] * 32)
+        kinds = (["edge"] * 61 + ["extreme"] * 40 + ["lit"] * 24 + ["coherent"] * 34
+                 + ["boundary"] * 16 + ["mixed"] * 30 + ["spread"] * 32 + ["straddle"])
         rng.shuffle(kinds)
         body = []
         for kind in kinds:
-            if kind == "edge":
+            if kind == "straddle":
+                # each group waits behind a two-beat group, so it is judged from the queued copy
+                cascade = rng.choice((0, 3))
+                body.append(diagonal_group(rng, cascade, footprint))
+                for odd_lane in rng.sample(range(model.LANES), model.LANES):
+                    body.append(straddle_group(rng, cascade, shadow_map, odd_lane, ranges,
+                                               footprint))
+                continue
+            if kind == "boundary":
+                group = boundary_group(rng, scene_layers, shadow_map, registers, footprint, ranges)
+            elif kind == "edge":
                 group = [edge_sample(rng, c, scene_layers[c])
                          for c in (rng.randrange(model.CASCADES) for _ in range(model.LANES))]
             elif kind == "extreme":
@@ -749,7 +845,8 @@ def main():
         epilog="cases:\n"
                "  workload  4 maps, 1024 groups of one beat, a ray in half of the groups\n"
                "  edges     2 maps, 512 groups at the map edges and the depth, gradient\n"
-               "            and visibility extremes, rays for classes 1 to 3\n"
+               "            and visibility extremes, lanes at the compare boundary, groups\n"
+               "            that just miss one window, rays for classes 1 to 3\n"
                "  bursts    1 map, 256 groups of one beat, every lane rayed\n"
                "  random    2 maps, 512 groups of random samples, rays for classes 2 and 3\n"
                "  tile_fN   2000 filter tile vectors for FOOTPRINT = N (3, 4, 5)\n\n"

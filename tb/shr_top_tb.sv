@@ -13,6 +13,7 @@ module shr_top_tb;
   localparam int PROGRESS_LIMIT = 4000;
   localparam int CYCLE_LIMIT = 200000;
   localparam int REG_TIMEOUT = 64;
+  localparam int REFILL_TIMEOUT = 4 * FILL_BEATS;
   localparam int DRAIN_CYCLES = 300;
   localparam int CFG_PERIOD_PS = 4000;
   localparam int CFG_PHASE_PS = 1313;
@@ -174,7 +175,9 @@ module shr_top_tb;
   logic ret_hold_low = 1'b0;
   logic ray_hold_low = 1'b0;
   logic smp_gap_pattern = 1'b0;
+  logic ret_idle_low = 1'b0;
   int fill_pause_at = 1 << 30;
+  int smp_pause_at = 1 << 30;
   int reset_request = 0;
   int inject_request = INJECT_NONE;
 
@@ -281,7 +284,7 @@ module shr_top_tb;
     smp_data <= smp_data_next;
     fill_valid <= fill_valid_next;
     fill_data <= fill_data_next;
-    ret_ready <= ret_ready_next;
+    ret_ready <= ret_ready_next && !(ret_idle_low && !ret_valid);
     ray_req_ready <= ray_req_ready_next;
     ray_ret_valid <= ray_ret_valid_next;
     ray_ret_data <= ray_ret_data_next;
@@ -619,7 +622,8 @@ module shr_top_tb;
     else if (smp_valid && !smp_taken)
       smp_valid_next = 1'b1;
     else
-      smp_valid_next = traffic && smp_index < groups_total && smp_wants_group();
+      smp_valid_next = traffic && smp_index < groups_total && smp_index < smp_pause_at
+                       && smp_wants_group();
     if (smp_valid_next) begin
       smp_data_next = samples_mem[smp_index];
       if (smp_index > highest_offered)
@@ -969,6 +973,50 @@ module shr_top_tb;
     $display("bench: rays held %0d cycles, at most %0d groups between acceptance and retirement", length, peak);
   endtask
 
+  // ret_ready is low whenever the output is empty, which must never raise the stall
+  task automatic output_hold();
+    int held;
+    write_config();
+    @(negedge clk);
+    ret_idle_low = 1'b1;
+    max_latency = 0;
+    start_traffic();
+
+    // every screen tile ends 16 beats before its successor's map is complete, and that map
+    // completes with the output held. the map after it must go on filling under the same stall.
+    fill_pause_at = FILL_BEATS * 2 - 16;
+    for (int tile = 1; tile + 1 < maps_total; tile++) begin
+      smp_pause_at = tile * GROUPS_PER_SCREEN_TILE;
+      while (accepted < smp_pause_at || fill_index < fill_pause_at)
+        @(negedge clk);
+      wait_cycles(40);
+      ret_hold_low = 1'b1;
+      wait_cycles(30);
+      fill_pause_at = FILL_BEATS * (tile + 2) - 16;
+      held = 0;
+      while (fill_index < fill_pause_at && held < REFILL_TIMEOUT) begin
+        @(negedge clk);
+        held++;
+      end
+      if (fill_index < fill_pause_at)
+        fail($sformatf("fill stopped at beat %0d of map %0d while ret_ready was held low",
+                       fill_index % FILL_BEATS, fill_index / FILL_BEATS));
+      $display("bench: fill went on to beat %0d of map %0d in %0d cycles of held output",
+               fill_index % FILL_BEATS, fill_index / FILL_BEATS, held);
+      ret_hold_low = 1'b0;
+      while (retired < accepted)
+        @(negedge clk);
+      smp_pause_at = 1 << 30;
+    end
+    fill_pause_at = 1 << 30;
+    finish_traffic();
+
+    ret_idle_low = 1'b0;
+    $display("bench: max ray latency %0d cycles with ret_ready low on an empty output", max_latency);
+    if (max_latency > LATENCY_LIMIT)
+      fail($sformatf("ray latency %0d above %0d with no stall condition", max_latency, LATENCY_LIMIT));
+  endtask
+
   task automatic run_stalls();
     int base;
     write_config();
@@ -1029,6 +1077,12 @@ module shr_top_tb;
     for (int k = 0; k < 3 && accepted < groups_total - 250; k++)
       hold_rays(30);
     finish_traffic();
+    final_checks();
+
+    @(negedge clk);
+    traffic = 1'b0;
+    core_reset(8);
+    output_hold();
   endtask
 
   task automatic run_late_fill();
@@ -1196,6 +1250,21 @@ module shr_top_tb;
 
     // a core reset restores every register
     core_reset(6);
+    reg_check_all();
+
+    // reads of ID raised as a core reset starts and deep inside it. the write ahead of each
+    // leaves zero as the stale read data, so a read that is acknowledged but not performed shows.
+    for (int delay = 0; delay < 12; delay++) begin
+      reg_write(REG_BIAS2, 32'h0000_5A5A);
+      fork
+        core_reset(delay < 8 ? 12 : 60);
+      join_none
+      wait (!rst_n);
+      wait_cycles(delay < 8 ? delay : 4 * delay);
+      reg_check(REG_ID, ID_VALUE, 1'b0);
+      wait (rst_n);
+      wait_cycles(8);
+    end
     reg_check_all();
 
     // reads during traffic
