@@ -39,7 +39,7 @@ tile-place:
 	$(TILE_FLOW) place
 
 top-synth:
-	$(TOP_FLOW) synth
+	$(TOP_FLOW) abstract synth
 
 top-place:
 	$(TOP_FLOW) place

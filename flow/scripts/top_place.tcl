@@ -1,0 +1,276 @@
+define_corners slow fast
+foreach file $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $file
+}
+foreach file $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $file
+}
+read_db $::env(BUILD_DIR)/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(PLACE_DONT_USE)
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# global placement
+remove_buffers
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# scan chains
+# Flops are found by their SI pin and sorted into clock domains by the port
+# that their clock comes from, through buffers and clock gates.
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        # through a clock gate by its CLK pin, through a buffer by its only input
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && ($net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK")} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# The flop whose D input a QN output reaches, through inverters and buffers.
+proc captured_by {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master findMTerm SI] ne "NULL"} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    lappend found $inst
+                }
+            } elseif {[regexp {^(INV|BUF)} [$master getName]]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# A synchronizer's first stage is always followed by its own second stage,
+# so that no chain ends on it and its output reaches nothing else.
+set first_stages {}
+set second_stages {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || ![regexp {sync\.first} [$inst getName]]} {
+        continue
+    }
+    set captured [captured_by [[$inst findITerm QN] getNet]]
+    if {[llength $captured] != 1} {
+        utl::error FLW 220 "[$inst getName] reaches [llength $captured] flops, not one second stage"
+    }
+    dict set first_stages [$inst getName] [lindex $captured 0]
+    dict set second_stages [[lindex $captured 0] getName] 1
+}
+
+set units [dict create clk {} cfg_clk {}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || [dict exists $second_stages [$inst getName]]} {
+        continue
+    }
+    set domain [clock_port [[$inst findITerm CLK] getNet]]
+    if {![dict exists $units $domain]} {
+        utl::error FLW 221 "[$inst getName] is clocked from '$domain'"
+    }
+    set members [list $inst]
+    if {[dict exists $first_stages [$inst getName]]} {
+        lappend members [dict get $first_stages [$inst getName]]
+    }
+    lassign [$inst getLocation] x y
+    dict lappend units $domain [list $x $y $members]
+}
+
+# Chain 47 takes the cfg_clk flops. The clk flops are cut into vertical
+# stripes of equal count, west to east, one chain each. A chain climbs the
+# west half of its stripe and comes down the east half, so both of its ends
+# lie low, towards the scan ports on the south edge.
+set cfg_chain [expr {$::env(SCAN_CHAINS) - 1}]
+set chains {}
+dict set chains $cfg_chain [lsort -integer -index 1 [dict get $units cfg_clk]]
+set clk_units [lsort -integer -index 0 [dict get $units clk]]
+set total 0
+foreach unit $clk_units {
+    incr total [llength [lindex $unit 2]]
+}
+set index 0
+set count 0
+for {set chain 0} {$chain < $cfg_chain} {incr chain} {
+    set stripe {}
+    set goal [expr {round(double($chain + 1) * $total / $cfg_chain)}]
+    while {$count < $goal && $index < [llength $clk_units]} {
+        set unit [lindex $clk_units $index]
+        lappend stripe $unit
+        incr count [llength [lindex $unit 2]]
+        incr index
+    }
+    set half [expr {([llength $stripe] + 1) / 2}]
+    set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+    dict set chains $chain [concat $up $down]
+}
+
+set report [open $::env(BUILD_DIR)/reports/scan_chains.txt w]
+set longest 0
+set stitched 0
+dict for {chain order} [lsort -stride 2 -integer -index 0 $chains] {
+    set flops {}
+    foreach unit $order {
+        lappend flops {*}[lindex $unit 2]
+    }
+    set length [llength $flops]
+    if {$length > $::env(SCAN_MAX_LENGTH) || $length == 0} {
+        utl::error FLW 222 "chain $chain would hold $length flops"
+    }
+    set longest [expr {max($longest, $length)}]
+    incr stitched $length
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $net
+    }
+    foreach flop $flops {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+    }
+
+    # the port's old driver, tied low in the RTL, goes with its buffers
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq ""} {
+            break
+        }
+        set next "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old $next
+    }
+
+    set domain [expr {$chain == $cfg_chain ? "cfg_clk" : "clk"}]
+    puts $report [format "scan_in\[%d\] -> scan_out\[%d\]  %-7s %4d flops  first %s  last %s" \
+        $chain $chain $domain $length [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+puts $report "total $stitched flops in [dict size $chains] chains, longest $longest, [dict size $first_stages] synchronizers kept in order"
+close $report
+utl::info FLW 223 "stitched $stitched scan flops into [dict size $chains] chains of at most $longest"
+
+# electrical repair
+# Ports are buffered only now, because stitching moves the scan outputs.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+foreach tie_pin $::env(TIE_PINS) {
+    repair_tie_fanout $tie_pin
+}
+repair_design
+
+# setup repair
+repair_timing -setup
+
+# legalization
+# Repair buffers on nets from the edge ports to the tile pins are put down
+# over the tiles, up to a tile height from the nearest row, so the legalizer
+# may move them that far. A second repair mends the nets whose buffers moved.
+detailed_placement -max_displacement {60 80}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement -max_displacement {60 80}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# timing
+set report_name 3_place
+source $::env(FLOW_DIR)/scripts/report.tcl
+
+# own cells
+set counts [dict create logic 0 flops 0 buffers 0 taps 0 macros 0]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        dict incr counts macros
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        dict incr counts taps
+    } else {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master findMTerm SI] ne "NULL"} {
+            dict incr counts flops
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            dict incr counts buffers
+        } else {
+            dict incr counts logic
+        }
+    }
+}
+set summary [open $::env(BUILD_DIR)/reports/3_place_area.txt w]
+puts $summary [format "own cells %d (scan flops %d, buffers and inverters %d, other logic %d), %.1f um2" \
+    [expr {[dict get $counts flops] + [dict get $counts buffers] + [dict get $counts logic]}] \
+    [dict get $counts flops] [dict get $counts buffers] [dict get $counts logic] $cell_area]
+puts $summary "macros [dict get $counts macros], taps and endcaps [dict get $counts taps]"
+close $summary
+
+write_db $::env(BUILD_DIR)/3_place.odb
+write_def $::env(BUILD_DIR)/3_place.def
+
+# congestion
+# One global route of the placed design for the overflow and the map. Its
+# wires are not kept.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -allow_congestion -congestion_report_file $::env(BUILD_DIR)/reports/3_congestion.rpt
+
+# picture
+# save_image needs an explicit area when the GUI runs offscreen.
+set die [$block getDieArea]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+save_image -area $area -width 1200 $::env(BUILD_DIR)/3_place.png
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+save_image -area $area -width 1200 $::env(BUILD_DIR)/3_place_congestion.png

@@ -1,0 +1,35 @@
+# floorplan
+# The die is two tiles and the spine high and twice that wide, so it follows
+# the tile abstract. Rows are 0.27 um and sites 0.054 um, and every size below
+# is a whole number of both.
+#
+# The tiles block M1 to M6, so the spine carries every east-west net, about
+# 2,000 at its middle. Beside the macro row M2, M4 and M6 give 64 tracks a
+# micron, over the 46.8 um of the macros only M6 gives 15.6. A spine of
+# 95.04 um (352 rows) has 48.2 x 64 + 46.8 x 15.6 = 3,800 tracks, so the
+# 2,000 nets take about half of them.
+export CORE_MARGIN = 1.08
+export SPINE_HEIGHT = 95.04
+# Channels of 5.4 um, one strap pitch, keep the spine short. No route needs
+# them, because every tile pin faces the spine.
+export TILE_CHANNEL = 5.4
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PIN_LAYERS_VERTICAL = M3 M5
+export PIN_LAYERS_HORIZONTAL = M4 M6
+export TAP_DISTANCE = 25
+
+# Between the facing pin edges of a bank pair go about five hold buffers for
+# each of the 265 inputs of both macros, 2,650 BUFx2 of 0.073 um2, which is
+# 193 um2 or 4.1 um along the 46.8 um edge. At half density that is 8.3 um,
+# and the rest of the 12.42 um (230 sites) lets the 512 read nets turn out.
+export MEMORY_PIN_GAP = 12.42
+export MEMORY_PIN_DENSITY = 50
+
+# scan
+export SCAN_CHAINS = 48
+export SCAN_MAX_LENGTH = 300
+
+# place
+export PLACE_DENSITY = 0.60
+export MAX_FANOUT = 24

@@ -1,0 +1,110 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+DESIGN = shr_top
+include $(FLOW_DIR)/$(DESIGN)/config.mk
+include $(FLOW_DIR)/$(DESIGN)/layout.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN)
+
+OPENROAD = openroad -exit -no_init -threads 4
+# the place stage saves pictures, which needs the GUI, here offscreen
+OPENROAD_GUI = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui
+
+# libraries and views
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+asap7_libs = $(foreach vt,$(ASAP7_USE_VT), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CELL_LIBS_slow = $(call asap7_libs,SS)
+CELL_LIBS_fast = $(call asap7_libs,FF)
+CELL_LIBS_typical = $(call asap7_libs,TT)
+
+# The memories have one typical view, read at both corners.
+export SLOW_LIB_FILES = $(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
+FLAVOUR = $(firstword $(ASAP7_USE_VT:%VT=%))
+export TAP_CELL = TAPCELL_ASAP7_75t_$(FLAVOUR)
+export TIE_PINS = TIELOx1_ASAP7_75t_$(FLAVOUR)/L TIEHIx1_ASAP7_75t_$(FLAVOUR)/H
+
+# The platform assigns DONT_USE_CELLS after the design's config, so the
+# extended list goes on the command line. DFFHQx4 has no scan twin.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*
+
+# ORFS does not see a change of the design's config, so every run starts clean.
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(DESIGN)/config.mk \
+  WORK_HOME=$(BUILD_DIR)/orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+TILE_VIEWS = $(ABSTRACT_DIR)/shr_tile.lef $(ABSTRACT_DIR)/shr_tile_slow.lib $(ABSTRACT_DIR)/shr_tile_fast.lib
+
+.PHONY: abstract synth floorplan place shift-report check
+abstract: $(TILE_VIEWS) $(ABSTRACT_DIR)/shr_tile_typical.lib
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+shift-report: $(BUILD_DIR)/reports/shift.txt
+check: $(BUILD_DIR)/reports/check_floorplan.txt
+
+# tile abstract
+# The views are written from a copy of the tile's placed database, so that
+# both corners and the LEF see the same one while the tile is rebuilt.
+# One session a corner, since a session with both gives the fast view the
+# slow clock-to-output. The slow session also writes the LEF.
+export ABSTRACT_SOURCE = $(ABSTRACT_DIR)/shr_tile_3_place.odb
+
+$(ABSTRACT_SOURCE): $(TILE_BUILD_DIR)/3_place.odb
+	mkdir -p $(ABSTRACT_DIR)
+	cp $< $@
+
+$(ABSTRACT_DIR)/shr_tile.lef $(ABSTRACT_DIR)/shr_tile_slow.lib &: $(ABSTRACT_SOURCE) $(TILE_SDC_FILE) \
+    $(FLOW_DIR)/scripts/abstract.tcl
+	mkdir -p $(BUILD_DIR)/logs
+	ABSTRACT_CORNER=slow ABSTRACT_LIB_FILES="$(CELL_LIBS_slow)" \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl > $(BUILD_DIR)/logs/0_abstract_slow.log 2>&1
+
+$(ABSTRACT_DIR)/shr_tile_fast.lib: $(ABSTRACT_SOURCE) $(TILE_SDC_FILE) $(FLOW_DIR)/scripts/abstract.tcl
+	mkdir -p $(BUILD_DIR)/logs
+	ABSTRACT_CORNER=fast ABSTRACT_LIB_FILES="$(CELL_LIBS_fast)" \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl > $(BUILD_DIR)/logs/0_abstract_fast.log 2>&1
+
+# the typical view serves only sign-off's typical corner
+$(ABSTRACT_DIR)/shr_tile_typical.lib: $(ABSTRACT_SOURCE) $(TILE_SDC_FILE) $(FLOW_DIR)/scripts/abstract.tcl
+	mkdir -p $(ABSTRACT_DIR) $(BUILD_DIR)/logs
+	ABSTRACT_CORNER=typical ABSTRACT_LIB_FILES="$(CELL_LIBS_typical)" \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl > $(BUILD_DIR)/logs/0_abstract_typical.log 2>&1
+
+# synthesis
+# Only the tile's ports matter here, so a new abstract does not start it again.
+$(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/config.mk \
+                        | $(ABSTRACT_DIR)/shr_tile.lef $(ABSTRACT_DIR)/shr_tile_slow.lib
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(ORFS) clean_synth > $(BUILD_DIR)/logs/1_synth.log 2>&1
+	$(ORFS) synth >> $(BUILD_DIR)/logs/1_synth.log 2>&1
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(BUILD_DIR)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(BUILD_DIR)/1_synth_stat.txt
+
+# floorplan, scan flops and power grid
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/layout.mk $(TILE_VIEWS) \
+                              $(FLOW_DIR)/scripts/top_floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(OPENROAD) $(FLOW_DIR)/scripts/top_floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1
+
+# placement, scan chains and repair
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/top_place.tcl \
+                          $(FLOW_DIR)/scripts/report.tcl
+	$(OPENROAD_GUI) $(FLOW_DIR)/scripts/top_place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1
+
+$(BUILD_DIR)/reports/shift.txt: $(BUILD_DIR)/3_place.odb $(SHIFT_SDC_FILE) $(FLOW_DIR)/scripts/shift_report.tcl
+	$(OPENROAD) $(FLOW_DIR)/scripts/shift_report.tcl > $(BUILD_DIR)/logs/3_shift_report.log 2>&1
+
+$(BUILD_DIR)/reports/check_floorplan.txt: $(BUILD_DIR)/3_place.odb $(PROJECT_ROOT)/scripts/check_floorplan.py
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(DESIGN) $< > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
