@@ -49,7 +49,7 @@ First review
      - A stall in the map read stage lost the window: the macro took the next beat's address while the stalled beat still needed its data.
      - high
      - The read stage holds its bank addresses and repeats the read with the chip enable high in every stalled cycle.
-     - ``stalls``: stalls raised in every pipeline stage in turn.
+     - ``stalls``: stalls raised in every pipeline stage in turn, and a buffer swap while stalled.
    * - R8
      - Window grouping and the route to the farthest SRAM address pins could not close in one cycle (about 1.05 ns at RVT).
      - high
