@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Placed filter tile, 76.7 um square](runs/tile_place.png)
 
-**Status: not signed off.** The RTL, model, testbench and protocol models are complete, and the tile is placed at the real clock. The top is synthesized; its placement, the clock trees, routing, GDS and the sign-off runs of both levels are open. Figures below come from commit `FIGURES_COMMIT` and the runs named in the table.
+**Status: not signed off.** The RTL, model, testbench and protocol models are complete, and the tile is placed at the real clock. The top is synthesized; its placement, the clock trees, routing, GDS and the sign-off runs of both levels are open. Figures below come from commit `0cdf0db` and the runs named in the table; the runs are recorded in `runs/`. `make test`, the CI run, took about 19 minutes on 15 cores from a clean checkout of that commit.
 
 ## Targets
 
@@ -14,7 +14,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 | Sample to ray request, no contention | at most 13 cycles | 13 | bench `+test=workload` |
 | Bit-exact against the model | all runs | 10 of 10 runs pass | `make bench-top` |
 | Line and branch coverage | 90% | pass | `make bench-top` |
-| Mutants caught | 26 of 30, 14 of 20 control | pass (survivors listed below) | `make bench-top` |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `make bench-top` |
 | Tile setup at SS, 0.943 ns, after placement | within 5% of the period | WNS -7.6 ps, TNS -0.26 ns | tile-e |
 | Tile hold at FF, ideal clocks | 0 | +4.9 ps | tile-e |
 | Tile size | about 24,000 cells | 22,575 synthesized, 23,458 placed | tile-e |
@@ -57,4 +57,4 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 - Clock trees, routing, antenna repair, fill, GDS and the tile's routed abstract, and a whole `signoff run` of both levels in both modes.
 - Flat timing across the hierarchy, the scan shift simulation, IR drop and the other targets that the sign-off command does not measure.
 - The tile's worst setup paths at placement are the scan enable pins, about 8 ps short.
-- Mutant survivors are answered by better tests as they are found; the current list is in the last mutant run.
+- One mutant survives: it changes `cfg_rdata` only while `cfg_ack` is low, where the interface leaves the value undefined (see the Verification chapter).
