@@ -1,4 +1,5 @@
 # usage: klayout -zz -r scripts/layout_picture.py -rd design=DEF -rd lefs=LEF,LEF -rd out=PNG -rd width=600
+# the height follows the die's aspect ratio
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -15,5 +16,6 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
+box = view.active_cellview().cell.dbbox()
 pixels = int(width)
-view.save_image(out, pixels, pixels)
+view.save_image(out, pixels, max(1, round(pixels * box.height() / box.width())))

@@ -135,35 +135,27 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 
 # taps and rows
-# Rows stop 1.08 um (four rows) short of every macro.
+# Rows stop 1.08 um (four rows) short of every macro. The tile channels and
+# the backs of the map macro pairs are narrower than a channel once that is
+# taken off, and lose their rows, which leaves them to routing.
 set halo [expr {4 * $row_height}]
 tapcell -distance $::env(TAP_DISTANCE) \
     -tapcell_master $::env(TAP_CELL) \
     -endcap_master $::env(TAP_CELL) \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $halo -halo_width_y $halo \
+    -row_min_width $channel
 
-# placement blockages
-# The channels between tiles and the backs of the map macro pairs are left to
-# routing. The pin gaps of the memories keep half their area free for the
-# hold buffers that their inputs will need.
-set density $::env(MEMORY_PIN_DENSITY)
-for {set column 0} {$column < 3} {incr column} {
-    set x [expr {$west_column + $column * $column_pitch + $tile_width}]
-    create_blockage -region [list $x $margin [expr {$x + $channel}] $spine_bottom]
-    create_blockage -region [list $x $spine_top [expr {$x + $channel}] [expr {$die_height - $margin}]]
-}
+# pin gaps
+# The placer keeps out of the memories' pin gaps, which are left to the hold
+# buffers that their inputs will need. Soft blockages still let repair and
+# legalization put buffers there.
 dict for {bank span} $pin_gaps {
     lassign $span left right
-    create_blockage -region [list $left $ram_y $right $ram_top] -max_density $density
-    if {[dict exists $pin_gaps [expr {$bank + 1}]]} {
-        set back [expr {$right + $ram_width}]
-        set next [expr {[lindex [dict get $pin_gaps [expr {$bank + 1}]] 0] - $ram_width}]
-        create_blockage -region [list $back $ram_y $next $ram_top]
-    }
+    create_blockage -region [list $left $ram_y $right $ram_top] -soft
 }
 set regfile_pin_width 4.32
 create_blockage -region [list [expr {$regfile_x - $regfile_pin_width}] [expr {$spine_middle - $column_height / 2}] \
-    $regfile_x [expr {$spine_middle + $column_height / 2}]] -max_density $density
+    $regfile_x [expr {$spine_middle + $column_height / 2}]] -soft
 
 # pins
 # Runs of ports spread evenly over a stretch of one edge, alternating between

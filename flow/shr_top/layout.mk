@@ -24,7 +24,6 @@ export TAP_DISTANCE = 25
 # 193 um2 or 4.1 um along the 46.8 um edge. At half density that is 8.3 um,
 # and the rest of the 12.42 um (230 sites) lets the 512 read nets turn out.
 export MEMORY_PIN_GAP = 12.42
-export MEMORY_PIN_DENSITY = 50
 
 # scan
 export SCAN_CHAINS = 48
