@@ -93,5 +93,6 @@ The records below give the cause and the fix of each.
 .. toctree::
 
    tile-placement
+   top-placement
    top-size
    bench
