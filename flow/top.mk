@@ -10,7 +10,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN)
 
 OPENROAD = openroad -exit -no_init -threads 4
-# the place stage saves pictures, which needs the GUI, here offscreen
+# pictures need the GUI, here offscreen
 OPENROAD_GUI = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui
 
 # libraries and views
@@ -45,11 +45,12 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(DESIGN)/conf
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 TILE_VIEWS = $(ABSTRACT_DIR)/shr_tile.lef $(ABSTRACT_DIR)/shr_tile_slow.lib $(ABSTRACT_DIR)/shr_tile_fast.lib
 
-.PHONY: abstract synth floorplan place shift-report check
+.PHONY: abstract synth floorplan place congestion shift-report check
 abstract: $(TILE_VIEWS) $(ABSTRACT_DIR)/shr_tile_typical.lib
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
+congestion: $(BUILD_DIR)/3_congestion.png
 shift-report: $(BUILD_DIR)/reports/shift.txt
 check: $(BUILD_DIR)/reports/check_floorplan.txt
 
@@ -100,7 +101,11 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(SDC_FILE) $(FLOW_DIR)/$(D
 # placement, scan chains and repair
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/top_place.tcl \
                           $(FLOW_DIR)/scripts/report.tcl
-	$(OPENROAD_GUI) $(FLOW_DIR)/scripts/top_place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1
+	$(OPENROAD) $(FLOW_DIR)/scripts/top_place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1
+
+# one global route for the overflow and pictures of the placement
+$(BUILD_DIR)/3_congestion.png: $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/scripts/top_congestion.tcl
+	$(OPENROAD_GUI) $(FLOW_DIR)/scripts/top_congestion.tcl > $(BUILD_DIR)/logs/3_congestion.log 2>&1
 
 $(BUILD_DIR)/reports/shift.txt: $(BUILD_DIR)/3_place.odb $(SHIFT_SDC_FILE) $(FLOW_DIR)/scripts/shift_report.tcl
 	$(OPENROAD) $(FLOW_DIR)/scripts/shift_report.tcl > $(BUILD_DIR)/logs/3_shift_report.log 2>&1

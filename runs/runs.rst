@@ -80,13 +80,13 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 52,576 cells (48,708 without buffers)
    * - top-c
      - shr_top
-     - placement
-     - +0.0013
-     - 0
+     - global route
+     - -0.0205
+     - -0.094
      - -0.0162
+     - 217,304
      -
-     -
-     - 9,256 um2 of own cells, 59,228 cells, die 501.1 x 250.6 um
+     - 9,317 um2 of own cells, 59,976 cells, die 501.1 x 250.6 um
 
 The records below give the cause and the fix of each.
 

@@ -201,12 +201,17 @@ utl::info FLW 223 "stitched $stitched scan flops into [dict size $chains] chains
 
 # electrical repair
 # Ports are buffered only now, because stitching moves the scan outputs.
+# scan_en is constant in both modes, and neither buffer_ports nor
+# repair_design touches a constant net, so its case analysis is lifted
+# while its tree to every scan flop is built.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 foreach tie_pin $::env(TIE_PINS) {
     repair_tie_fanout $tie_pin
 }
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # setup repair
 repair_timing -setup
@@ -217,8 +222,8 @@ repair_timing -setup
 # may move them that far. A second repair mends the nets whose buffers moved.
 detailed_placement -max_displacement {60 80}
 estimate_parasitics -placement
-repair_design
 repair_timing -setup
+repair_design
 detailed_placement -max_displacement {60 80}
 optimize_mirroring
 check_placement -verbose
@@ -257,20 +262,3 @@ close $summary
 
 write_db $::env(BUILD_DIR)/3_place.odb
 write_def $::env(BUILD_DIR)/3_place.def
-
-# congestion
-# One global route of the placed design for the overflow and the map. Its
-# wires are not kept.
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -allow_congestion -congestion_report_file $::env(BUILD_DIR)/reports/3_congestion.rpt
-
-# picture
-# save_image needs an explicit area when the GUI runs offscreen.
-set die [$block getDieArea]
-set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
-save_image -area $area -width 1200 $::env(BUILD_DIR)/3_place.png
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -area $area -width 1200 $::env(BUILD_DIR)/3_place_congestion.png

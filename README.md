@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Placed top, 501 x 251 um: eight tiles in two rows around the spine of map macros](runs/top_place.png)
 
-**Status: not signed off.** The RTL, model, testbench and protocol models are complete, and both levels are placed at the real clock with ideal clocks. The clock trees, routing, GDS and the sign-off runs of both levels are open. Figures below come from commit `0cdf0db` and the runs named in the table; the runs are recorded in `runs/`. `make test`, the CI run, took about 19 minutes on 15 cores from a clean checkout of that commit.
+**Status: not signed off.** The RTL, model, testbench and protocol models are complete, and both levels are placed at the real clock with ideal clocks, but the top's spine does not yet route. The clock trees, routing, GDS and the sign-off runs of both levels are open. Figures below come from commit `0cdf0db` and the runs named in the table; the runs are recorded in `runs/`. `make test`, the CI run, took about 19 minutes on 15 cores from a clean checkout of that commit.
 
 ## Targets
 
@@ -22,7 +22,8 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 | SLVT share | at most 32% | 12.6% in the tile | tile-e |
 | Scan chains | at most 300 flops | 16 tile chains of 166 to 167 | tile-e |
 | Top's own size | plan 34,000, bar 51,000 synthesized | 48,708 without buffers and ties | top-b |
-| Top setup at SS, 0.943 ns, after placement | within 5% of the period | WNS +1.3 ps, TNS 0 | top-c |
+| Top setup at SS, 0.943 ns, after placement | within 5% of the period | WNS -20.5 ps, TNS -0.094 ns | top-c |
+| Top global route | no overflow | total overflow 217,304, the spine saturated on M2, M4 and M6 | top-c |
 | Top outline and floorplan | 2:1, channels at most 10 um, pin sides, R0/MX rows | 501.1 x 250.6 um, channels 5.4 um, spine 95 um, all seven checks pass | top-c |
 | Top scan chains | at most 300 flops | 48 chains of 82 to 298 | top-c |
 | Hold at FF | 0 | top -16.2 ps with ideal clocks, not yet repaired | top-c |
