@@ -346,12 +346,9 @@ The tile filters one lane. Every port is on its south edge, and every input land
    * - ``bc_last``
      - in
      - last beat of its group
-   * - ``bc_base_u[4:0]``, ``bc_base_v[4:0]``
-     - in
-     - window base bu and bv
    * - ``bc_window[1023:0]``
      - in
-     - window texel (row wy, column wx) at bits 16(8wy+wx)+15 to 16(8wy+wx)
+     - the window in map order: map texel (x, y) of the window at bits 16(8(y mod 8)+(x mod 8))+15 to 16(8(y mod 8)+(x mod 8)); the tile needs no window base
    * - ``bc_bias[15:0]``
      - in
      - signed bias of the beat's cascade

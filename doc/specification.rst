@@ -47,7 +47,7 @@ A group is counted through the pipeline by the rising edge at which each registe
    * - 3
      - bank addresses taken by the map macros, after the route along the spine
    * - 4
-     - window assembled from the four bank words and taken into the broadcast register
+     - the four bank words, in map order, taken into the broadcast register
    * - 5
      - tile input register at the tile's pin edge
    * - 6 to 11
@@ -76,7 +76,7 @@ Units
    * - ``shr_map_buffer``
      - eight map macros, read stage with repeated reads in a stall, fill writes
    * - ``shr_broadcast``
-     - window assembly and the broadcast register, one copy per tile column
+     - the broadcast register, one copy for all eight tiles
    * - ``shr_tile``
      - filter of one lane (eight instances, hardened)
    * - ``shr_collector``
@@ -114,6 +114,8 @@ Memories
      - ray results, one byte per lane
 
 A bank holds the blocks whose row and column parities select it, so the four blocks of any window whose base is a multiple of four lie in four different banks and are read in one cycle. The word is cascade x 16 + (block row / 2) x 4 + block column / 2.
+
+The window is broadcast in map order, not in window order: map texel (x, y) stands at window place (x mod 8, y mod 8), which lies in bank (y bit 2, x bit 2) at word place (x mod 4, y mod 4). The window assembly is then wiring alone, each bank word stays under its own tile column, and one broadcast register serves all eight tiles, so every window bit runs along the spine once. A tile finds a texel at the low three bits of its map coordinates and needs no window base.
 
 The record memories are wider than a record (15 of 32 bits per lane are used) because the macro is the narrowest 128-word 1R1W view of the kit. The unused bits are written as zero.
 

@@ -362,16 +362,24 @@ def map_from_fill(words):
     return shadow_map
 
 
+def window_place(x, y):
+    # the window is in map order: map texel (x, y) stands at place (x mod 8, y mod 8)
+    return WINDOW_SIZE * (y % WINDOW_SIZE) + x % WINDOW_SIZE
+
+
 def window_word(shadow_map, cascade, base_u, base_v):
     plane = shadow_map[cascade]
     word = 0
-    for wy in range(WINDOW_SIZE):
-        for wx in range(WINDOW_SIZE):
-            word |= plane[base_v + wy][base_u + wx] << (16 * (WINDOW_SIZE * wy + wx))
+    for y in range(base_v, base_v + WINDOW_SIZE):
+        for x in range(base_u, base_u + WINDOW_SIZE):
+            word |= plane[y][x] << (16 * window_place(x, y))
     return word
 
 
 # tile vectors
+# tile_in still carries the window base bu and bv, so that the check can test
+# that the footprint fits the window; the tile has no base port and the tile
+# bench does not drive these bits.
 
 def pack_tile_in(sample, base_u, base_v, bias, lit_threshold, shadow_threshold,
                  ambiguous_threshold):
@@ -497,10 +505,9 @@ def check_tile_case(folder):
 
         # texels outside the window stay None, so reading one raises
         plane = [[None] * MAP_SIZE for _ in range(MAP_SIZE)]
-        for wy in range(WINDOW_SIZE):
-            for wx in range(WINDOW_SIZE):
-                texel = (window >> (16 * (WINDOW_SIZE * wy + wx))) & 0xFFFF
-                plane[base_v + wy][base_u + wx] = texel
+        for y in range(base_v, base_v + WINDOW_SIZE):
+            for x in range(base_u, base_u + WINDOW_SIZE):
+                plane[y][x] = (window >> (16 * window_place(x, y))) & 0xFFFF
         shadow_map = [plane if c == sample.cascade else None for c in range(CASCADES)]
         result = filter_sample(sample, shadow_map, bias, lit, shadow, ambiguous, footprint)
         expected.append(pack_tile_out(result))
@@ -667,6 +674,21 @@ def selftest():
     group = [lane_a, lane_c, lane_b, lane_c, lane_a, lane_a, lane_a, lane_c]
     expect("F=4 two cascades", feeder_beats(group, 4),
            [Beat(2, 0, 0, 0x75, False), Beat(3, 0, 4, 0x8A, True)])
+
+    # window in map order: texel (x, y) at place 8 (y mod 8) + x mod 8, whatever the base
+    numbered = [[[32 * y + x for x in range(MAP_SIZE)] for y in range(MAP_SIZE)]
+                for _ in range(CASCADES)]
+    for base_u, base_v, x, y, place in ((0, 0, 3, 5, 43), (20, 12, 21, 13, 45),
+                                        (20, 12, 27, 19, 27), (24, 24, 31, 31, 63),
+                                        (4, 8, 4, 15, 60)):
+        word = window_word(numbered, 2, base_u, base_v)
+        expect(f"window ({base_u}, {base_v}) texel ({x}, {y}) at place {place}",
+               (word >> (16 * place)) & 0xFFFF, 32 * y + x)
+    expect("windows (4, 0) and (8, 0) share texels 8 to 11 at the same places",
+           [(window_word(numbered, 0, 4, 0) >> (16 * window_place(x, y))) & 0xFFFF
+            for y in range(8) for x in range(8, 12)],
+           [(window_word(numbered, 0, 8, 0) >> (16 * window_place(x, y))) & 0xFFFF
+            for y in range(8) for x in range(8, 12)])
 
     # ray request and retire lane, tag 0x0A5 on lane 3 returns 0xA5 ^ 0x5A ^ 0x33 = 0xCC
     lit_map = uniform_map(0xFFFF)

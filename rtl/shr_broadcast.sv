@@ -1,7 +1,7 @@
 module shr_broadcast
   import shr_pkg::*;
 #(
-  parameter int COPIES = 2
+  parameter int COPIES = 1
 ) (
   input  logic                             clk,
   input  logic                             reset,
@@ -12,8 +12,6 @@ module shr_broadcast
   input  logic                             read_last,
   input  logic [LANES-1:0]                 read_take,
   input  logic [1:0]                       read_cascade,
-  input  logic [4:0]                       read_base_u,
-  input  logic [4:0]                       read_base_v,
   input  logic [LANES*SAMPLE_W-1:0]        read_samples,
   input  logic [WINDOW_W-1:0]              read_window,
 
@@ -27,8 +25,6 @@ module shr_broadcast
 
   output logic [LANES-1:0]                 bc_valid,
   output logic [LANES-1:0]                 bc_last,
-  output logic [LANES-1:0][4:0]            bc_base_u,
-  output logic [LANES-1:0][4:0]            bc_base_v,
   output logic [LANES-1:0][WINDOW_W-1:0]   bc_window,
   output logic [LANES-1:0][15:0]           bc_bias,
   output logic [LANES-1:0][11:0]           bc_lit_threshold,
@@ -52,11 +48,12 @@ module shr_broadcast
   end
 
   // shared fields, one copy per group of tiles
+  // One copy serves all eight tiles: each bit of the map-order window runs
+  // once along the spine from its bank pair, where two copies would double
+  // the east-west wires that the spine must carry.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
     logic                valid;
     logic                last;
-    logic [4:0]          base_u;
-    logic [4:0]          base_v;
     logic [WINDOW_W-1:0] window;
     logic [15:0]         copy_bias;
     logic [11:0]         copy_lit_threshold;
@@ -82,8 +79,6 @@ module shr_broadcast
 
     (* keep *) always_ff @(posedge copy_clock) begin
       last <= read_last;
-      base_u <= read_base_u;
-      base_v <= read_base_v;
       window <= read_window;
       copy_bias <= bias;
       copy_lit_threshold <= lit_threshold;
@@ -94,8 +89,6 @@ module shr_broadcast
     for (genvar tile = copy * TILES_PER_COPY; tile < (copy + 1) * TILES_PER_COPY; tile++) begin : g_tile
       assign bc_valid[tile] = valid;
       assign bc_last[tile] = last;
-      assign bc_base_u[tile] = base_u;
-      assign bc_base_v[tile] = base_v;
       assign bc_window[tile] = window;
       assign bc_bias[tile] = copy_bias;
       assign bc_lit_threshold[tile] = copy_lit_threshold;

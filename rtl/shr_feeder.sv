@@ -21,8 +21,6 @@ module shr_feeder
   output logic                      beat_last,
   output logic [LANES-1:0]          beat_take,
   output logic [1:0]                beat_cascade,
-  output logic [4:0]                beat_base_u,
-  output logic [4:0]                beat_base_v,
   output logic                      beat_buffer,
   output logic [MAP_BANKS-1:0][5:0] beat_address,
   output logic [LANES*SAMPLE_W-1:0] beat_samples
@@ -288,8 +286,6 @@ module shr_feeder
     beat_last <= ~relations_valid | last;
     beat_take <= relations_valid ? take : '1;
     beat_cascade <= relations_valid ? lowest_cascade : fresh_cascade;
-    beat_base_u <= {block_index(next_base_u), 2'b00};
-    beat_base_v <= {block_index(next_base_v), 2'b00};
     beat_buffer <= front_buffer;
     beat_samples <= group_samples;
   end

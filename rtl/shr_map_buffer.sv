@@ -10,8 +10,6 @@ module shr_map_buffer
   input  logic                      beat_last,
   input  logic [LANES-1:0]          beat_take,
   input  logic [1:0]                beat_cascade,
-  input  logic [4:0]                beat_base_u,
-  input  logic [4:0]                beat_base_v,
   input  logic                      beat_buffer,
   input  logic [MAP_BANKS-1:0][5:0] beat_address,
   input  logic [LANES*SAMPLE_W-1:0] beat_samples,
@@ -27,8 +25,6 @@ module shr_map_buffer
   output logic                      read_last,
   output logic [LANES-1:0]          read_take,
   output logic [1:0]                read_cascade,
-  output logic [4:0]                read_base_u,
-  output logic [4:0]                read_base_v,
   output logic [LANES*SAMPLE_W-1:0] read_samples,
   output logic [WINDOW_W-1:0]       read_window
 );
@@ -41,8 +37,8 @@ module shr_map_buffer
   logic [1:0]                          buffer_busy;
   logic [MAP_BANKS-1:0][5:0]           present_address;
   logic [1:0][MAP_BANKS-1:0][FILL_W-1:0] bank_data;
+  logic [MAP_BANKS-1:0]                bank_buffer;
   logic [FILL_W-1:0]                   front_data [MAP_BANKS];
-  logic [FILL_W-1:0]                   block_data [2][2];
 
   // read stage
   always_ff @(posedge clk) begin
@@ -64,11 +60,16 @@ module shr_map_buffer
     read_last <= beat_last;
     read_take <= beat_take;
     read_cascade <= beat_cascade;
-    read_base_u <= beat_base_u;
-    read_base_v <= beat_base_v;
     read_buffer <= beat_buffer;
     read_address <= beat_address;
     read_samples <= beat_samples;
+  end
+
+  // one copy of the buffer select for each bank pair, placed between its
+  // macros; keep stops synthesis from merging the copies into one register
+  // with 1,024 loads.
+  (* keep *) always_ff @(posedge read_clock) begin
+    bank_buffer <= {MAP_BANKS{beat_buffer}};
   end
 
   // macro access
@@ -104,19 +105,18 @@ module shr_map_buffer
   assign write_done = write_valid & ~buffer_busy[write_buffer];
 
   // window assembly
+  // The window is in map order: texel (x, y) of the map stands at place
+  // (x mod 8, y mod 8), which lies in bank {y[2], x[2]} at word place
+  // (x mod 4, y mod 4). The assembly is wiring alone, so each bank word
+  // stays under its own tile column, and a tile finds a texel at the low
+  // three bits of its map coordinates.
   for (genvar bank = 0; bank < MAP_BANKS; bank++) begin : g_front
-    assign front_data[bank] = read_buffer ? bank_data[1][bank] : bank_data[0][bank];
-  end
-
-  for (genvar block_row = 0; block_row < 2; block_row++) begin : g_block_row
-    for (genvar block_column = 0; block_column < 2; block_column++) begin : g_block_column
-      assign block_data[block_row][block_column] = front_data[{read_base_v[2] ^ 1'(block_row), read_base_u[2] ^ 1'(block_column)}];
-    end
+    assign front_data[bank] = bank_buffer[bank] ? bank_data[1][bank] : bank_data[0][bank];
   end
 
   for (genvar row = 0; row < WINDOW_SIZE; row++) begin : g_row
     for (genvar column = 0; column < WINDOW_SIZE; column++) begin : g_column
-      assign read_window[16*(WINDOW_SIZE*row+column) +: 16] = block_data[row/4][column/4][16*(4*(row%4)+column%4) +: 16];
+      assign read_window[16*(WINDOW_SIZE*row+column) +: 16] = front_data[2*(row/4)+column/4][16*(4*(row%4)+column%4) +: 16];
     end
   end
 

@@ -7,8 +7,6 @@ module shr_tile #(
 
   input  logic                                  bc_valid,
   input  logic                                  bc_last,
-  input  logic [4:0]                            bc_base_u,
-  input  logic [4:0]                            bc_base_v,
   input  logic [shr_pkg::WINDOW_W-1:0]          bc_window,
   input  logic [15:0]                           bc_bias,
   input  logic [11:0]                           bc_lit_threshold,
@@ -93,11 +91,7 @@ module shr_tile #(
   end
 
   // input register
-  // a taken lane's footprint lies inside the window, so the tap offsets
-  // wrap correctly with the low three bits of the window base alone.
   logic [WINDOW_W-1:0]  window_q;
-  logic [2:0]           base_u_q;
-  logic [2:0]           base_v_q;
   logic [15:0]          bias_q;
   logic [11:0]          lit_threshold_q;
   logic [11:0]          shadow_threshold_q;
@@ -106,8 +100,6 @@ module shr_tile #(
 
   always_ff @(posedge stage_clock[0]) begin
     window_q <= bc_window;
-    base_u_q <= bc_base_u[2:0];
-    base_v_q <= bc_base_v[2:0];
     bias_q <= bc_bias;
     lit_threshold_q <= bc_lit_threshold;
     shadow_threshold_q <= bc_shadow_threshold;
@@ -141,8 +133,6 @@ module shr_tile #(
   ) taps_stage (
     .clk    (stage_clock[1]),
     .window (window_q),
-    .base_u (base_u_q),
-    .base_v (base_v_q),
     .u      (u[12:7]),
     .v      (v[12:7]),
     .taps   (taps_1)

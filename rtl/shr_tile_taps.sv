@@ -3,8 +3,6 @@ module shr_tile_taps #(
 ) (
   input  logic                              clk,
   input  logic [shr_pkg::WINDOW_W-1:0]      window,
-  input  logic [2:0]                        base_u,
-  input  logic [2:0]                        base_v,
   input  logic [12:7]                       u,
   input  logic [12:7]                       v,
   output logic [FOOTPRINT*FOOTPRINT*16-1:0] taps
@@ -13,10 +11,10 @@ module shr_tile_taps #(
   localparam int HALF = (FOOTPRINT - 1) / 2;
   localparam int SIZE = shr_pkg::WINDOW_SIZE;
 
-  // clamp to the map, then offset into the window
+  // clamp to the map. The window is in map order, so a texel's place in it
+  // is the low three bits of its map coordinates, whatever the window base.
   function automatic logic [2:0] window_index(
     input logic [12:7] coordinate,
-    input logic [2:0]  base,
     input int          offset
   );
     logic [7:0] position;
@@ -28,7 +26,7 @@ module shr_tile_taps #(
       texel = '1;
     else
       texel = position[2:0];
-    return texel - base;
+    return texel;
   endfunction
 
   logic [SIZE-1:0][SIZE*16-1:0]         window_rows;
@@ -47,7 +45,7 @@ module shr_tile_taps #(
   for (genvar b = 0; b < FOOTPRINT; b++) begin : rows
     logic [SIZE-1:0] select;
 
-    assign row[b] = window_index(v, base_v, b);
+    assign row[b] = window_index(v, b);
     assign select = SIZE'(1) << row[b];
 
     always_comb begin
@@ -62,7 +60,7 @@ module shr_tile_taps #(
   for (genvar a = 0; a < FOOTPRINT; a++) begin : columns
     logic [SIZE-1:0] select;
 
-    assign column[a] = window_index(u, base_u, a);
+    assign column[a] = window_index(u, a);
     assign select = SIZE'(1) << column[a];
 
     for (genvar b = 0; b < FOOTPRINT; b++) begin : taps_of_column

@@ -161,8 +161,6 @@ module shr_top
   logic                      beat_last;
   logic [LANES-1:0]          beat_take;
   logic [1:0]                beat_cascade;
-  logic [4:0]                beat_base_u;
-  logic [4:0]                beat_base_v;
   logic                      beat_buffer;
   logic [MAP_BANKS-1:0][5:0] beat_address;
   logic [LANES*SAMPLE_W-1:0] beat_samples;
@@ -185,8 +183,6 @@ module shr_top
     .beat_last        (beat_last),
     .beat_take        (beat_take),
     .beat_cascade     (beat_cascade),
-    .beat_base_u      (beat_base_u),
-    .beat_base_v      (beat_base_v),
     .beat_buffer      (beat_buffer),
     .beat_address     (beat_address),
     .beat_samples     (beat_samples)
@@ -197,8 +193,6 @@ module shr_top
   logic                      read_last;
   logic [LANES-1:0]          read_take;
   logic [1:0]                read_cascade;
-  logic [4:0]                read_base_u;
-  logic [4:0]                read_base_v;
   logic [LANES*SAMPLE_W-1:0] read_samples;
   logic [WINDOW_W-1:0]       read_window;
 
@@ -211,8 +205,6 @@ module shr_top
     .beat_last    (beat_last),
     .beat_take    (beat_take),
     .beat_cascade (beat_cascade),
-    .beat_base_u  (beat_base_u),
-    .beat_base_v  (beat_base_v),
     .beat_buffer  (beat_buffer),
     .beat_address (beat_address),
     .beat_samples (beat_samples),
@@ -226,8 +218,6 @@ module shr_top
     .read_last    (read_last),
     .read_take    (read_take),
     .read_cascade (read_cascade),
-    .read_base_u  (read_base_u),
-    .read_base_v  (read_base_v),
     .read_samples (read_samples),
     .read_window  (read_window)
   );
@@ -235,8 +225,6 @@ module shr_top
   // broadcast
   logic [LANES-1:0]               bc_valid;
   logic [LANES-1:0]               bc_last;
-  logic [LANES-1:0][4:0]          bc_base_u;
-  logic [LANES-1:0][4:0]          bc_base_v;
   logic [LANES-1:0][WINDOW_W-1:0] bc_window;
   logic [LANES-1:0][15:0]         bc_bias;
   logic [LANES-1:0][11:0]         bc_lit_threshold;
@@ -254,8 +242,6 @@ module shr_top
     .read_last              (read_last),
     .read_take              (read_take),
     .read_cascade           (read_cascade),
-    .read_base_u            (read_base_u),
-    .read_base_v            (read_base_v),
     .read_samples           (read_samples),
     .read_window            (read_window),
     .bias0                  (bias[0]),
@@ -267,8 +253,6 @@ module shr_top
     .ambiguous_threshold    (ambiguous_threshold),
     .bc_valid               (bc_valid),
     .bc_last                (bc_last),
-    .bc_base_u              (bc_base_u),
-    .bc_base_v              (bc_base_v),
     .bc_window              (bc_window),
     .bc_bias                (bc_bias),
     .bc_lit_threshold       (bc_lit_threshold),
@@ -280,7 +264,7 @@ module shr_top
 
   // filter tiles
   // Tile t sits in column t / 2 from the west, in the north row for even t
-  // and the south row for odd t, so the first broadcast copy feeds the west half.
+  // and the south row for odd t.
   logic [LANES-1:0]       res_valid;
   logic [LANES-1:0]       res_last;
   logic [LANES-1:0]       res_take;
@@ -298,8 +282,6 @@ module shr_top
       .stall                  (stall_tile[tile]),
       .bc_valid               (bc_valid[tile]),
       .bc_last                (bc_last[tile]),
-      .bc_base_u              (bc_base_u[tile]),
-      .bc_base_v              (bc_base_v[tile]),
       .bc_window              (bc_window[tile]),
       .bc_bias                (bc_bias[tile]),
       .bc_lit_threshold       (bc_lit_threshold[tile]),

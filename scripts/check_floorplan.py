@@ -23,6 +23,7 @@ TARGETS = {
         "pin_layers": {"M3", "M5"},
         "top_layer": "M6",
         "scan_chains": (16, 300),
+        "slvt_pct": 32.0,
     },
     "shr_top": {
         "aspect": (2.0, 2.0),
@@ -38,6 +39,7 @@ TARGETS = {
             "fakeregfile_128x64": [(r"", "R0")],
         },
         "scan_chains": (48, 300),
+        "slvt_pct": 32.0,
     },
 }
 
@@ -298,6 +300,23 @@ def check_macro_orientations(block, target, settings):
     return not wrong and count > 0, f"{text} {wrong[:3]}" if wrong else text
 
 
+def check_slvt_share(block, target, settings):
+    counts = {"L": 0, "R": 0, "SL": 0}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
+            continue
+        match = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())
+        if match is None:
+            continue
+        counts[match.group(1)] += 1
+    cells = sum(counts.values())
+    if cells == 0:
+        return False, "no standard cells found"
+    share = 100.0 * counts["SL"] / cells
+    return share <= target, f"SLVT {counts['SL']} of {cells} cells, {share:.1f}% (at most {target:.0f}%)"
+
+
 CHECKS = {
     "aspect": check_aspect,
     "utilization_pct": check_utilization,
@@ -308,6 +327,7 @@ CHECKS = {
     "tile_rows": check_tile_rows,
     "spine": check_spine,
     "macro_orientations": check_macro_orientations,
+    "slvt_pct": check_slvt_share,
 }
 
 

@@ -11,8 +11,6 @@ module shr_tile_tb #(
   logic          stall = 1'b0;
   logic          bc_valid = 1'b0;
   logic          bc_last = 1'b0;
-  logic [4:0]    bc_base_u = '0;
-  logic [4:0]    bc_base_v = '0;
   logic [1023:0] bc_window = '0;
   logic [15:0]   bc_bias = '0;
   logic [11:0]   bc_lit_threshold = '0;
@@ -39,8 +37,6 @@ module shr_tile_tb #(
     .stall                  (stall),
     .bc_valid               (bc_valid),
     .bc_last                (bc_last),
-    .bc_base_u              (bc_base_u),
-    .bc_base_v              (bc_base_v),
     .bc_window              (bc_window),
     .bc_bias                (bc_bias),
     .bc_lit_threshold       (bc_lit_threshold),
@@ -63,6 +59,9 @@ module shr_tile_tb #(
   );
 
   // vectors
+  // tile_in bits 65:56 hold the window base, which the model uses to check that
+  // the footprint fits the window. The tile has no base port (the window is in
+  // map order), so the bench does not drive them.
   logic [31:0]   meta [0:1];
   logic [167:0]  tile_in [0:MAX_VECTORS-1];
   logic [1023:0] window_mem [0:MAX_VECTORS-1];
@@ -149,8 +148,6 @@ module shr_tile_tb #(
     pin_vector <= vector_next;
     if (vector_next >= 0) begin
       smp_data <= tile_in[vector_next][161:66];
-      bc_base_u <= tile_in[vector_next][65:61];
-      bc_base_v <= tile_in[vector_next][60:56];
       bc_bias <= tile_in[vector_next][55:40];
       bc_lit_threshold <= tile_in[vector_next][39:28];
       bc_shadow_threshold <= tile_in[vector_next][27:16];
