@@ -61,7 +61,7 @@ Other checks
      - ties rounded half up in the model; four flipped bits in a case file
    * - tile bench at F = 3, 4 and 5
      - ``scripts/run_tile_bench.sh``
-     - a corrupted expected word
+     - a corrupted expected word; windows in the old window order (F = 4, first mismatch at vector 18)
    * - four-state run, no control output unknown after reset
      - ``scripts/run_xcheck.sh``
      - an undriven ``ret_ready`` (build define ``XCHECK_FLOAT_RET_READY``)
