@@ -6,7 +6,8 @@ TOP_FLOW = $(MAKE) -f flow/top.mk
 SIGNOFF = signoff run -j $(JOBS)
 
 .PHONY: all test cases check-cases model bench-top bench-tile tile-bench xcheck \
-        tile-place top-synth top-place floorplan-check early signoff clean
+        tile-place top-synth top-place floorplan-check early scan-shift scan-shift-selftest \
+        signoff clean
 
 all: test
 
@@ -46,6 +47,15 @@ top-place:
 
 floorplan-check: tile-place
 	python3 scripts/check_floorplan.py shr_tile build/shr_tile/3_place.odb
+
+# scan shift through every chain, from the routed databases
+scan-shift:
+	scripts/scan_shift.sh tile --db build/shr_tile/6_final.odb
+	scripts/scan_shift.sh top --db build/shr_top/6_final.odb --tile-db build/shr_tile/6_final.odb \
+	  --tile-chains build/shr_tile/reports/scan_chains.txt
+
+scan-shift-selftest:
+	scripts/scan_shift.sh tile --selftest-bad
 
 # constraints and taps before routing
 early: tile-place top-synth

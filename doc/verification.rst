@@ -71,6 +71,9 @@ Other checks
    * - floorplan and scan targets
      - ``scripts/check_floorplan.py``
      - an unplaced database; a settings file with 50% utilization
+   * - scan shift through every chain (tile 16, top 48 plus 128 through the tiles)
+     - ``make scan-shift``
+     - a bypassed flop, an unknown SI, a chain length off by one and a missing chain report (``make scan-shift-selftest``)
 
 Mutants and coverage
 --------------------
