@@ -7,6 +7,7 @@ SIGNOFF = signoff run -j $(JOBS)
 
 .PHONY: all test cases check-cases model bench-top bench-tile tile-bench xcheck \
         tile-place top-synth top-place floorplan-check early scan-shift scan-shift-selftest \
+        flat-timing
         signoff clean
 
 all: test
@@ -56,6 +57,15 @@ scan-shift:
 
 scan-shift-selftest:
 	scripts/scan_shift.sh tile --selftest-bad
+
+# flat timing and the clock tree across the hierarchy, from the sign-off runs'
+# netlists and parasitics
+FLAT = scripts/flat_timing.sh --top-out build/signoff/shr_top --tile-out build/signoff/shr_tile
+flat-timing:
+	$(FLAT) slack --corner slow
+	$(FLAT) slack --corner fast
+	$(FLAT) clock --corner slow
+	$(FLAT) clock --corner fast
 
 # constraints and taps before routing
 early: tile-place top-synth
