@@ -74,6 +74,12 @@ Other checks
    * - scan shift through every chain (tile 16, top 48 plus 128 through the tiles)
      - ``make scan-shift``
      - a bypassed flop, an unknown SI, a chain length off by one and a missing chain report (``make scan-shift-selftest``)
+   * - flat timing across the hierarchy at SS and FF (all paths, tile inputs and outputs, stall, tile reset, broadcast)
+     - ``make flat-timing`` (``scripts/flat_timing.sh slack``)
+     - a missing tile netlist; a tile netlist without the tile module; a least-slack limit of 200 ps
+   * - clock insertion (at most 595 ps) and skew (at most 100 ps) from the clk port to every register of the hierarchy
+     - ``make flat-timing`` (``scripts/flat_timing.sh clock``)
+     - a missing tile netlist; an unbuffered top clock net (insertion 45 ns)
 
 Mutants and coverage
 --------------------
