@@ -70,7 +70,7 @@ flat-timing:
 # constraints and taps before routing
 early: tile-place top-synth
 	$(SIGNOFF) signoff/shr_tile.toml --early build/shr_tile/3_place.odb --out build/signoff/early_tile
-	$(SIGNOFF) signoff/shr_top.toml --early build/shr_top/1_synth.v --out build/signoff/early_top
+	$(SIGNOFF) signoff/shr_top.toml --early build/shr_top/1_synth.v -D views=abstract_place --out build/signoff/early_top
 
 # the CI run
 test: check-cases

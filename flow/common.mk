@@ -3,6 +3,7 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 DESIGN ?= shr_tile
 include $(FLOW_DIR)/$(DESIGN)/config.mk
 include $(FLOW_DIR)/$(DESIGN)/layout.mk
+include $(FLOW_DIR)/$(DESIGN)/backend.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR
@@ -10,6 +11,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN)
 
 OPENROAD = openroad -exit -no_init -threads 4
+OPENROAD_WIDE = openroad -exit -no_init -threads 8
 
 # libraries and views
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -21,11 +23,16 @@ asap7_libs = $(foreach vt,$(ASAP7_USE_VT), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export SLOW_LIB_FILES = $(call asap7_libs,SS)
 export FAST_LIB_FILES = $(call asap7_libs,FF)
+export TYPICAL_LIB_FILES = $(call asap7_libs,TT)
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
 FLAVOUR = $(firstword $(ASAP7_USE_VT:%VT=%))
 export TAP_CELL = TAPCELL_ASAP7_75t_$(FLAVOUR)
 export TIE_PINS = TIELOx1_ASAP7_75t_$(FLAVOUR)/L TIEHIx1_ASAP7_75t_$(FLAVOUR)/H
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(FLAVOUR))
+GDS_FILES = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+export ABSTRACT_DIR = $(BUILD_DIR)/abstract
 
 # The platform assigns DONT_USE_CELLS in its own config, after the design's,
 # so synthesis only sees an extended list when it comes from the command line.
@@ -35,11 +42,15 @@ export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*
 
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
-.PHONY: synth floorplan place shift-report
+.PHONY: synth floorplan place shift-report cts route final views
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 shift-report: $(BUILD_DIR)/reports/shift.txt
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.gds
+views: $(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(foreach corner,slow fast typical,$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
 # ORFS does not see a change of the design's config, so every run starts clean.
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(DESIGN)/config.mk \
@@ -57,6 +68,18 @@ $(BUILD_DIR)/sig/place: FORCE
 	@$(SIGNATURE) $@ $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/report.tcl
 $(BUILD_DIR)/sig/shift: FORCE
 	@$(SIGNATURE) $@ $(SHIFT_SDC_FILE) $(FLOW_DIR)/scripts/shift_report.tcl
+$(BUILD_DIR)/sig/cts: FORCE
+	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/cts.tcl \
+	  $(FLOW_DIR)/scripts/scan_enable.tcl $(FLOW_DIR)/scripts/report.tcl $(FLOW_DIR)/scripts/clock_report.tcl
+$(BUILD_DIR)/sig/route: FORCE
+	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/route.tcl \
+	  $(FLOW_DIR)/scripts/report.tcl $(FLOW_DIR)/scripts/clock_report.tcl
+$(BUILD_DIR)/sig/final: FORCE
+	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/final.tcl
+$(BUILD_DIR)/sig/gds: FORCE
+	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/gds_vias.py
+$(BUILD_DIR)/sig/views: FORCE
+	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/clock_report.tcl
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/sig/synth
 	mkdir -p $(BUILD_DIR)/logs
@@ -74,3 +97,49 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/sig/place
 
 $(BUILD_DIR)/reports/shift.txt: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/sig/shift
 	$(OPENROAD) $(FLOW_DIR)/scripts/shift_report.tcl > $(BUILD_DIR)/logs/3_shift_report.log 2>&1
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/sig/cts
+	$(OPENROAD_WIDE) $(FLOW_DIR)/scripts/cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/sig/route
+	$(OPENROAD_WIDE) $(FLOW_DIR)/scripts/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/sig/final
+	$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1
+
+# GDS
+# KLayout finds the LEFs in the .lyt relative to the DEF's folder, and drops
+# the signal vias with only a warning when that is wrong, so the .lyt is
+# written for the build folder and the stream is checked for them.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/sig/gds
+	mkdir -p $(BUILD_DIR)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/objects/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(BUILD_DIR)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd tech_file=$(BUILD_DIR)/objects/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_vias.py $(BUILD_DIR)/6_final.def $@.tmp \
+	  > $(BUILD_DIR)/reports/6_gds_vias.txt
+	mv $@.tmp $@
+
+# tile abstract
+# One session a corner, since with several loaded the fast view takes the
+# slow clock-to-output. The slow session also writes the LEF.
+$(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(ABSTRACT_DIR)/$(DESIGN_NAME)_slow.lib &: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/sig/views
+	mkdir -p $(ABSTRACT_DIR)
+	VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl > $(BUILD_DIR)/logs/7_views_slow.log 2>&1
+
+$(ABSTRACT_DIR)/$(DESIGN_NAME)_fast.lib $(ABSTRACT_DIR)/$(DESIGN_NAME)_typical.lib: $(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: \
+    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/sig/views
+	mkdir -p $(ABSTRACT_DIR)
+	VIEW_CORNER=$* $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl > $(BUILD_DIR)/logs/7_views_$*.log 2>&1
+
+# early views for the top's clock tree, one session a corner
+export EARLY_VIEW_DIR = $(BUILD_DIR)/abstract_cts
+.PHONY: early-views
+early-views: $(foreach corner,slow fast,$(EARLY_VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
+$(EARLY_VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/scripts/cts_views.tcl
+	mkdir -p $(EARLY_VIEW_DIR)
+	VIEW_CORNER=$* $(OPENROAD) $(FLOW_DIR)/scripts/cts_views.tcl > $(BUILD_DIR)/logs/4_views_$*.log 2>&1

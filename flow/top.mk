@@ -3,6 +3,7 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 DESIGN = shr_top
 include $(FLOW_DIR)/$(DESIGN)/config.mk
 include $(FLOW_DIR)/$(DESIGN)/layout.mk
+include $(FLOW_DIR)/$(DESIGN)/backend.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR
@@ -10,6 +11,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN)
 
 OPENROAD = openroad -exit -no_init -threads 4
+OPENROAD_WIDE = openroad -exit -no_init -threads 8
 # pictures need the GUI, here offscreen
 OPENROAD_GUI = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui
 
@@ -26,8 +28,8 @@ CELL_LIBS_fast = $(call asap7_libs,FF)
 CELL_LIBS_typical = $(call asap7_libs,TT)
 
 # The memories have one typical view, read at both corners.
-export SLOW_LIB_FILES = $(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)
-export FAST_LIB_FILES = $(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)
+export SLOW_LIB_FILES = $(CELL_LIBS_slow) $(PLACE_VIEW_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS_fast) $(PLACE_VIEW_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
 FLAVOUR = $(firstword $(ASAP7_USE_VT:%VT=%))
@@ -43,49 +45,58 @@ export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(DESIGN)/config.mk \
   WORK_HOME=$(BUILD_DIR)/orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+PLACE_VIEWS = $(PLACE_VIEW_DIR)/shr_tile.lef $(PLACE_VIEW_DIR)/shr_tile_slow.lib $(PLACE_VIEW_DIR)/shr_tile_fast.lib
 TILE_VIEWS = $(ABSTRACT_DIR)/shr_tile.lef $(ABSTRACT_DIR)/shr_tile_slow.lib $(ABSTRACT_DIR)/shr_tile_fast.lib
 
-.PHONY: abstract synth floorplan place congestion shift-report check
-abstract: $(TILE_VIEWS) $(ABSTRACT_DIR)/shr_tile_typical.lib
+.PHONY: abstract views synth floorplan place congestion shift-report check cts route final
+abstract: $(PLACE_VIEWS) $(PLACE_VIEW_DIR)/shr_tile_typical.lib
+views: $(TILE_VIEWS) $(ABSTRACT_DIR)/shr_tile_typical.lib
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 congestion: $(BUILD_DIR)/3_congestion.png
 shift-report: $(BUILD_DIR)/reports/shift.txt
 check: $(BUILD_DIR)/reports/check_floorplan.txt
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.gds
 
-# tile abstract
-# The views are written from a copy of the tile's placed database, so that
-# both corners and the LEF see the same one while the tile is rebuilt.
-# One session a corner, since a session with both gives the fast view the
-# slow clock-to-output. The slow session also writes the LEF.
-export ABSTRACT_SOURCE = $(ABSTRACT_DIR)/shr_tile_3_place.odb
+# placed tile's views
+# Written from a copy of the tile's placed database, one session a corner,
+# since a session with both gives the fast view the slow clock-to-output. The
+# slow session also writes the LEF.
+export ABSTRACT_SOURCE = $(PLACE_VIEW_DIR)/shr_tile_3_place.odb
 
 $(ABSTRACT_SOURCE): $(TILE_BUILD_DIR)/3_place.odb
-	mkdir -p $(ABSTRACT_DIR)
+	mkdir -p $(PLACE_VIEW_DIR)
 	cp $< $@
 
-$(ABSTRACT_DIR)/shr_tile.lef $(ABSTRACT_DIR)/shr_tile_slow.lib &: $(ABSTRACT_SOURCE) $(TILE_SDC_FILE) \
+$(PLACE_VIEW_DIR)/shr_tile.lef $(PLACE_VIEW_DIR)/shr_tile_slow.lib &: $(ABSTRACT_SOURCE) $(TILE_SDC_FILE) \
     $(FLOW_DIR)/scripts/abstract.tcl
 	mkdir -p $(BUILD_DIR)/logs
-	ABSTRACT_CORNER=slow ABSTRACT_LIB_FILES="$(CELL_LIBS_slow)" \
+	ABSTRACT_DIR=$(PLACE_VIEW_DIR) ABSTRACT_CORNER=slow ABSTRACT_LIB_FILES="$(CELL_LIBS_slow)" \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl > $(BUILD_DIR)/logs/0_abstract_slow.log 2>&1
 
-$(ABSTRACT_DIR)/shr_tile_fast.lib: $(ABSTRACT_SOURCE) $(TILE_SDC_FILE) $(FLOW_DIR)/scripts/abstract.tcl
+$(PLACE_VIEW_DIR)/shr_tile_fast.lib $(PLACE_VIEW_DIR)/shr_tile_typical.lib: $(PLACE_VIEW_DIR)/shr_tile_%.lib: \
+    $(ABSTRACT_SOURCE) $(TILE_SDC_FILE) $(FLOW_DIR)/scripts/abstract.tcl
 	mkdir -p $(BUILD_DIR)/logs
-	ABSTRACT_CORNER=fast ABSTRACT_LIB_FILES="$(CELL_LIBS_fast)" \
-	  $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl > $(BUILD_DIR)/logs/0_abstract_fast.log 2>&1
+	ABSTRACT_DIR=$(PLACE_VIEW_DIR) ABSTRACT_CORNER=$* ABSTRACT_LIB_FILES="$(CELL_LIBS_$*)" \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl > $(BUILD_DIR)/logs/0_abstract_$*.log 2>&1
 
-# the typical view serves only sign-off's typical corner
-$(ABSTRACT_DIR)/shr_tile_typical.lib: $(ABSTRACT_SOURCE) $(TILE_SDC_FILE) $(FLOW_DIR)/scripts/abstract.tcl
-	mkdir -p $(ABSTRACT_DIR) $(BUILD_DIR)/logs
-	ABSTRACT_CORNER=typical ABSTRACT_LIB_FILES="$(CELL_LIBS_typical)" \
-	  $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl > $(BUILD_DIR)/logs/0_abstract_typical.log 2>&1
+# routed tile's views
+# The tile's own flow writes the views from its routed database, one session
+# a corner. It is entered every time and rewrites them only when the tile
+# changes. Its environment starts empty, since this file exports the top's
+# settings (ABC_AREA, ADDITIONAL_LIBS) under the names that the tile reads.
+.PHONY: FORCE
+$(TILE_VIEWS) $(ABSTRACT_DIR)/shr_tile_typical.lib &: FORCE
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$$PYTHON_EXE" \
+	  $(MAKE) -f $(FLOW_DIR)/common.mk DESIGN=shr_tile BUILD_DIR=$(TILE_BUILD_DIR) views
 
 # synthesis
 # Only the tile's ports matter here, so a new abstract does not start it again.
 $(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/config.mk \
-                        | $(ABSTRACT_DIR)/shr_tile.lef $(ABSTRACT_DIR)/shr_tile_slow.lib
+                        | $(PLACE_VIEW_DIR)/shr_tile.lef $(PLACE_VIEW_DIR)/shr_tile_slow.lib
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(ORFS) clean_synth > $(BUILD_DIR)/logs/1_synth.log 2>&1
 	$(ORFS) synth >> $(BUILD_DIR)/logs/1_synth.log 2>&1
@@ -93,7 +104,7 @@ $(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/confi
 	cp $(BUILD_DIR)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(BUILD_DIR)/1_synth_stat.txt
 
 # floorplan, scan flops and power grid
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/layout.mk $(TILE_VIEWS) \
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/layout.mk $(PLACE_VIEWS) \
                               $(FLOW_DIR)/scripts/top_floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(OPENROAD) $(FLOW_DIR)/scripts/top_floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1
@@ -112,4 +123,48 @@ $(BUILD_DIR)/reports/shift.txt: $(BUILD_DIR)/3_place.odb $(SHIFT_SDC_FILE) $(FLO
 
 $(BUILD_DIR)/reports/check_floorplan.txt: $(BUILD_DIR)/3_place.odb $(PROJECT_ROOT)/scripts/check_floorplan.py
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(DESIGN) $< > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# clock tree, hold repair
+# The tree is built against the tile's views from its own clock tree stage,
+# so that it can start before the tile is routed.
+EARLY_VIEW_DIR = $(TILE_BUILD_DIR)/abstract_cts
+EARLY_VIEWS = $(EARLY_VIEW_DIR)/shr_tile_slow.lib $(EARLY_VIEW_DIR)/shr_tile_fast.lib
+$(EARLY_VIEWS) &:
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" \
+	  $(MAKE) -f $(FLOW_DIR)/common.mk DESIGN=shr_tile BUILD_DIR=$(TILE_BUILD_DIR) early-views
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(EARLY_VIEWS) $(FLOW_DIR)/$(DESIGN)/backend.mk \
+                        $(FLOW_DIR)/scripts/top_cts.tcl $(FLOW_DIR)/scripts/report.tcl $(FLOW_DIR)/scripts/clock_report.tcl
+	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(EARLY_VIEW_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
+	FAST_LIB_FILES="$(CELL_LIBS_fast) $(EARLY_VIEW_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
+	  $(OPENROAD_WIDE) $(FLOW_DIR)/scripts/top_cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1
+
+# global route, repair, antennas, detailed route
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(TILE_VIEWS) $(FLOW_DIR)/$(DESIGN)/backend.mk \
+                          $(FLOW_DIR)/scripts/top_route.tcl
+	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
+	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
+	  $(OPENROAD_WIDE) $(FLOW_DIR)/scripts/top_route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1
+
+# fill, netlist and parasitics
+export FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(FLAVOUR))
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/scripts/final.tcl
+	$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1
+
+# GDS
+# The memories have no layout of their own, so their cells stay empty.
+GDS_FILES = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds) \
+            $(TILE_BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(TILE_BUILD_DIR)/6_final.gds
+	mkdir -p $(BUILD_DIR)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/objects/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd tech_file=$(BUILD_DIR)/objects/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_vias.py $(BUILD_DIR)/6_final.def $@.tmp \
+	  > $(BUILD_DIR)/reports/6_gds_vias.txt
 	mv $@.tmp $@

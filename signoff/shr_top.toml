@@ -2,6 +2,11 @@ include = "signoff/shr_top.limits.toml"
 design = "designs/shr_top.json"
 patience = 4
 
+# The tile's views from its routed database; CI's early run, which has only
+# the placed tile, reads those written from the placement.
+[vars]
+views = "abstract"
+
 [files]
 synth = "build/shr_top/1_synth.v"
 odb = "build/shr_top/6_final.odb"
@@ -25,9 +30,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "shr_tile"
-lef = "build/shr_tile/abstract/shr_tile.lef"
+lef = "build/shr_tile/$views/shr_tile.lef"
 gds = "build/shr_tile/6_final.gds"
-lib = { slow = "build/shr_tile/abstract/shr_tile_slow.lib", typical = "build/shr_tile/abstract/shr_tile_typical.lib", fast = "build/shr_tile/abstract/shr_tile_fast.lib" }
+lib = { slow = "build/shr_tile/$views/shr_tile_slow.lib", typical = "build/shr_tile/$views/shr_tile_typical.lib", fast = "build/shr_tile/$views/shr_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

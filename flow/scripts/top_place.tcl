@@ -14,9 +14,88 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# global placement
+# synthesis buffers
 remove_buffers
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# broadcast column buffers
+# A broadcast net drives the same pin of all eight tiles. Left to the
+# resizer, it is split into a tree for each tile row, and each tree runs the
+# length of the spine, so the spine carries every broadcast bit twice. Each
+# net instead gets one buffer for each tile column, between the column's
+# two pins, and only the net to those four buffers runs along the spine.
+set candidates {}
+foreach net [$block getNets] {
+    set columns [dict create]
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {![regexp {^g_tile\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> tile]} {
+            incr others
+            continue
+        }
+        dict lappend columns [expr {$tile / 2}] $iterm
+    }
+    if {!$others && [dict size $columns] > 1 && ![llength [$net getBTerms]]} {
+        lappend candidates $net $columns
+    }
+}
+
+set master [[ord::get_db] findMaster $::env(COLUMN_BUFFER)]
+set count 0
+foreach {net columns} $candidates {
+    dict for {column iterms} $columns {
+        # between the north tile's south edge and the south tile's north edge
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {$y + ([[$iterm getInst] getOrient] eq "R0" ? [$box yMin] : [$box yMax])}]
+        }
+        incr count
+        set buffer [odb::dbInst_create $block $master column_buffer_$count]
+        set output [odb::dbNet_create $block column_net_$count]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        $buffer setPlacementStatus PLACED
+        $output setDoNotTouch 1
+    }
+}
+set column_nets [expr {[llength $candidates] / 2}]
+utl::info FLW 225 "$column_nets broadcast nets get a buffer for each tile column, $count buffers"
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# sample registers to their pins
+# The placer pulls the sample input registers towards the feeder and the
+# spine, far from their 768 pins, and the paths from the pins then miss
+# setup. A region fence for them made the placer diverge (GPL-0305), so each
+# register whose D comes straight from a port is moved beside that port's
+# pin, and legalization finds it a site there.
+set core [$block getCoreArea]
+set column [expr {[$core xMin] + round($::env(SAMPLE_COLUMN) * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match {u_sample_in.*} [$inst getName]] || [[$inst getMaster] findMTerm SI] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+        continue
+    }
+    set pin [[lindex [$net getBTerms] 0] getBBox]
+    $inst setLocation $column [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    incr moved
+}
+utl::info FLW 224 "$moved sample input registers moved beside their pins"
 
 # scan chains
 # Flops are found by their SI pin and sorted into clock domains by the port

@@ -5,10 +5,14 @@ export PLATFORM = asap7
 
 # hardened tile and memories
 export TILE_BUILD_DIR = $(PROJECT_ROOT)/build/shr_tile
+# The tile's views come in three sets: from its placement for synthesis,
+# floorplan and placement, from its clock tree stage for the top's tree, and
+# from its routed database for routing and sign-off.
+export PLACE_VIEW_DIR = $(TILE_BUILD_DIR)/abstract_place
 export ABSTRACT_DIR = $(TILE_BUILD_DIR)/abstract
 export TILE_SDC_FILE = $(PROJECT_ROOT)/flow/constraints/shr_tile_func.sdc
 MEMORIES = fakeram7_64x256 fakeregfile_128x64
-export MACRO_LEFS = $(ABSTRACT_DIR)/shr_tile.lef $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export MACRO_LEFS = $(PLACE_VIEW_DIR)/shr_tile.lef $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 export MEMORY_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 
 # synthesis
@@ -24,7 +28,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 0
 export ADDITIONAL_LEFS = $(MACRO_LEFS)
-export ADDITIONAL_LIBS = $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)
+export ADDITIONAL_LIBS = $(PLACE_VIEW_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1

@@ -30,5 +30,13 @@ export SCAN_CHAINS = 48
 export SCAN_MAX_LENGTH = 300
 
 # place
+# Each broadcast buffer drives the two tile pins of its column, about 48 um
+# away on either side of the spine.
+export COLUMN_BUFFER = BUFx4f_ASAP7_75t_R
+# Sample input registers stand in a column this far from the core's west edge.
+export SAMPLE_COLUMN = 2.7
 export PLACE_DENSITY = 0.60
+
+# congestion
+export CONGESTION_ITERATIONS = 3
 export MAX_FANOUT = 24

@@ -1,0 +1,68 @@
+Top spine congestion
+====================
+
+The top's first global route (top-c) overflowed over the whole spine, 217,304 in total, on M2, M4 and M6. The tiles block M1 to M6, so every east-west net must pass through the 95 um spine, and the plan counted about 2,000 such nets at its middle. A count of the nets whose pins straddle a vertical cut through the placed design gave about 4,400 at the middle of the spine.
+
+Two causes were found, one after the other.
+
+Window order and broadcast copies
+---------------------------------
+
+In top-c the window was assembled in window order: a 4:1 multiplexer per window bit chose among the four bank words by the window base, so every bank word crossed the spine to the multiplexers, and two broadcast copies (one for each tile row) then carried each of the 1,024 window bits back along the spine. The window now goes out in map order (Specification, "Memories"), which turns the assembly into wiring, and one broadcast copy serves all eight tiles. Each tile finds a texel at the low three bits of its map coordinates and no longer needs the window base. The benches pass unchanged in their results (tile bench at F = 3, 4 and 5, four-state run, the ten top runs), and the top's own synthesized count fell from 52,576 to 46,620 cells.
+
+The next placement (top-d) met timing at placement but had as many east-west nets as before::
+
+    cut at x = 260 um:  4,226 nets, of them 2,203 buffered nets from a repeater to tile pins
+
+Resizer trees
+-------------
+
+A broadcast net drives the same pin of all eight tiles, two to a column. The resizer had split each of these nets into one tree for each tile row, and each tree ran the length of the spine, so the spine still carried every broadcast bit twice. The placement stage now gives each of the 1,082 broadcast nets one buffer for each tile column, placed between the column's two pins, with the buffer's output net kept from the resizer. Only the net to the four column buffers runs along the spine. The placer's routability mode, which had spent about half an hour in 50 reverts without reaching its target, was turned off, so that congestion is judged at global route.
+
+Results
+-------
+
+The map-order change alone made it worse. The global route of top-d (``make -f flow/top.mk congestion``, ten rip-up rounds, 64 minutes) read::
+
+    M2             1739818       1217040           69.95%            88 /  3 / 283743
+    M4             1722492        789698           45.85%            122 /  3 / 184376
+    Total         10049082       4219230           41.99%            249 / 27 / 559212
+
+With the column buffers (top-e), the total routing demand fell by 27% and the placed wire length by 23%, and three rip-up rounds (5 minutes) read::
+
+    M2             1738385        588235           33.84%            10 /  2 / 47439
+    M4             1722492        513888           29.83%             9 /  2 / 36028
+    M6             1277300        431601           33.79%            10 /  2 / 24033
+    Total         10047649       3062065           30.48%            37 / 35 / 143348
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS at SS
+     - Hold at FF, ideal clocks
+     - Placed wire length
+     - Global route overflow
+   * - top-c
+     - window order, two copies
+     - -20.5 ps
+     - -16.2 ps
+     -
+     - 217,304 (10 rounds)
+   * - top-d
+     - map order, one copy
+     - -6.7 ps
+     - -12.4 ps
+     - 1.97 m
+     - 559,212 (10 rounds)
+   * - top-e
+     - column buffers, no routability mode
+     - -6.9 ps
+     - -14.4 ps
+     - 1.52 m
+     - 143,348 (3 rounds)
+
+The count of nets across a cut was a poor guide: at the spine's middle about 3,100 of the 3,900 nets that straddle the cut span less than 100 um, and only about 750 span more. The overflow left in top-e is local. The congestion map (``runs/top_congestion_e.png``, against ``runs/top_congestion_d.png``) shows the band of the spine between the macro row and the south tiles saturated, the band above the macros much less so, and the end zones clear. Its cause was not found in this session. The south tiles are mirrored (MX), and their pins, the pin gaps of the bank pairs and the power straps in that band are the first things to read.
+
+What was not run: no detailed route was tried on either placement, since both overflow. The top's clock tree script was run once on top-d, up to the point where it hangs the memory clock pins on the register tree, where it stopped on a script error that was then fixed. It has not been run to the end.
