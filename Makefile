@@ -72,6 +72,16 @@ early: tile-place top-synth
 	$(SIGNOFF) signoff/shr_tile.toml --early build/shr_tile/3_place.odb --out build/signoff/early_tile
 	$(SIGNOFF) signoff/shr_top.toml --early build/shr_top/1_synth.v -D views=abstract_place --out build/signoff/early_top
 
+# every level to GDS, sign-off of each and the project's own checks; hours
+signoff:
+	$(TILE_FLOW) final views
+	$(SIGNOFF) signoff/shr_tile.toml --out build/signoff/shr_tile
+	python3 scripts/check_floorplan.py shr_tile build/shr_tile/6_final.odb
+	$(TOP_FLOW) final
+	$(SIGNOFF) signoff/shr_top.toml --out build/signoff/shr_top
+	python3 scripts/check_floorplan.py shr_top build/shr_top/6_final.odb
+	$(MAKE) scan-shift flat-timing
+
 # the CI run
 test: check-cases
 	$(MAKE) -j 3 bench-top tile-bench xcheck tile-place

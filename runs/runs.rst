@@ -87,6 +87,51 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 217,304
      -
      - 9,317 um2 of own cells, 59,976 cells, die 501.1 x 250.6 um
+   * - tile-f
+     - shr_tile
+     - placement
+     - -0.0095
+     - -1.183
+     - 0.0048
+     -
+     -
+     - 3,037.8 um2, 57.6%, 21,339 cells, SLVT 9.7%
+   * - tile-f
+     - shr_tile
+     - clock tree
+     - +0.0062
+     - 0
+     - 0.0076
+     -
+     -
+     - insertion 200 to 261 ps at SS
+   * - tile-f
+     - shr_tile
+     - global route
+     - +0.0001
+     - 0
+     - 0.0094
+     - 0
+     -
+     -
+   * - top-d
+     - shr_top
+     - global route
+     - -0.0067
+     - -0.014
+     - -0.0124
+     - 559,212
+     -
+     - 46,620 cells (synthesis), 55,556 own cells placed, die 493.6 x 246.8 um
+   * - top-e
+     - shr_top
+     - global route
+     - -0.0069
+     - -0.019
+     - -0.0144
+     - 143,348 (3 rounds)
+     -
+     - 58,446 own cells placed, 8,948.6 um2
 
 The records below give the cause and the fix of each.
 
@@ -95,4 +140,5 @@ The records below give the cause and the fix of each.
    tile-placement
    top-placement
    top-size
+   top-spine
    bench
