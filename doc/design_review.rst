@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it, and a second set of cases was read from the plan later. Each finding below was worked through as a concrete case. The table gives the fix that went into the specification and the test or run that covers it. Test names are the runs of the top-level testbench (``+test=NAME``), the tile bench (``scripts/run_tile_bench.sh``) and the protocol models (``make model``).
+The plan was reviewed against the requirements before design work, and a second set of cases was read from the plan later. Each finding below was worked through as a concrete case. The table gives the fix that went into the specification and the test or run that covers it. Test names are the runs of the top-level testbench (``+test=NAME``), the tile bench (``scripts/run_tile_bench.sh``) and the protocol models (``make model``).
 
 First review
 ------------
@@ -75,6 +75,8 @@ First review
      - medium
      - Spine of about 95 um, outline about 470 x 235 um, still 2:1.
      - Global route congestion map of the top.
+
+The covering run of R12 still fails. The first placed top overflowed by 217,304 in global route, because the window was assembled in window order and sent out in two copies, and because the resizer split each broadcast net into one tree for each tile row. The window now goes out in map order from one register, and each broadcast net has a buffer for each tile column. The overflow of the latest placement is 143,348 after three rip-up rounds, concentrated in the band of the spine between the macro row and the south tiles.
 
 Second review
 -------------

@@ -12,6 +12,8 @@ export BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN)
 
 OPENROAD = openroad -exit -no_init -threads 4
 OPENROAD_WIDE = openroad -exit -no_init -threads 8
+# detailed routing has the machine to itself
+OPENROAD_ROUTE = openroad -exit -no_init -threads 14
 
 # libraries and views
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -30,7 +32,9 @@ FLAVOUR = $(firstword $(ASAP7_USE_VT:%VT=%))
 export TAP_CELL = TAPCELL_ASAP7_75t_$(FLAVOUR)
 export TIE_PINS = TIELOx1_ASAP7_75t_$(FLAVOUR)/L TIEHIx1_ASAP7_75t_$(FLAVOUR)/H
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(FLAVOUR))
+# The filler placer matches each gap to its neighbours' implant, so every
+# flavour needs its own fill.
+export FILL_CELLS = $(foreach vt,$(ASAP7_USE_VT:%VT=%),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 GDS_FILES = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
 export ABSTRACT_DIR = $(BUILD_DIR)/abstract
 
@@ -102,7 +106,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/sig/cts
 	$(OPENROAD_WIDE) $(FLOW_DIR)/scripts/cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/sig/route
-	$(OPENROAD_WIDE) $(FLOW_DIR)/scripts/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1
+	$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/sig/final
 	$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1
@@ -117,12 +121,12 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/sig/gds
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/objects/klayout.lyt \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(BUILD_DIR)
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/6_final.def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/6_final.tmp.gds \
 	  -rd tech_file=$(BUILD_DIR)/objects/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1
-	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_vias.py $(BUILD_DIR)/6_final.def $@.tmp \
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_vias.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.tmp.gds \
 	  > $(BUILD_DIR)/reports/6_gds_vias.txt
-	mv $@.tmp $@
+	mv $(BUILD_DIR)/6_final.tmp.gds $@
 
 # tile abstract
 # One session a corner, since with several loaded the fast view takes the

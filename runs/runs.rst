@@ -141,4 +141,5 @@ The records below give the cause and the fix of each.
    top-placement
    top-size
    top-spine
+   top-clock
    bench

@@ -65,4 +65,4 @@ With the column buffers (top-e), the total routing demand fell by 27% and the pl
 
 The count of nets across a cut was a poor guide: at the spine's middle about 3,100 of the 3,900 nets that straddle the cut span less than 100 um, and only about 750 span more. The overflow left in top-e is local. The congestion map (``runs/top_congestion_e.png``, against ``runs/top_congestion_d.png``) shows the band of the spine between the macro row and the south tiles saturated, the band above the macros much less so, and the end zones clear. Its cause was not found in this session. The south tiles are mirrored (MX), and their pins, the pin gaps of the bank pairs and the power straps in that band are the first things to read.
 
-What was not run: no detailed route was tried on either placement, since both overflow. The top's clock tree script was run once on top-d, up to the point where it hangs the memory clock pins on the register tree, where it stopped on a script error that was then fixed. It has not been run to the end.
+What was not run: no detailed route was tried on either placement, since both overflow. The top's clock tree stage was tried on top-e and stopped (``runs/top-clock.rst``).

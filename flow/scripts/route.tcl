@@ -52,8 +52,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Legalizing the hold buffers cost 18 ps of setup on the dev tile, won back
-# by a second pass.
+# Legalizing and routing the hold buffers costs setup again (18 ps on a
+# placement of this tile), which a second pass wins back.
 estimate_parasitics -global_routing
 repair_timing -setup
 global_route -start_incremental
@@ -70,7 +70,9 @@ set report_name 5_grt
 source $::env(FLOW_DIR)/scripts/report.tcl
 
 # detailed route
-detailed_route -output_drc $::env(BUILD_DIR)/reports/5_route_drc.rpt -verbose 1
+# The first pass stops after a set number of rounds and counts what is left.
+detailed_route -output_drc $::env(BUILD_DIR)/reports/5_route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_ROUNDS)
 
 # Written before extraction, which drops the router's patches.
 write_db $::env(BUILD_DIR)/5_route.odb

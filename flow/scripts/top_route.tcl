@@ -81,7 +81,9 @@ set report_name 5_grt
 source $::env(FLOW_DIR)/scripts/report.tcl
 
 # detailed route
-detailed_route -output_drc $::env(BUILD_DIR)/reports/5_route_drc.rpt -verbose 1
+# The first pass stops after a set number of rounds and counts what is left.
+detailed_route -output_drc $::env(BUILD_DIR)/reports/5_route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_ROUNDS)
 
 # Written before extraction, which drops the router's patches.
 write_db $::env(BUILD_DIR)/5_route.odb

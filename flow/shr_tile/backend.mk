@@ -13,3 +13,6 @@ export INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_R
 
 # routing
 export ROUTING_ADJUSTMENT = 0.15
+# On the tile, the router's violations fell from 10,230 to about 900 in nine
+# rounds, some 80 a round after the third, so the pass stops at round six.
+export DETAILED_ROUTE_ROUNDS = 6

@@ -11,5 +11,8 @@ export HOLD_BUFFERS = HB*xp67_ASAP7_75t_*
 # The spine is the only east-west passage, so detailed routing starts only
 # from a global route without overflow.
 export ROUTING_ADJUSTMENT = 0.15
+# On the tile, the router's violations fell from 10,230 to about 900 in nine
+# rounds, some 80 a round after the third, so the pass stops at round six.
+export DETAILED_ROUTE_ROUNDS = 6
 export OVERFLOW_LIMIT = 0
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
