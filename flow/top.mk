@@ -162,9 +162,9 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(TILE_BUILD_DIR)/6_final.gds
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/objects/klayout.lyt \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD_DIR)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/6_final.def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(@:.gds=.tmp.gds) \
 	  -rd tech_file=$(BUILD_DIR)/objects/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1
-	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_vias.py $(BUILD_DIR)/6_final.def $@.tmp \
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_vias.py $(BUILD_DIR)/6_final.def $(@:.gds=.tmp.gds) \
 	  > $(BUILD_DIR)/reports/6_gds_vias.txt
-	mv $@.tmp $@
+	mv $(@:.gds=.tmp.gds) $@

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. WNS and TNS are setup at the SS corner with 5% OCV and 30 ps uncertainty, from the flow's own report at the stage reached, with ideal clocks before the clock tree. Hold is the worst hold slack at FF. Overflow and DRC count are blank for runs that did not reach global or detailed routing. Area is the placed cell area, or the synthesized cell count where the run ended at synthesis.
+Each row is a run that decided something. WNS and TNS are setup at the SS corner with 5% OCV and 30 ps uncertainty, from the flow's own report at the stage reached, with ideal clocks before the clock tree. Hold is the worst hold slack at FF. Overflow and DRC count are blank for runs that did not reach global or detailed routing; DRC is the router's own count. Area is the placed cell area, or the synthesized cell count where the run ended at synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +114,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 0
      -
      -
+   * - tile-g
+     - shr_tile
+     - detailed route, six rounds, GDS
+     - -0.0188
+     - -0.115
+     - 0.0035
+     - 0
+     - 1,030
+     - 61.2% without fill, 22,380 cells; clock 194 to 262 ps at SS, spread 68 ps
    * - top-d
      - shr_top
      - global route
@@ -138,6 +147,7 @@ The records below give the cause and the fix of each.
 .. toctree::
 
    tile-placement
+   tile-route
    top-placement
    top-size
    top-spine

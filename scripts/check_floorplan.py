@@ -95,8 +95,10 @@ def check_utilization(block, target, settings):
     if goal is None:
         goal = float(settings["CORE_UTILIZATION"])
     core = block.getCoreArea()
+    # fill and decap cells, added after routing, are not logic
     cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
-                for inst in block.getInsts() if inst.isPlaced())
+                for inst in block.getInsts()
+                if inst.isPlaced() and not re.match(r"(FILLER|DECAP)", inst.getMaster().getName()))
     unplaced = sum(1 for inst in block.getInsts() if not inst.isPlaced())
     value = 100.0 * cells / (core.dx() * core.dy())
     text = f"{value:.1f}% of the core, target {goal:g} +- {tolerance:g}"

@@ -28,6 +28,12 @@ write_verilog -remove_cells $physical_only $::env(BUILD_DIR)/6_final.v
 # the same extraction under its own name.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# write_spef reports a failed extraction only as a note.
 foreach corner {slow fast typical} {
-    write_spef $::env(BUILD_DIR)/6_final_$corner.spef
+    set spef $::env(BUILD_DIR)/6_final_$corner.spef
+    file delete $spef
+    write_spef $spef
+    if {![file exists $spef]} {
+        utl::error FLW 160 "no parasitics written to $spef"
+    }
 }
