@@ -93,4 +93,6 @@ Known weaknesses
 * A duplicate ray return that arrives after its slot was reallocated with the same lane rayed is merged and cannot be told from a real one. The ray unit must return each request once.
 * The bench's slot-reuse path (a slot reused while its old group waits in the retire output) was never exercised.
 * Configuration writes during traffic are specified as free in order and are not checked against the model.
-* No gate-level simulation, scan shift simulation or flat timing has been run yet.
+* The testbench requires ``scan_out`` to stay low, which holds in the RTL but not in a netlist with stitched chains, so every run of the tile's final netlist fails there (sign-off run of the routed tile). The synthesized netlists of both levels pass all runs.
+* Three mutants survive at the tile level: two bits of the excess sum in the classify stage, and ``rst`` stuck at 0 in the ``last_q`` pipeline.
+* The scan shift simulation has run on the routed tile and on an earlier placed top, and flat timing has not run, since the top is not routed.

@@ -148,6 +148,7 @@ The records below give the cause and the fix of each.
 
    tile-placement
    tile-route
+   signoff
    top-placement
    top-size
    top-spine
