@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Global route congestion of the placed top, 494 x 247 um: eight tiles in two rows around the spine of map macros](runs/top_congestion_e.png)
 
-**Status: not signed off.** RTL is frozen at commit `e6cce87` (see below). The first full pass reached the routed tile with its GDS, views and sign-off run, and the placed top. The top does not route yet: its global route still overflows (143,348 after three rip-up rounds, run top-e), so it has no routed database, GDS or extracted timing, and every layout and timing check of its sign-off run errors for want of them. Figures below come from the runs named in the table, recorded in `runs/`, with the flow and scripts of the last commit on main, which has the README.
+**Status: not signed off.** RTL is frozen at commit `e6cce87` (see below). The first full pass reached the routed tile with its GDS, views and sign-off run, and the placed top. The top does not route yet: its global route still overflows (143,348 after three rip-up rounds, run top-e), so it has no routed database, GDS or extracted timing, and every layout and timing check of its sign-off run errors for want of them. Figures below come from the runs named in the table and recorded in `runs/`: the top's placement and global route (top-e) from the flow of commit `7cf9820`, the routed tile (tile-g) and both sign-off runs from that of commit `1f5fabd`. CI (`make test`) was last seen green on commit `0cdf0db`, in about 15 minutes.
 
 ## RTL freeze
 
