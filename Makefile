@@ -7,7 +7,7 @@ SIGNOFF = signoff run -j $(JOBS)
 
 .PHONY: all test cases check-cases model bench-top bench-tile tile-bench xcheck \
         tile-place top-synth top-place floorplan-check early scan-shift scan-shift-selftest \
-        flat-timing
+        flat-timing \
         signoff clean
 
 all: test
