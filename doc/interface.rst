@@ -312,7 +312,7 @@ Requests that meet
 Reset behaviour
 ---------------
 
-A core reset (``rst_n`` low for at least two ``clk`` cycles) clears the sample input, the feeder, both map buffer valid bits and the fill counter, every tile's valid bits (through the tile's ``rst`` pin), the collector, the reorder buffer, the ray queue, the retire output and the configuration registers. While it is asserted, ``smp_ready``, ``fill_ready``, ``ray_req_valid`` and ``ret_valid`` are low, and ray returns are dropped. It does not touch the ``cfg_clk`` front end. Map contents and datapath registers are not cleared.
+A core reset (``rst_n`` low for at least two ``clk`` cycles) clears the sample input, the feeder, both map buffer valid bits and the fill counter, every tile's valid bits (through the tile's ``rst`` pin), the collector, the reorder buffer, the ray queue, the retire output and the configuration registers. The synchronized reset is asserted from the second ``clk`` edge at which ``rst_n`` is sampled low to the second edge at which it is sampled high. Throughout that time ``smp_ready``, ``fill_ready``, ``ray_req_valid`` and ``ret_valid`` are low, so nothing is taken or offered in the first two cycles after ``rst_n`` rises, and ray returns are dropped. It does not touch the ``cfg_clk`` front end. Map contents and datapath registers are not cleared.
 
 Work accepted before a core reset is lost, and nothing of it appears after the reset. After a core reset both producers start again: the fill at beat 0 of a map and the samples at group 0 of a screen tile, and the register contents must be written again. Rays issued before the reset are abandoned, and their returns are dropped by the 110-cycle hold-off.
 

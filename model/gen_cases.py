@@ -20,6 +20,7 @@ SEEDS = {"workload": 0x5348_1001, "edges": 0x5348_1002, "bursts": 0x5348_1003,
          "random": 0x5348_1004, "tile_f3": 0x5348_2003, "tile_f4": 0x5348_2004,
          "tile_f5": 0x5348_2005}
 TILE_VECTORS = 2000
+MARGIN_VECTORS = 128
 
 # 0, 0.25, 31.6 and 31.99 texels in 5.8, with their neighbours and the i0 steps
 EDGE_COORDS = (0, 1, 2, 63, 64, 65, 127, 128, 129, 255, 256, 257, 383, 384,
@@ -176,6 +177,32 @@ def extreme_plane(rng, style):
             row.append(texel)
         plane.append(row)
     return plane
+
+
+# blocks of close depths on an open background, whose sums are whole multiples of their size
+MARGIN_BLOCKS = ((1, 1), (2, 1), (1, 2), (2, 2), (4, 2), (2, 4), (4, 4), (3, 1), (1, 3), (3, 3))
+MARGIN_SPREAD = 48
+
+
+def margin_plane(rng, footprint):
+    plane = [[0xFFFF] * model.MAP_SIZE for _ in range(model.MAP_SIZE)]
+    sizes = [size for size in MARGIN_BLOCKS if max(size) <= footprint]
+    blocks = []
+    for index in range(16):
+        x = 8 * (index % 4) + 2
+        y = 8 * (index // 4) + 2
+        width, height = sizes[index % len(sizes)]
+        cells = [(x + a, y + b) for b in range(height) for a in range(width)]
+        if index == 15:
+            values = [0] * len(cells)
+        else:
+            mean = rng.randint(0x0100, 0xFE00)
+            values = [mean + rng.randint(-MARGIN_SPREAD, MARGIN_SPREAD) for _ in cells]
+            values[-1] -= sum(values) % len(cells)
+        for (cx, cy), value in zip(cells, values):
+            plane[cy][cx] = value
+        blocks.append((x, y, width, height, sum(values) // len(cells)))
+    return plane, blocks
 
 
 # lanes
@@ -410,6 +437,47 @@ def seen_at_ports(result, registers):
     return (result.cls, rayed, result.blocker if rayed else result.visibility)
 
 
+def margin_lane(rng, cascade, block, shadow_map, registers, footprint, past, tries=200):
+    # every tap of the block blocks and no other tap does, so the blocker average is the
+    # block's exact mean. the lane sits on the ambiguity margin (d16 - average = A - 1),
+    # or one step past it when past is set.
+    x, y, width, height, average = block
+    half = (footprint - 1) // 2
+    ambiguous_threshold = registers.ambiguous_threshold
+    d16 = average + ambiguous_threshold - 1 + int(past)
+    if not 0 <= d16 <= 0xFFFF:
+        return None
+
+    for _ in range(tries):
+        start_u = rng.randint(x + width - footprint, x)
+        start_v = rng.randint(y + height - footprint, y)
+        u = 256 * (start_u + half) + 128 + rng.randint(0, 255)
+        v = 256 * (start_v + half) + 128 + rng.randint(0, 255)
+        if not (0 <= u < 8192 and 0 <= v < 8192):
+            continue
+        sample = Sample(cascade, u, v, d16 << 8 | rng.randint(0, 255), rng.randint(-300, 300),
+                        rng.randint(-300, 300), rng.getrandbits(12))
+        result = model.filter_lane(sample, shadow_map, registers, footprint)
+        if (result.blockers == width * height and result.blocker == average
+                and (result.cls == model.CLASS_AMBIGUOUS) != past):
+            return sample
+    return None
+
+
+def margin_groups(rng, shadow_map, blocks, registers, footprint):
+    lanes = [margin_lane(rng, cascade, block, shadow_map, registers, footprint, past)
+             for past in (False, True) for cascade in range(model.CASCADES)
+             for block in blocks[cascade]]
+    require(None not in lanes, "no lane found on the ambiguity margin")
+    rng.shuffle(lanes)
+    return [lanes[k:k + model.LANES] for k in range(0, len(lanes), model.LANES)]
+
+
+def on_margin(sample, result, registers):
+    return (result.blockers > 0
+            and (sample.depth >> 8) - result.blocker == registers.ambiguous_threshold - 1)
+
+
 def boundary_lane(rng, sample, shadow_map, registers, footprint, tries=200):
     # the tap at column h of the first row sits within 8 LSBs of its compare boundary, and
     # no other tap does. the sign of the step follows bit 3 of the bias, so inverting that
@@ -612,6 +680,16 @@ def edges_case(rng, footprint):
         groups += special + body
         assert len(groups) == model.GROUPS_PER_SCREEN_TILE * (tile + 1)
 
+    # a short screen tile of lanes on the ambiguity margin and one step past it
+    planes = [margin_plane(rng, footprint) for _ in range(model.CASCADES)]
+    shadow_map = [plane for plane, _ in planes]
+    maps.append(shadow_map)
+    groups += [shared_window_group(rng, rng.randrange(model.CASCADES)),
+               diagonal_group(rng, rng.randrange(model.CASCADES), footprint)]
+    groups += [shared_window_group(rng, c) for c in range(model.CASCADES)]
+    groups += [diagonal_group(rng, c, footprint) for c in range(model.CASCADES)]
+    groups += margin_groups(rng, shadow_map, [blocks for _, blocks in planes], registers, footprint)
+
     return TopCase(maps, groups, writes)
 
 
@@ -710,8 +788,12 @@ def check_edges(case, result, footprint):
     for gradient in EDGE_GRADIENTS:
         require(sum(s.gx == gradient for s in lanes) >= 20
                 and sum(s.gy == gradient for s in lanes) >= 20, f"edges lack gradient {gradient}")
-    biases = model.registers_after(case.writes).bias
+    registers = model.registers_after(case.writes)
+    biases = registers.bias
     require(all(biases) and min(biases) < 0 < max(biases), "edges lack biases of both signs")
+
+    margin = sum(on_margin(s, r, registers) for s, r in zip(lanes, results))
+    require(margin >= 64, f"edges have {margin} lanes on the ambiguity margin")
 
 
 def check_bursts(result):
@@ -804,6 +886,28 @@ def tile_case(rng, footprint):
                                      ambiguous_threshold, footprint)
         vectors.append((sample, base_u, base_v, registers, shadow_map, result))
 
+    # blocker averages on the ambiguity margin and one step past it
+    planes = [margin_plane(rng, footprint) for _ in range(model.CASCADES)]
+    shadow_map = [plane for plane, _ in planes]
+    for index in range(MARGIN_VECTORS):
+        cascade = index % model.CASCADES
+        block = planes[cascade][1][index // model.CASCADES % 16]
+        past = index >= MARGIN_VECTORS // 2
+        while True:
+            bias = rng.randint(-0x2000, 0x2000)
+            registers = model.Registers(bias=[bias] * model.CASCADES,
+                                        lit_threshold=rng.getrandbits(12),
+                                        shadow_threshold=rng.getrandbits(12),
+                                        ambiguous_threshold=rng.randint(0x40, 0x400))
+            sample = margin_lane(rng, cascade, block, shadow_map, registers, footprint, past)
+            if sample is not None:
+                break
+        along_u, along_v = valid_bases(model.lane_footprint(sample, footprint))
+        result = model.filter_lane(sample, shadow_map, registers, footprint)
+        vectors.append((sample, rng.choice(along_u), rng.choice(along_v),
+                        (bias, registers.lit_threshold, registers.shadow_threshold,
+                         registers.ambiguous_threshold), shadow_map, result))
+
     return vectors
 
 
@@ -844,12 +948,14 @@ def main():
                     "rewrites\nidentical files.",
         epilog="cases:\n"
                "  workload  4 maps, 1024 groups of one beat, a ray in half of the groups\n"
-               "  edges     2 maps, 512 groups at the map edges and the depth, gradient\n"
+               "  edges     3 maps, 538 groups at the map edges and the depth, gradient\n"
                "            and visibility extremes, lanes at the compare boundary, groups\n"
-               "            that just miss one window, rays for classes 1 to 3\n"
+               "            that just miss one window, lanes on the ambiguity margin and\n"
+               "            one step past it, rays for classes 1 to 3\n"
                "  bursts    1 map, 256 groups of one beat, every lane rayed\n"
                "  random    2 maps, 512 groups of random samples, rays for classes 2 and 3\n"
-               "  tile_fN   2000 filter tile vectors for FOOTPRINT = N (3, 4, 5)\n\n"
+               "  tile_fN   2128 filter tile vectors for FOOTPRINT = N (3, 4, 5), the last\n"
+               "            128 on the ambiguity margin and one step past it\n\n"
                "The expected files of a written folder can be recomputed with\n"
                "  python3 model/shr_model.py --check tests/cases/*")
     parser.add_argument("cases", nargs="*", metavar="CASE",

@@ -38,8 +38,12 @@ module shr_fill
   logic              front_kept;
   logic              back_ready;
   logic              swap;
+  logic              fill_open;
 
   // beat queue
+  // the synchronized reset clears the ready register only at the end of its
+  // first cycle, so the reset also closes the port, which takes nothing then
+  assign fill_ready = fill_open & ~reset;
   assign accept = fill_valid & fill_ready;
   assign load = (count != 3'd0) & ~buffer_valid[~front_buffer] & (~write_valid | write_done);
   assign count_next = count + 3'(accept) - 3'(load);
@@ -49,12 +53,12 @@ module shr_fill
       count <= 3'd0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
-      fill_ready <= 1'b0;
+      fill_open <= 1'b0;
     end else begin
       count <= count_next;
       write_pointer <= write_pointer + 2'(accept);
       read_pointer <= read_pointer + 2'(load);
-      fill_ready <= count_next != 3'(DEPTH);
+      fill_open <= count_next != 3'(DEPTH);
     end
   end
 
@@ -63,7 +67,7 @@ module shr_fill
     logic              entry_clock;
     logic [FILL_W-1:0] value;
 
-    assign entry_load = fill_ready & (write_pointer == 2'(slot));
+    assign entry_load = fill_open & (write_pointer == 2'(slot));
 
     shr_clock_gate gate (
       .clk         (clk),

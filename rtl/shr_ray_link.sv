@@ -28,6 +28,7 @@ module shr_ray_link
 
   logic [HOLDOFF_W-1:0] holdoff_count;
   logic open;
+  logic request_loaded;
   logic spare_valid;
   logic [RAY_REQ_W-1:0] spare_data;
   logic take;
@@ -54,15 +55,18 @@ module shr_ray_link
   // is held goes to the spare.
   assign request_ready = open & ~spare_valid;
   assign take = request_valid & request_ready;
-  assign advance = ~ray_req_valid | ray_req_ready;
+  // the synchronized reset clears the valid register only at the end of its
+  // first cycle, so the reset also closes the port, which offers nothing then
+  assign ray_req_valid = request_loaded & ~reset;
+  assign advance = ~request_loaded | ray_req_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ray_req_valid <= 1'b0;
+      request_loaded <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       if (advance) begin
-        ray_req_valid <= spare_valid | take;
+        request_loaded <= spare_valid | take;
         spare_valid <= 1'b0;
       end else if (take) begin
         spare_valid <= 1'b1;

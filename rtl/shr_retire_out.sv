@@ -18,6 +18,7 @@ module shr_retire_out
 );
 
   logic spare_valid;
+  logic group_loaded;
   logic [RETIRE_W-1:0] spare_data;
   logic advance;
   logic take;
@@ -25,18 +26,21 @@ module shr_retire_out
   logic output_clock;
 
   assign group_ready = ~spare_valid;
-  assign advance = ~ret_valid | ret_ready;
+  // the synchronized reset clears the valid register only at the end of its
+  // first cycle, so the reset also closes the port, which offers nothing then
+  assign ret_valid = group_loaded & ~reset;
+  assign advance = ~group_loaded | ret_ready;
   assign take = group_valid & ~spare_valid;
 
   // valid bits
   always_ff @(posedge clk) begin
     if (reset) begin
-      ret_valid <= 1'b0;
+      group_loaded <= 1'b0;
       spare_valid <= 1'b0;
       output_blocked <= 1'b0;
     end else begin
       if (advance) begin
-        ret_valid <= spare_valid | take;
+        group_loaded <= spare_valid | take;
         spare_valid <= 1'b0;
       end else if (take) begin
         spare_valid <= 1'b1;

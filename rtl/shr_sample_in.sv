@@ -25,7 +25,11 @@ module shr_sample_in
   logic [1:0]                count;
   logic [1:0]                count_next;
   logic                      accept;
+  logic                      smp_open;
 
+  // the synchronized reset clears the ready register only at the end of its
+  // first cycle, so the reset also closes the port, which takes nothing then
+  assign smp_ready = smp_open & ~reset;
   assign accept = smp_valid & smp_ready;
   assign count_next = count + 2'(accept) - 2'(group_pop);
 
@@ -34,13 +38,13 @@ module shr_sample_in
       count <= 2'd0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      smp_ready <= 1'b0;
+      smp_open <= 1'b0;
       group_landed <= 1'b0;
     end else begin
       count <= count_next;
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ group_pop;
-      smp_ready <= count_next != 2'd2;
+      smp_open <= count_next != 2'd2;
       group_landed <= accept;
     end
   end
@@ -57,13 +61,13 @@ module shr_sample_in
     end
   end
 
-  // the free entry follows the port whenever smp_ready is high, so smp_valid never reaches a data enable
+  // the free entry follows the port whenever the ready register is set, so smp_valid never reaches a data enable
   for (genvar slot = 0; slot < 2; slot++) begin : g_entry
     logic                      load;
     logic                      clock;
     logic [LANES*SAMPLE_W-1:0] value;
 
-    assign load = smp_ready & (write_pointer == 1'(slot));
+    assign load = smp_open & (write_pointer == 1'(slot));
 
     shr_clock_gate gate (
       .clk         (clk),

@@ -8,6 +8,7 @@ module shr_top_tb;
   localparam int RAY_LATENCY_MIN = 60;
   localparam int RAY_LATENCY_MAX = 110;
   localparam int INITIAL_RESET_CYCLES = 40;
+  localparam int SCAN_PROBE_CYCLES = 304;
   localparam int RESET_GRACE = 4;
   localparam int INJECT_TIMEOUT = 3000;
   localparam int PROGRESS_LIMIT = 4000;
@@ -147,7 +148,7 @@ module shr_top_tb;
   int groups_touched = 0;
   int reset_low_edges = 0;
   int since_release = 0;
-  int reset_left = INITIAL_RESET_CYCLES;
+  int reset_left = SCAN_PROBE_CYCLES + INITIAL_RESET_CYCLES;
   int last_progress = 0;
   int smp_blocked = 0;
   int max_latency = 0;
@@ -169,6 +170,11 @@ module shr_top_tb;
   int          schedule_epoch [0:SCHEDULE-1];
   int          schedule_group [0:SCHEDULE-1];
 
+  // scan chains that a netlist has stitched, found by the probe at power-up
+  logic [175:0] scan_seen_low = '0;
+  logic [175:0] scan_seen_high = '0;
+  logic [175:0] scan_stitched = '0;
+
   // controls, written by the sequencer just after a falling edge
   logic traffic = 1'b0;
   logic config_done = 1'b0;
@@ -176,6 +182,7 @@ module shr_top_tb;
   logic ray_hold_low = 1'b0;
   logic smp_gap_pattern = 1'b0;
   logic ret_idle_low = 1'b0;
+  logic offer_at_release = 1'b0;
   int fill_pause_at = 1 << 30;
   int smp_pause_at = 1 << 30;
   int reset_request = 0;
@@ -191,6 +198,7 @@ module shr_top_tb;
   logic         ray_req_ready_next = 1'b0;
   logic         ray_ret_valid_next = 1'b0;
   logic [17:0]  ray_ret_data_next = '0;
+  logic         scan_en_next = 1'b0;
   logic [175:0] scan_in_next = '0;
 
   // register port
@@ -277,7 +285,7 @@ module shr_top_tb;
 
   // pins change on the falling edge, away from every sampling edge of the dut
   always @(negedge clk) begin
-    if (rst_n && !rst_n_next)
+    if ((rst_n && !rst_n_next) || (scan_en && !scan_en_next))
       reset_fall_time = $realtime;
     rst_n <= rst_n_next;
     smp_valid <= smp_valid_next;
@@ -288,6 +296,7 @@ module shr_top_tb;
     ray_req_ready <= ray_req_ready_next;
     ray_ret_valid <= ray_ret_valid_next;
     ray_ret_data <= ray_ret_data_next;
+    scan_en <= scan_en_next;
     scan_in <= scan_in_next;
   end
 
@@ -450,7 +459,7 @@ module shr_top_tb;
         return 1'b1;
       end
       TEST_STRAY, TEST_CORE_RESET, TEST_CFG_RESET:
-        return chance(STREAM_FILL, 90);
+        return chance(STREAM_FILL, 90) || (offer_at_release && !rst_n);
       default:
         return 1'b1;
     endcase
@@ -472,7 +481,7 @@ module shr_top_tb;
       TEST_STALLS:
         return !(smp_gap_pattern && cycle % 13 == 0);
       TEST_STRAY, TEST_CORE_RESET, TEST_CFG_RESET:
-        return chance(STREAM_SAMPLES, 90);
+        return chance(STREAM_SAMPLES, 90) || (offer_at_release && !rst_n);
       default:
         return 1'b1;
     endcase
@@ -635,7 +644,12 @@ module shr_top_tb;
     ret_ready_next = !ret_hold_low && ret_policy();
     ray_req_ready_next = !ray_hold_low && ray_policy();
     plan_returns();
-    if (test_id == TEST_RANDOM)
+
+    // scan probe, a single one shifted into every chain and zeros behind it
+    scan_en_next = cycle <= SCAN_PROBE_CYCLES;
+    if (scan_en_next)
+      scan_in_next = cycle == 1 ? '1 : '0;
+    else if (test_id == TEST_RANDOM)
       scan_in_next = 176'({6{rand32(STREAM_NOISE)}});
   endtask
 
@@ -646,9 +660,9 @@ module shr_top_tb;
     fill_taken = 1'b0;
     smp_taken = 1'b0;
 
-    // reset checks
+    // reset checks, counted from the end of the scan probe
     if (!rst_n) begin
-      reset_low_edges++;
+      reset_low_edges = scan_en ? 0 : reset_low_edges + 1;
       since_release = 0;
       if (reset_low_edges > RESET_GRACE && (smp_ready || fill_ready || ray_req_valid || ret_valid))
         fail($sformatf("in reset: smp_ready %b fill_ready %b ray_req_valid %b ret_valid %b",
@@ -660,8 +674,16 @@ module shr_top_tb;
       reset_low_edges = 0;
       since_release++;
     end
-    if (scan_out !== '0)
-      fail("scan_out is not low");
+    // the rtl ties scan_out low. a chain stitched in layout carries its last flop there, and
+    // the probe tells it by both levels, which a tied or stuck bit never shows.
+    if (cycle <= SCAN_PROBE_CYCLES + 2) begin
+      scan_seen_low |= ~scan_out;
+      scan_seen_high |= scan_out;
+      scan_stitched = scan_seen_low & scan_seen_high;
+    end else if ((scan_out & ~scan_stitched) !== '0)
+      fail($sformatf("scan_out %h is not low outside the stitched chains", scan_out & ~scan_stitched));
+    if (cycle == SCAN_PROBE_CYCLES + 2)
+      $display("bench: %0d scan chains stitched", $countones(scan_stitched));
 
     // transfers at this edge
     if (rst_n) begin
@@ -701,7 +723,7 @@ module shr_top_tb;
   // register port checks
   always @(posedge cfg_clk) begin : register_port_checks
     if (!cfg_rst_n) begin
-      cfg_low_edges++;
+      cfg_low_edges = scan_en ? 0 : cfg_low_edges + 1;
       cfg_since_release = 0;
       cfg_last_low_run = cfg_low_edges;
     end else begin
@@ -1129,6 +1151,13 @@ module shr_top_tb;
     reset_point(40);
     restart(5);
 
+    // the shortest reset that the interface allows, mid-traffic, with a fill beat and a
+    // group offered in the first cycle after it
+    reset_point(60);
+    offer_at_release = 1'b1;
+    restart(2);
+    offer_at_release = 1'b0;
+
     finish_traffic();
     reg_check(REG_STATUS, '0, 1'b0);
   endtask
@@ -1414,6 +1443,7 @@ module shr_top_tb;
       @(negedge clk);
       traffic = 1'b1;
     end
+    wait (cycle > SCAN_PROBE_CYCLES + 1);
     repeat (6)
       @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
