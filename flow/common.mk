@@ -10,10 +10,9 @@ export FLOW_DIR
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN)
 
+# thread counts are fixed, since other runs share the machine
 OPENROAD = openroad -exit -no_init -threads 4
-OPENROAD_WIDE = openroad -exit -no_init -threads 8
-# detailed routing has the machine to itself
-OPENROAD_ROUTE = openroad -exit -no_init -threads 14
+OPENROAD_ROUTE = openroad -exit -no_init -threads 6
 
 # libraries and views
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -69,7 +68,8 @@ $(BUILD_DIR)/sig/synth: FORCE
 $(BUILD_DIR)/sig/floorplan: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
 $(BUILD_DIR)/sig/place: FORCE
-	@$(SIGNATURE) $@ $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/report.tcl
+	@$(SIGNATURE) $@ $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
+	  $(FLOW_DIR)/scripts/scan_enable.tcl $(FLOW_DIR)/scripts/report.tcl
 $(BUILD_DIR)/sig/shift: FORCE
 	@$(SIGNATURE) $@ $(SHIFT_SDC_FILE) $(FLOW_DIR)/scripts/shift_report.tcl
 $(BUILD_DIR)/sig/cts: FORCE
@@ -103,7 +103,7 @@ $(BUILD_DIR)/reports/shift.txt: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/sig/shift
 	$(OPENROAD) $(FLOW_DIR)/scripts/shift_report.tcl > $(BUILD_DIR)/logs/3_shift_report.log 2>&1
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/sig/cts
-	$(OPENROAD_WIDE) $(FLOW_DIR)/scripts/cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1
+	$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/sig/route
 	$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1

@@ -104,6 +104,14 @@ def check_utilization(block, target, settings):
     text = f"{value:.1f}% of the core, target {goal:g} +- {tolerance:g}"
     if unplaced:
         return False, f"{text}, {unplaced} cells unplaced"
+    # The clock tree and hold repair add cells after placement (3.6 points
+    # on the tile in run tile-g), so a database without wires is held only
+    # to the upper bound, and the core to a size chosen for the target.
+    if not any(net.getWire() for net in block.getNets()):
+        sized = settings.get("CORE_UTILIZATION")
+        if sized is not None and float(sized) != goal:
+            return False, f"{text}, core sized for {sized}%"
+        return value <= goal + tolerance, f"{text}, placed only: at most {goal + tolerance:g} before the tree"
     return abs(value - goal) <= tolerance, text
 
 

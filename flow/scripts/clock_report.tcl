@@ -1,8 +1,9 @@
 set clock_report [open $::env(BUILD_DIR)/reports/${report_name}_clock.txt w]
 
 # latency and slew at the register clock pins per corner
-# Latency is the rising edge's, from the clk port. Spread is the latest
-# minus the earliest register, before uncertainty.
+# Latency is the rising edge's from the clk port, early for the minimum and
+# late for the maximum. The SDC's 5% derates thus put about a tenth of the
+# latency into the spread on top of the skew.
 set clock_pins [all_registers -clock_pins]
 puts $clock_report [format "%-8s %9s %8s %8s %9s %8s" corner registers \
     min_ps max_ps spread_ps slew_ps]

@@ -35,7 +35,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup repair
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # input hold
 # Every input has a minimum delay of 0 from the mean clock arrival, so some
@@ -43,8 +43,11 @@ repair_timing -setup
 # buffers crowded the rows behind the south edge to over 90%, and global
 # routing overflowed there. Instead, each port buffer with setup to spare
 # becomes a delay cell, which adds about 20 ps at the fast corner and 75 ps
-# at the slow one.
+# at the slow one. The delay cell is weak, so a port net that it drives too
+# slowly gets its buffer back.
 set setup_spare 150
+set slew_limit 120
+set swapped {}
 foreach port [all_inputs -no_clocks] {
     set loads [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction==input"]
     if {[llength $loads] != 1} {
@@ -57,7 +60,16 @@ foreach port [all_inputs -no_clocks] {
     set output [get_pins -of_objects $buffer -filter "direction==output"]
     if {[get_property $output slack_min] < $::env(HOLD_MARGIN)
         && [get_property $output slack_max] > $setup_spare} {
+        lappend swapped $buffer [get_property $buffer ref_name]
         replace_cell $buffer $::env(INPUT_DELAY_CELL)
+    }
+}
+estimate_parasitics -placement
+foreach {buffer master} $swapped {
+    set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
+    set slew [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]
+    if {$slew > $slew_limit} {
+        replace_cell $buffer $master
     }
 }
 estimate_parasitics -placement
@@ -76,7 +88,7 @@ set_dont_use $::env(HOLD_BUFFERS)
 # enables some 35 ps, which a second setup pass wins back.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -107,6 +107,16 @@ foreach entry $ordered {
 }
 utl::info FLW 111 [format "%d pins on the south edge, %.3f um apart" [llength $ordered] $pitch]
 
+# pin edge
+# The input registers and port buffers crowd the rows behind the pins, and
+# the router then can't reach every pin through them. The global placer keeps
+# this strip at a lower density. The blockage is also made soft, since the
+# detailed placer takes a partial blockage for a full one and empties the
+# strip. create_blockage drops -soft when a density is given.
+set pin_edge [create_blockage -region [list $margin $margin [expr {$margin + $core_side}] \
+    [expr {$margin + $::env(PIN_EDGE_DEPTH)}]] -max_density $::env(PIN_EDGE_DENSITY)]
+$pin_edge setSoft
+
 # power grid
 source $::env(PLATFORM_DIR)/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl
 pdngen

@@ -33,10 +33,62 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # scan chains
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 
+# scan enable tree
+# The placer's own fanout repair leaves scan_en a chain of BUFx2 up to six
+# deep behind a repeater at the port. buffer_ports then skips the port and
+# repair_design finds nothing to mend, so setup repair started 412 ps short
+# on 2,059 SE pins. The tree is built here as it is after the clock tree.
+source $::env(FLOW_DIR)/scripts/scan_enable.tcl
+
 # electrical repair
 # Ports are buffered only now, because stitching moves the scan outputs.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# port buffers
+# buffer_ports leaves its buffers on the pins, and 1,284 of them filled the
+# first ten rows to 84%. Each is moved halfway towards the other cells on its
+# nets, but no further than the strip behind the pins, and legalized later.
+set core [$block getCoreArea]
+set strip_top [expr {[$core yMin] + round($::env(PIN_EDGE_DEPTH) * $dbu)}]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![[$buffer getMaster] isCore] || ![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$buffer getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || $other eq $net || [$other getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach peer [$other getITerms] {
+            if {[$peer getInst] ne $buffer} {
+                lassign [[$peer getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set x [expr {($pin_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+    set y [expr {([$core yMin] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+    set y [expr {max([$core yMin], min($y, $strip_top - $height))}]
+    $buffer setLocation $x $y
+}
+
 foreach tie_pin $::env(TIE_PINS) {
     repair_tie_fanout $tie_pin
 }

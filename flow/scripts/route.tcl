@@ -44,7 +44,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_BUFFERS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_BUFFERS)
@@ -55,7 +55,7 @@ global_route -end_incremental
 # Legalizing and routing the hold buffers costs setup again (18 ps on a
 # placement of this tile), which a second pass wins back.
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -70,7 +70,6 @@ set report_name 5_grt
 source $::env(FLOW_DIR)/scripts/report.tcl
 
 # detailed route
-# The first pass stops after a set number of rounds and counts what is left.
 detailed_route -output_drc $::env(BUILD_DIR)/reports/5_route_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_ROUNDS)
 
