@@ -19,7 +19,7 @@ Top-level testbench
      - four screen tiles of coherent groups with at most one ray per group, ready always high; prints ``FIGURE groups_per_kcycle`` and ``FIGURE max_ray_latency_cycles``, and gives the activity for power
    * - ``edges``
      - edges
-     - map-edge footprints, depth-range ends with extreme gradients, saturation, the shared-window and diagonal groups, biased taps at the compare boundary, multi-beat groups
+     - map-edge footprints, depth-range ends with extreme gradients, saturation, the shared-window and diagonal groups, biased taps at the compare boundary, multi-beat groups, and a third short screen tile whose lanes sit exactly on the ambiguity margin and one step past it (1, 2, 3, 4, 8, 9 and 16 blockers, and an all-zero block)
    * - ``random``
      - random
      - random samples with random back-pressure on every link
@@ -34,7 +34,7 @@ Top-level testbench
      - fills that complete after their samples are offered, samples right after reset
    * - ``core_reset``
      - random
-     - core resets of two to forty cycles in mid-fill and mid-traffic with rays outstanding, accesses in the first cycle after reset
+     - core resets of two to forty cycles in mid-fill and mid-traffic with rays outstanding, accesses in the first cycle after reset, and last a two-cycle reset in mid-traffic with a fill beat and a group offered in the first cycle after it
    * - ``cfg_reset``
      - random
      - register port resets in mid-traffic and mid-handshake
@@ -45,7 +45,7 @@ Top-level testbench
      - random
      - stray and duplicate ray returns
 
-The bench reports a run as passed only when its last line is ``BENCH PASS``. While the design was written, 21 faults planted in a behavioural stand-in of the top were each reported by the bench.
+Every run starts with a scan probe. During the first 304 cycles of the power-up reset ``scan_en`` is high and a single one is shifted into every ``scan_in``. A chain stitched in a netlist then shows both levels on its ``scan_out`` bit, while the RTL ties every bit low. From then on every bit that did not toggle must stay low, so the RTL keeps the full check. A bit tied high in a scratch copy of the tile failed at edge 307. The bench reports a run as passed only when its last line is ``BENCH PASS``. The two-cycle reset at the end of ``core_reset`` failed on the RTL of commit e6cce87: the ready and valid registers of the four ports cleared only at the end of the synchronized reset's first cycle, so a fill beat offered in the first cycle after ``rst_n`` rose was taken and then lost, and a stale ray request was offered inside the hold-off. The ports are now closed by the synchronized reset itself (commit 08cd071), and the run passes. While the design was written, 21 faults planted in a behavioural stand-in of the top were each reported by the bench.
 
 Other checks
 ------------
@@ -84,7 +84,9 @@ Other checks
 Mutants and coverage
 --------------------
 
-Coverage and mutants are judged by ``signoff run``. The last run caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The one survivor loads ``cfg_rdata`` while the core is in reset with a handshake waiting. It changes ``cfg_rdata`` only while ``cfg_ack`` is low, where the Interface chapter does not define it, so no test can fail on it.
+Coverage and mutants are judged by ``signoff run``. At commit 08cd071 the top's run covered 99.3% of lines and 99.0% of branches and caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The one survivor loads ``cfg_rdata`` while the core is in reset with a handshake waiting. It changes ``cfg_rdata`` only while ``cfg_ack`` is low, where the Interface chapter does not define it, so no test can fail on it.
+
+The tile's run caught 30 of 30 and 19 of 20. Two mutants of the classify stage's excess sum (bit 5 inverted, bit 10 stuck at 0) change a class only when the excess is exactly 0 or -32, which no lane of the earlier cases reached. The exact-margin lanes of ``edges`` catch both. The survivor holds ``rst`` at 0 in the ``last_q`` pipeline. ``valid_q`` and ``last_q`` shift together, and ``rst`` still clears ``valid_q``, so a stale ``last_q`` bit only ever stands beside a low ``res_valid``. The top reads ``res_last`` only together with ``res_valid``, and the Interface chapter clears only the valid bits on ``rst``, so no test can fail on it.
 
 Known weaknesses
 ----------------
@@ -93,6 +95,6 @@ Known weaknesses
 * A duplicate ray return that arrives after its slot was reallocated with the same lane rayed is merged and cannot be told from a real one. The ray unit must return each request once.
 * The bench's slot-reuse path (a slot reused while its old group waits in the retire output) was never exercised.
 * Configuration writes during traffic are specified as free in order and are not checked against the model.
-* The testbench requires ``scan_out`` to stay low, which holds in the RTL but not in a netlist with stitched chains, so every run of the tile's final netlist fails there (sign-off run of the routed tile). The synthesized netlists of both levels pass all runs.
-* Three mutants survive at the tile level: two bits of the excess sum in the classify stage, and ``rst`` stuck at 0 in the ``last_q`` pipeline.
+* The scan probe flushes a chain of up to 300 flops only in the ``clk`` domain. The top's ``cfg_clk`` chain sees about 76 of its cycles, so in a top netlist it is found by its contents toggling, not by a full flush.
+* The probe adds 304 cycles of reset to every run, which lengthens the workload run from 1,977 ns to 2,265 ns and lowers the average power taken over the whole run.
 * The scan shift simulation has run on the routed tile and on an earlier placed top, and flat timing has not run, since the top is not routed.

@@ -61,6 +61,35 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.gds
 
+# stages start again when the content of their checked-in inputs changes,
+# not their dates, since every checkout is laid anew
+SIGNATURE = $(PROJECT_ROOT)/scripts/signature.sh
+.PHONY: FORCE
+$(BUILD_DIR)/sig/abstract: FORCE
+	@$(SIGNATURE) $@ $(TILE_SDC_FILE) $(FLOW_DIR)/scripts/abstract.tcl
+$(BUILD_DIR)/sig/synth: FORCE
+	@$(SIGNATURE) $@ $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/config.mk
+$(BUILD_DIR)/sig/floorplan: FORCE
+	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/top_floorplan.tcl \
+	  $(FLOW_DIR)/scripts/scan_swap.tcl
+$(BUILD_DIR)/sig/place: FORCE
+	@$(SIGNATURE) $@ $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/top_place.tcl $(FLOW_DIR)/scripts/report.tcl
+$(BUILD_DIR)/sig/congestion: FORCE
+	@$(SIGNATURE) $@ $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_congestion.tcl
+$(BUILD_DIR)/sig/shift: FORCE
+	@$(SIGNATURE) $@ $(SHIFT_SDC_FILE) $(FLOW_DIR)/scripts/shift_report.tcl
+$(BUILD_DIR)/sig/check: FORCE
+	@$(SIGNATURE) $@ $(PROJECT_ROOT)/scripts/check_floorplan.py
+$(BUILD_DIR)/sig/cts: FORCE
+	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_cts.tcl \
+	  $(FLOW_DIR)/scripts/report.tcl $(FLOW_DIR)/scripts/clock_report.tcl
+$(BUILD_DIR)/sig/route: FORCE
+	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_route.tcl
+$(BUILD_DIR)/sig/final: FORCE
+	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/final.tcl
+$(BUILD_DIR)/sig/gds: FORCE
+	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/gds_vias.py
+
 # placed tile's views
 # Written from a copy of the tile's placed database, one session a corner,
 # since a session with both gives the fast view the slow clock-to-output. The
@@ -71,14 +100,13 @@ $(ABSTRACT_SOURCE): $(TILE_BUILD_DIR)/3_place.odb
 	mkdir -p $(PLACE_VIEW_DIR)
 	cp $< $@
 
-$(PLACE_VIEW_DIR)/shr_tile.lef $(PLACE_VIEW_DIR)/shr_tile_slow.lib &: $(ABSTRACT_SOURCE) $(TILE_SDC_FILE) \
-    $(FLOW_DIR)/scripts/abstract.tcl
+$(PLACE_VIEW_DIR)/shr_tile.lef $(PLACE_VIEW_DIR)/shr_tile_slow.lib &: $(ABSTRACT_SOURCE) $(BUILD_DIR)/sig/abstract
 	mkdir -p $(BUILD_DIR)/logs
 	ABSTRACT_DIR=$(PLACE_VIEW_DIR) ABSTRACT_CORNER=slow ABSTRACT_LIB_FILES="$(CELL_LIBS_slow)" \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl > $(BUILD_DIR)/logs/0_abstract_slow.log 2>&1
 
 $(PLACE_VIEW_DIR)/shr_tile_fast.lib $(PLACE_VIEW_DIR)/shr_tile_typical.lib: $(PLACE_VIEW_DIR)/shr_tile_%.lib: \
-    $(ABSTRACT_SOURCE) $(TILE_SDC_FILE) $(FLOW_DIR)/scripts/abstract.tcl
+    $(ABSTRACT_SOURCE) $(BUILD_DIR)/sig/abstract
 	mkdir -p $(BUILD_DIR)/logs
 	ABSTRACT_DIR=$(PLACE_VIEW_DIR) ABSTRACT_CORNER=$* ABSTRACT_LIB_FILES="$(CELL_LIBS_$*)" \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/abstract.tcl > $(BUILD_DIR)/logs/0_abstract_$*.log 2>&1
@@ -88,15 +116,13 @@ $(PLACE_VIEW_DIR)/shr_tile_fast.lib $(PLACE_VIEW_DIR)/shr_tile_typical.lib: $(PL
 # a corner. It is entered every time and rewrites them only when the tile
 # changes. Its environment starts empty, since this file exports the top's
 # settings (ABC_AREA, ADDITIONAL_LIBS) under the names that the tile reads.
-.PHONY: FORCE
 $(TILE_VIEWS) $(ABSTRACT_DIR)/shr_tile_typical.lib &: FORCE
 	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$$PYTHON_EXE" \
 	  $(MAKE) -f $(FLOW_DIR)/common.mk DESIGN=shr_tile BUILD_DIR=$(TILE_BUILD_DIR) views
 
 # synthesis
 # Only the tile's ports matter here, so a new abstract does not start it again.
-$(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/config.mk \
-                        | $(PLACE_VIEW_DIR)/shr_tile.lef $(PLACE_VIEW_DIR)/shr_tile_slow.lib
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/sig/synth | $(PLACE_VIEW_DIR)/shr_tile.lef $(PLACE_VIEW_DIR)/shr_tile_slow.lib
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(ORFS) clean_synth > $(BUILD_DIR)/logs/1_synth.log 2>&1
 	$(ORFS) synth >> $(BUILD_DIR)/logs/1_synth.log 2>&1
@@ -104,24 +130,22 @@ $(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/confi
 	cp $(BUILD_DIR)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(BUILD_DIR)/1_synth_stat.txt
 
 # floorplan, scan flops and power grid
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/layout.mk $(PLACE_VIEWS) \
-                              $(FLOW_DIR)/scripts/top_floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/sig/floorplan $(PLACE_VIEWS)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(OPENROAD) $(FLOW_DIR)/scripts/top_floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1
 
 # placement, scan chains and repair
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/top_place.tcl \
-                          $(FLOW_DIR)/scripts/report.tcl
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/sig/place
 	$(OPENROAD) $(FLOW_DIR)/scripts/top_place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1
 
 # one global route for the overflow and pictures of the placement
-$(BUILD_DIR)/3_congestion.png: $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/scripts/top_congestion.tcl
+$(BUILD_DIR)/3_congestion.png: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/sig/congestion
 	$(OPENROAD_GUI) $(FLOW_DIR)/scripts/top_congestion.tcl > $(BUILD_DIR)/logs/3_congestion.log 2>&1
 
-$(BUILD_DIR)/reports/shift.txt: $(BUILD_DIR)/3_place.odb $(SHIFT_SDC_FILE) $(FLOW_DIR)/scripts/shift_report.tcl
+$(BUILD_DIR)/reports/shift.txt: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/sig/shift
 	$(OPENROAD) $(FLOW_DIR)/scripts/shift_report.tcl > $(BUILD_DIR)/logs/3_shift_report.log 2>&1
 
-$(BUILD_DIR)/reports/check_floorplan.txt: $(BUILD_DIR)/3_place.odb $(PROJECT_ROOT)/scripts/check_floorplan.py
+$(BUILD_DIR)/reports/check_floorplan.txt: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/sig/check
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(DESIGN) $< > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
@@ -134,29 +158,29 @@ $(EARLY_VIEWS) &:
 	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" \
 	  $(MAKE) -f $(FLOW_DIR)/common.mk DESIGN=shr_tile BUILD_DIR=$(TILE_BUILD_DIR) early-views
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(EARLY_VIEWS) $(FLOW_DIR)/$(DESIGN)/backend.mk \
-                        $(FLOW_DIR)/scripts/top_cts.tcl $(FLOW_DIR)/scripts/report.tcl $(FLOW_DIR)/scripts/clock_report.tcl
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(EARLY_VIEWS) $(BUILD_DIR)/sig/cts
 	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(EARLY_VIEW_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
 	FAST_LIB_FILES="$(CELL_LIBS_fast) $(EARLY_VIEW_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
 	  $(OPENROAD_WIDE) $(FLOW_DIR)/scripts/top_cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1
 
 # global route, repair, antennas, detailed route
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(TILE_VIEWS) $(FLOW_DIR)/$(DESIGN)/backend.mk \
-                          $(FLOW_DIR)/scripts/top_route.tcl
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/route
 	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
 	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
 	  $(OPENROAD_WIDE) $(FLOW_DIR)/scripts/top_route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1
 
 # fill, netlist and parasitics
-export FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(FLAVOUR))
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/scripts/final.tcl
+# The filler placer matches each gap to its neighbours' implant, so every
+# flavour needs its own fill.
+export FILL_CELLS = $(foreach vt,$(ASAP7_USE_VT:%VT=%),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/sig/final
 	$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1
 
 # GDS
 # The memories have no layout of their own, so their cells stay empty.
 GDS_FILES = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds) \
             $(TILE_BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(TILE_BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(TILE_BUILD_DIR)/6_final.gds $(BUILD_DIR)/sig/gds
 	mkdir -p $(BUILD_DIR)/objects
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/objects/klayout.lyt \

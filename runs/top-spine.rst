@@ -66,3 +66,56 @@ With the column buffers (top-e), the total routing demand fell by 27% and the pl
 The count of nets across a cut was a poor guide: at the spine's middle about 3,100 of the 3,900 nets that straddle the cut span less than 100 um, and only about 750 span more. The overflow left in top-e is local. The congestion map (``runs/top_congestion_e.png``, against ``runs/top_congestion_d.png``) shows the band of the spine between the macro row and the south tiles saturated, the band above the macros much less so, and the end zones clear. Its cause was not found in this session. The south tiles are mirrored (MX), and their pins, the pin gaps of the bank pairs and the power straps in that band are the first things to read.
 
 What was not run: no detailed route was tried on either placement, since both overflow. The top's clock tree stage was tried on top-e and stopped (``runs/top-clock.rst``).
+
+Trunks in one band
+------------------
+
+The congestion report of top-e (``reports/3_congestion.rpt``, grouped by band and direction) put the cause in the column buffers. The placer had drawn all 4,328 of them and most broadcast registers into the south band, so the 1,082 trunks ran side by side between the macro row and the south tiles, and the global router detoured the rest of that band's nets over the south tiles, where there is no capacity::
+
+    band            horizontal  vertical    (overflow, top-e, adjustment 0.25)
+    south tiles          11158      3803
+    south band            8310       769
+    macro row             6688     16404
+    north band              45         5
+
+Over the macro row the memories block M1 to M4, so the column nets, which all cross it from a north tile pin to the south tile pin below, share M5 and M7 with the memories' own pin nets out of the pin gaps. About 17.7 window pins stand on each micron of a tile edge, against roughly 17.5 vertical tracks a micron that global routing counts there.
+
+The column buffers are now placed by the script, beside their tile and straight above or below the pin that they drive, fixed while the placer runs so that it draws each broadcast register into the same band, and freed for legalization after it. The nets are dealt to the two bands by their pin's place along the tile edge. The tile also grew from 74.79 to 76.95 um square (tile sizing in ``runs/tile-route.rst``), so the die is now 502.20 x 251.10 um. The congestion check now uses the route stage's layer adjustment of 0.15, so top-f and later read about a tenth more capacity than top-e did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trunks in the north band
+     - Setup WNS at SS
+     - Hold at FF, ideal clocks
+     - Global route overflow
+     - South band and tiles
+     - Macro row
+     - North band and tiles
+   * - top-f
+     - half
+     - +0.1 ps
+     - -14.7 ps
+     - 27,390
+     - 1,001
+     - 9,266
+     - 11,317
+   * - top-g
+     - a third
+     - +4.1 ps
+     - -15.1 ps
+     - 18,112
+     - 6,907
+     - 8,176
+     - 3,029
+   * - top-h
+     - 40%
+     - +2.2 ps
+     - -15.4 ps
+     - 15,560
+     - 2,486
+     - 5,592
+     - 7,482
+
+The three band columns add up the overflow as the congestion report lists it, by gcell, which comes to less than the router's total. The north band also carries the ray queue and the results on their way to the reorder buffer, so it takes fewer trunks than the south band. Top-h, on the RTL with the core reset fix (commit 08cd071), takes 40% of them north, and its overflow swung back to the north band. The split alone will not clear it: the macro row keeps about 5,600 in every run, where the column nets and the memories' pin nets cross it on M5 and M7 only. Top-h is the placement that the first top route starts from.

@@ -14,7 +14,8 @@ save_image -area $area -width 600 $::env(BUILD_DIR)/3_place.png
 # One pass over the placed design for the overflow and the map, with its
 # wires thrown away. A few rip-up rounds are enough to rank the hot spots,
 # and each takes about six minutes here.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_ADJUSTMENT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -allow_congestion -verbose -congestion_iterations $::env(CONGESTION_ITERATIONS) \
     -congestion_report_file $::env(BUILD_DIR)/reports/3_congestion.rpt

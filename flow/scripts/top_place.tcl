@@ -21,8 +21,8 @@ remove_buffers
 # A broadcast net drives the same pin of all eight tiles. Left to the
 # resizer, it is split into a tree for each tile row, and each tree runs the
 # length of the spine, so the spine carries every broadcast bit twice. Each
-# net instead gets one buffer for each tile column, between the column's
-# two pins, and only the net to those four buffers runs along the spine.
+# net instead gets one buffer for each tile column, and only the net to
+# those four buffers runs along the spine.
 set candidates {}
 foreach net [$block getNets] {
     set columns [dict create]
@@ -42,17 +42,56 @@ foreach net [$block getNets] {
     }
 }
 
+# Each column's buffers stand in the rows beside one of its two tiles,
+# fixed while the placer runs, so that it puts each broadcast register in
+# that band too. The nets are ranked by their pin's place along the tile
+# edge and dealt to the north and the south band, so that both carry
+# trunks (with all of them in one band, top-e overflowed there). Within a
+# band they are staggered over a few rows.
 set master [[ord::get_db] findMaster $::env(COLUMN_BUFFER)]
-set count 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {4 * $row_height}]
+set edges [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^g_tile\\?\[([0-9]+)\\?\]} [$inst getName] -> tile]} {
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            dict set edges [expr {$tile / 2}] north [$box yMin]
+        } else {
+            dict set edges [expr {$tile / 2}] south [$box yMax]
+        }
+    }
+}
+set ranked {}
 foreach {net columns} $candidates {
+    set iterm [lindex [dict get $columns [lindex [dict keys $columns] 0]] 0]
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    lappend ranked [list [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getBBox] xMin]}] $net $columns]
+}
+set ranked [lsort -integer -index 0 $ranked]
+set count 0
+set fixed {}
+set rank 0
+set placed [dict create 0 0 1 0]
+foreach entry $ranked {
+    lassign $entry -> net columns
+    set share $::env(NORTH_TRUNK_SHARE)
+    set north [expr {int(($rank + 1) * $share) > int($rank * $share)}]
+    set row [expr {[dict get $placed $north] % $::env(COLUMN_BUFFER_ROWS)}]
+    dict incr placed $north
+    incr rank
     dict for {column iterms} $columns {
-        # between the north tile's south edge and the south tile's north edge
         set x 0
-        set y 0
         foreach iterm $iterms {
-            set box [[$iterm getInst] getBBox]
+            set box [$iterm getBBox]
             set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {$y + ([[$iterm getInst] getOrient] eq "R0" ? [$box yMin] : [$box yMax])}]
+        }
+        set x [expr {$x / [llength $iterms] - [$master getWidth] / 2}]
+        if {$north} {
+            set y [expr {[dict get $edges $column north] - $halo - ($row + 1) * $row_height}]
+        } else {
+            set y [expr {[dict get $edges $column south] + $halo + $row * $row_height}]
         }
         incr count
         set buffer [odb::dbInst_create $block $master column_buffer_$count]
@@ -63,16 +102,20 @@ foreach {net columns} $candidates {
             $iterm disconnect
             $iterm connect $output
         }
-        $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-        $buffer setPlacementStatus PLACED
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
         $output setDoNotTouch 1
+        lappend fixed $buffer
     }
 }
-set column_nets [expr {[llength $candidates] / 2}]
+set column_nets [llength $ranked]
 utl::info FLW 225 "$column_nets broadcast nets get a buffer for each tile column, $count buffers"
 
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+foreach buffer $fixed {
+    $buffer setPlacementStatus PLACED
+}
 
 # sample registers to their pins
 # The placer pulls the sample input registers towards the feeder and the

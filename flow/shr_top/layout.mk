@@ -30,9 +30,17 @@ export SCAN_CHAINS = 48
 export SCAN_MAX_LENGTH = 300
 
 # place
-# Each broadcast buffer drives the two tile pins of its column, about 48 um
-# away on either side of the spine.
+# Each broadcast buffer drives the two tile pins of its column, one beside
+# it and one across the macro row.
 export COLUMN_BUFFER = BUFx4f_ASAP7_75t_R
+# Buffers of one band and column stand in this many rows, so they start
+# about a micron apart.
+export COLUMN_BUFFER_ROWS = 8
+# Share of the broadcast trunks in the north band, the rest run in the south
+# band. The north band also carries the ray queue and the results to the
+# reorder buffer. With half of the trunks there (top-f) it overflowed ten
+# times as much as the south band, with a third (top-g) half as much.
+export NORTH_TRUNK_SHARE = 0.4
 # Sample input registers stand in a column this far from the core's west edge.
 export SAMPLE_COLUMN = 2.7
 export PLACE_DENSITY = 0.60
