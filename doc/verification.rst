@@ -70,7 +70,7 @@ Other checks
      - each failing variant (short hold-off, small reserves, retire in the merge cycle) is run and must fail
    * - floorplan and scan targets
      - ``scripts/check_floorplan.py``
-     - an unplaced database; a settings file with 50% utilization
+     - an unplaced database; a settings file with 50% utilization; the placed tile of tile-h against a 50% setting (54.9%, at most 52 before the tree); the routed tile of tile-g (61.2%)
    * - scan shift through every chain (tile 16, top 48 plus 128 through the tiles)
      - ``make scan-shift``
      - a bypassed flop, an unknown SI, a chain length off by one and a missing chain report (``make scan-shift-selftest``)

@@ -12,6 +12,8 @@ export BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN)
 
 OPENROAD = openroad -exit -no_init -threads 4
 OPENROAD_WIDE = openroad -exit -no_init -threads 8
+# detailed routing takes most of the machine, with room for one other run
+OPENROAD_ROUTE = openroad -exit -no_init -threads 11
 # pictures need the GUI, here offscreen
 OPENROAD_GUI = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui
 
@@ -167,7 +169,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(EARLY_VIEWS) $(BUILD_DIR)/sig
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/route
 	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
 	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
-	  $(OPENROAD_WIDE) $(FLOW_DIR)/scripts/top_route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1
+	  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1
 
 # fill, netlist and parasitics
 # The filler placer matches each gap to its neighbours' implant, so every

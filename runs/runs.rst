@@ -141,6 +141,60 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 143,348 (3 rounds)
      -
      - 58,446 own cells placed, 8,948.6 um2
+   * - tile-h
+     - shr_tile
+     - placement
+     - +0.0318
+     - 0
+     - 0.0044
+     -
+     -
+     - 54.9%, SLVT 9.1%, die 76.95 um square
+   * - tile-h
+     - shr_tile
+     - clock tree
+     - +0.0308
+     - 0
+     - 0.0086
+     -
+     -
+     - skew 63.3 ps at SS
+   * - tile-h
+     - shr_tile
+     - detailed route, GDS
+     - +0.0265
+     - 0
+     - 0.0077
+     - 0
+     - 0
+     - 57.9% without fill, SLVT 10.4%
+   * - top-f
+     - shr_top
+     - global route
+     - +0.0001
+     - 0
+     - -0.0147
+     - 27,390 (3 rounds)
+     -
+     - die 502.2 x 251.1 um, 58,441 own cells, 9,001.7 um2
+   * - top-g
+     - shr_top
+     - global route
+     - +0.0041
+     - 0
+     - -0.0151
+     - 18,112 (3 rounds)
+     -
+     -
+   * - top-h
+     - shr_top
+     - global route
+     - +0.0022
+     - 0
+     - -0.0154
+     - 15,560 (3 rounds)
+     -
+     - 57,384 own cells, 8,926.1 um2 (RTL of commit 08cd071)
 
 The records below give the cause and the fix of each.
 

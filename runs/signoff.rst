@@ -1,6 +1,54 @@
 Sign-off runs
 =============
 
+Tile-h
+------
+
+The routed tile of run tile-h (commit d651f2e, RTL of commit 08cd071) gives SIGNOFF PASS. The run was made with ``--record``, which rewrote the tile's row of ``runs/signoff.csv``. Setup and hold equal the flow's own figures after extraction (+26.5 ps at SS, +7.7 ps at FF). Static IR drop is 0.35% on VDD and 0.40% on VSS against the tile's 1%, with 11.77 mW on the workload run at TT. DRC ran on 36 of the die's 64 windows. One control mutant survives, which no test can show (Verification chapter).
+
+Tile, ``signoff run signoff/shr_tile.toml --record``::
+
+    signoff 1.6d: shr_tile (block, asap7); logs in /var/cache/shr-build/signoff/shr_tile
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   macros       the layout holds no macro
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 19 s
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  structure    6 of 6 items passed, 49 s
+    PASS  design       14 of 14 items passed, 75 s
+    PASS  lvs          7 of 7 items passed, 136 s
+    PASS  routing      6 of 6 items passed, 229 s
+    PASS  crossings    2 of 2 items passed, 334 s
+    PASS  equiv        5 of 5 items passed, 429 s
+    PASS  grid         7 of 7 items passed, 510 s
+    PASS  rtl          5 of 5 items passed, 518 s
+    PASS  bench        8 of 8 items passed, 526 s
+    PASS  parasitics   3 of 3 items passed, 549 s
+    PASS  electrical   13 of 13 items passed, 549 s
+    PASS  slack        30 of 30 items passed, 550 s
+    PASS  corners      11 of 11 items passed, 550 s
+    PASS  coverage     3 of 3 items passed, 830 s
+    PASS  power        3 of 3 items passed, 990 s
+    PASS  ir           2 of 2 items passed, 1146 s
+    PASS  gatesim      10 of 10 items passed, 1196 s
+    PASS  exceptions   3 of 3 items passed, 1278 s
+    PASS  clocks       10 of 10 items passed, 1279 s
+    PASS  constrained  19 of 19 items passed, 1279 s
+    PASS  sdc          20 of 20 items passed, 1281 s
+    PASS  drc          3 of 3 items passed, 1442 s
+    PASS  mutants      2 of 2 items passed, 1449 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_groups_per_kcycle=1000 bench_max_ray_latency_cycles=13 synth_cells=20541 die_area_um2=5921.3 core_area_um2=5593.5 cell_area_um2=3215.4 wire_length_um=1.3038e+05 power_mw=11.768 period_ns=0.943 setup_slack_ns=0.026452 hold_slack_ns=0.007734 timed_endpoints=13503 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS shr_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+First pass
+----------
+
 Both levels were run through ``signoff run`` in this pass. The tile's run is on its routed database and GDS (tile-g), the top's on its placed top (top-e), which has no final database, so every check that reads one errors. The tile's run was made with ``--record``, which wrote ``runs/signoff.csv``. The top's run was made before ``signoff/pending`` listed its misses, so its verdict reads FAIL rather than OPEN.
 
 Tile, ``signoff run signoff/shr_tile.toml --record``::

@@ -28,3 +28,46 @@ Of the 1,030 violations, 1,017 lie within 10 um of the south edge, where the 1,2
 The GDS holds every signal via of the DEF (``reports/6_gds_vias.txt``: VIA12 75,455, VIA23 148,548, VIA34 37,846, VIA45 10,424, all equal). The scan shift simulation of the routed netlist passes all 16 chains. The floorplan check on the final database passes six of seven targets and fails utilization: 61.2% of the core without fill and decaps, against 58 +- 2, since the tree, the scan-enable tree and the hold buffers added 3.6 points to the placed 57.6%.
 
 The tile's views for the top were written from the routed database with its SPEF, one corner a session (clock tree path 173 to 217 ps at SS). The GDS stage first failed because KLayout takes the format from the file name, and the temporary name ended in ``.tmp``; it now ends in ``.tmp.gds``.
+
+Pin edge and core size (tile-h)
+-------------------------------
+
+Three changes took the tile from tile-g to a clean route.
+
+The core is sized for the cell area after routing. The clock tree, the scan-enable tree and hold repair had added 3.6 points to the placed 57.6%, so ``CORE_GROWTH`` went from 1.035 to 1.10. The die is now 76.95 um square (core 74.79 um), and the pins keep their order and edge.
+
+The 10.8 um behind the pins carry a placement blockage of 50% density. Given a density, ``create_blockage`` silently drops ``-soft``, and the detailed placer then treats the strip as full: it emptied those 40 rows and ``check_placement`` failed on the taps in them (DPL-0004 on 121 instances). The floorplan now sets the blockage soft by ``setSoft``, so the global placer honours the density and the detailed placer does not. The port buffers that ``buffer_ports`` leaves on the pins (1,284 of them, which filled the first ten rows to 84%) are each moved halfway towards the other cells on their nets, within the strip. At the clock tree stage the strip is 59, 53, 50 and 52% full in bands of 2.7 um, against 96, 91, 70 and 47% in tile-g.
+
+The new placement first showed -412 ps on 2,059 ``scan_en`` to SE paths. The placer's own fanout repair had left ``scan_en`` a chain of BUFx2 up to six deep behind a repeater at the port, which ``buffer_ports`` then skipped and ``repair_design`` found within every limit. Placement now builds the scan-enable tree right after stitching, as the clock tree stage does. A 30 ps setup margin was also added to the repair at the clock tree and at global route.
+
+The detailed route converged with the round cap lifted::
+
+    round         0      1      2     3    4    5    6    7
+    tile-h    9,715  1,723  1,377    21    7    2    2    0
+    tile-g   12,986  3,825  3,777 1,470 1,275 1,050 1,030    -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS at SS
+     - Hold at FF
+     - Router violations
+     - Utilization after routing
+     - Detailed route time
+   * - tile-g
+     - -18.8 ps
+     - +3.5 ps
+     - 1,030 (six rounds)
+     - 61.2%
+     - about 45 minutes, 14 threads
+   * - tile-h
+     - +26.5 ps
+     - +7.7 ps
+     - 0 (round 7)
+     - 57.9%
+     - 42 minutes, 6 threads
+
+The views are written with ``::writing_views`` set, so the SDC leaves out the clock port's driving cell. A scratch slow view written with the driver in moved clock-to-output and setup arcs by 36 ps, which confirms that the views leave it out. The GDS holds all 258,777 signal vias of the DEF, the floorplan check passes seven of seven targets (57.9%, SLVT 10.4%), and the scan shift simulation of the routed tile passes all 16 chains.
+
+What is still thin: FF hold inside the tile is +7.7 ps, and flat timing at the top may read it a few picoseconds worse. The clock spread inside the tile is 63 ps at SS, and it limits the ``sample_q`` to ``taps`` paths.

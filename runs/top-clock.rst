@@ -16,3 +16,19 @@ The 112 macro sinks are the eight tiles and the 104 clock gates, and it cloned t
 The clock gates stand on the macro tree, which is balanced against the tiles' own insertion and so reaches them about 200 ps ahead of the registers that drive their enables. Repair made no progress in 20 minutes and the run was stopped, so no clock report of the top exists.
 
 The next run must keep the clock gates off the macro tree (for example by taking the tiles' clock pins off the tree like the memories', and hanging them on a balanced trunk of their own), and only then judge the insertion and skew against 595 ps and 100 ps.
+
+Tiles on a trunk of their own
+-----------------------------
+
+The stage now takes the eight tile clock pins off the tree as well as the memory clock pins. The builder then sees only the registers and the 104 clock gates (``CTS-0011 ... for macros has 104 sinks``), and the tiles hang on a trunk of their own. It starts where the tree below the ``clk`` port first branches, runs 2 um inside the spine along each tile row, and is split in halves down to one buffer a tile. Delay buffers go in front of its root until the latest tile is within half a buffer of the target, and trim buffers in front of each leaf that is still more than 10 ps early. The target is the median of the top's registers at SS less the middle of the tile view's clock tree path (176 and 214 ps). The tile delays are read from the tile's Liberty view, and every object is found by query. ``repair_design`` now runs ahead of setup repair, because the builder clones clock gates and leaves the clones' enable nets unbuffered across the die (one ENA pin had 1.2 ns of slew and -509 ps of slack).
+
+On the placement top-e, before repair, the rising-edge arrivals were (ps, late at SS, early at FF)::
+
+                                      SS min  SS max  FF min  FF max
+    top registers                      652.3   928.4   368.6   550.1
+    tile clk pins                      504.4   508.7   292.1   296.0
+    tile pin plus the view's delay     680.3   722.4   397.1   421.8
+
+The tiles now sit inside the top's band, but the builder's register tree alone misses both limits of the specification (insertion at most 595 ps, skew at most 100 ps): 276 ps of spread at SS and a median of 687 ps. About 215 ps go from the port to the middle of the spine and about 190 ps to seven delay buffers ahead of the register tree, which the builder adds to match the gated branches. Two gates (``u_feeder.beat_gate`` and ``u_map_buffer.read_gate``) each clock about 790 registers spread over nearly the whole die, and ``u_broadcast.g_copy[0]`` spans x = 100 to 450 um. The builder's options ``-no_insertion_delay``, ``-delay_buffer_derate 0``, ``-distance_between_buffers 100`` and ``-balance_levels`` were each tried, and none narrowed it. The fix is a trunk or H-tree of the project's own above the gates, or the wide gates cloned by region.
+
+With that spread, hold repair on top-e found 8,823 endpoints (worst -262 ps, mostly scan shift paths between gated groups) and ran over 20 minutes without a result before it was stopped. Setup repair stalled on port paths into and out of the tiles, whose budgets count from the mean register arrival while the tile pins sit about 190 ps earlier, so it is capped at 2,000 iterations (``SETUP_REPAIR_ITERATIONS``).

@@ -19,13 +19,23 @@ set_dont_use $::env(PLACE_DONT_USE)
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 set summary [open $::env(BUILD_DIR)/reports/5_route_summary.txt w]
 
+# tile obstructions
+# The tile's view obstructs only the bounding box of the shapes in its placed
+# database, and the routed tile uses more of its margins. Each tile blocks
+# every one of its layers over its whole outline, as the memories do.
+set tech [[ord::get_db] getTech]
+set tile_master [[ord::get_db] findMaster shr_tile]
+foreach layer_name {M1 M2 M3 M4 M5 M6} {
+    odb::dbBox_create $tile_master [$tech findLayer $layer_name] 0 0 [$tile_master getWidth] [$tile_master getHeight]
+}
+
 # global route
-# The router writes its congestion report only where it overflows, and stops
-# if it can't clear it.
+# The router writes its congestion report only where it overflows. A route
+# over the limit stops here.
 set congestion_report $::env(BUILD_DIR)/reports/5_route_congestion.rpt
 file delete $congestion_report
 pin_access
-global_route -congestion_report_file $congestion_report
+global_route -allow_congestion -congestion_report_file $congestion_report
 set overflow 0
 if {[file exists $congestion_report]} {
     set congestion [open $congestion_report]
@@ -55,7 +65,10 @@ repair_timing -setup
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 unset_dont_use $::env(HOLD_BUFFERS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# hold repair stops with an error at its buffer cap, and the stage goes on
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    utl::warn FLW 239 "hold repair stopped: $message"
+}
 set_dont_use $::env(HOLD_BUFFERS)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
