@@ -68,6 +68,6 @@ The detailed route converged with the round cap lifted::
      - 57.9%
      - 42 minutes, 6 threads
 
-The views are written with ``::writing_views`` set, so the SDC leaves out the clock port's driving cell. A scratch slow view written with the driver in moved clock-to-output and setup arcs by 36 ps, which confirms that the views leave it out. The GDS holds all 258,777 signal vias of the DEF, the floorplan check passes seven of seven targets (57.9%, SLVT 10.4%), and the scan shift simulation of the routed tile passes all 16 chains.
+The layout picture of the routed tile is ``runs/tile_route_h.png``. The views are written with ``::writing_views`` set, so the SDC leaves out the clock port's driving cell. A scratch slow view written with the driver in moved clock-to-output and setup arcs by 36 ps, which confirms that the views leave it out. The GDS holds all 258,777 signal vias of the DEF, the floorplan check passes seven of seven targets (57.9%, SLVT 10.4%), and the scan shift simulation of the routed tile passes all 16 chains.
 
 What is still thin: FF hold inside the tile is +7.7 ps, and flat timing at the top may read it a few picoseconds worse. The clock spread inside the tile is 63 ps at SS, and it limits the ``sample_q`` to ``taps`` paths.

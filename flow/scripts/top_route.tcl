@@ -29,6 +29,58 @@ foreach layer_name {M1 M2 M3 M4 M5 M6} {
     odb::dbBox_create $tile_master [$tech findLayer $layer_name] 0 0 [$tile_master getWidth] [$tile_master getHeight]
 }
 
+# tiles onto the tracks
+# The tiles are placed on the site grid, and their pins on M3 and M5 then
+# miss the top's tracks by up to half a pitch, where the router finds no
+# access (DRT-0073). Each tile moves along its edge by the least amount that
+# puts one pin of each layer on a track, under 0.15 um, which its halo and
+# the power straps along its rows allow.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "shr_tile"} {
+        continue
+    }
+    set offsets {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        if {[$layer getDirection] ne "VERTICAL" || [dict exists $offsets [$layer getName]]} {
+            continue
+        }
+        set tracks [[ord::get_db_block] findTrackGrid $layer]
+        set first [lindex [$tracks getGridX] 0]
+        set pitch [expr {[lindex [$tracks getGridX] 1] - $first}]
+        set box [$iterm getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        dict set offsets [$layer getName] [list [expr {($centre - $first) % $pitch}] $pitch]
+    }
+    set shift ""
+    for {set step 0} {$step <= 150} {incr step} {
+        foreach candidate [list $step [expr {-$step}]] {
+            set fits 1
+            dict for {name offset} $offsets {
+                lassign $offset remainder pitch
+                if {($remainder + $candidate) % $pitch != 0} {
+                    set fits 0
+                }
+            }
+            if {$fits && $shift eq ""} {
+                set shift $candidate
+            }
+        }
+    }
+    if {$shift eq ""} {
+        utl::error FLW 240 "[$inst getName]: no shift within 0.15 um puts its pins on the tracks"
+    }
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus $status
+    utl::info FLW 241 "[$inst getName] moved by $shift nm onto the tracks"
+}
+
 # global route
 # The router writes its congestion report only where it overflows. A route
 # over the limit stops here.

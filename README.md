@@ -2,43 +2,40 @@
 
 Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight screen samples per clock against a double-buffered shadow map with a percentage-closer filter, sends an occlusion ray for every sample whose class is enabled for rays, merges the returned visibilities in a 128-group reorder buffer and retires the groups in order. It is written in SystemVerilog and hardened on ASAP7 at 1.06 GHz in two levels: the filter tile `shr_tile`, placed eight times, and the top `shr_top` with the feeders, the reorder buffer and 13 SRAM macros.
 
-![Global route congestion of the placed top, 494 x 247 um: eight tiles in two rows around the spine of map macros](runs/top_congestion_e.png)
+![Global route congestion of the placed top (top-h), 502 x 251 um: eight tiles in two rows around the spine of map macros](runs/top_congestion_h.png)
 
-**Status: not signed off.** RTL is frozen at commit `e6cce87` (see below). The first full pass reached the routed tile with its GDS, views and sign-off run, and the placed top. The top does not route yet: its global route still overflows (143,348 after three rip-up rounds, run top-e), so it has no routed database, GDS or extracted timing, and every layout and timing check of its sign-off run errors for want of them. Figures below come from the runs named in the table and recorded in `runs/`: the top's placement and global route (top-e) from the flow of commit `7cf9820`, the routed tile (tile-g) and both sign-off runs from that of commit `1f5fabd`. CI (`make test`) was last seen green on commit `0cdf0db`, in about 15 minutes.
+**Status: not signed off.** The tile is signed off: `signoff run` of the routed tile (run tile-h) gives SIGNOFF PASS. The top is not: it is placed (top-h) with its clock tree built, and its first route is the next step. Its global route still overflows (15,560 at placement, down from 143,348 in top-e), and the builder's register tree misses the insertion and skew targets, so the top has no routed database, GDS or sign-off timing in this state. Figures below come from the runs named in the table and recorded in `runs/`, made with the flow of commit `581b90e` and the RTL of commit `08cd071`. CI (`make test`) was last seen green on commit `c208b2e`, in 18 minutes.
 
 ## RTL freeze
 
-The RTL is frozen at commit `e6cce87`, the change that the top's first global route called for (the window in map order from one broadcast register). Later changes to it go in as ECOs, with the frozen RTL and scripts left as they are. Coverage is part of CI (`make bench-top`).
+The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core reset then showed that a two-cycle reset let the sample, fill, ray request and retire ports take or offer a transfer in the reset's first cycle, against the Interface chapter, and commit `08cd071` closes those ports with the synchronized reset. The RTL is frozen again at `08cd071`. Later changes go in as ECOs, with the frozen RTL and scripts left as they are. Coverage is part of CI (`make bench-top`).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, coherent footprints, one ray per group | 1,000 groups per 1,000 cycles | 1,000 | `signoff run` of the top, bench |
+| Throughput, coherent footprints, one ray per group | 1,000 groups per 1,000 cycles | 1,000 | `signoff run` of the tile and top, bench |
 | Sample to ray request, no contention | at most 13 cycles | 13 | same |
 | Bit-exact against the model | all runs | 10 of 10 top runs, tile bench at F = 3, 4 and 5 | same, `make tile-bench` |
-| Gate-level runs on the top's synthesized netlist | all runs | 10 of 10 | `signoff run` of the top, gatesim |
-| Line and branch coverage | 90% | 99.3% and 99.0% | same, coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | same, mutants |
-| Tile size | about 24,000 cells | 20,541 synthesized, 21,339 placed | tile-f |
-| Tile utilization, square | 58% | 57.6%, 74.79 um square | tile-f |
-| Tile setup at SS, 0.943 ns, routed, extracted | within 5% of the period | WNS -18.8 ps, TNS -0.115 ns | tile-g |
-| Tile hold at FF, routed, extracted | 0 (10 ps margin in the flow) | +3.5 ps | tile-g |
-| Tile clock insertion and spread at SS | see the top's budget | 194 to 262 ps, spread 68 ps | tile-g |
-| Tile routing | no violation | 1,030 router violations after six rounds, 1,017 at the pin edge; no antenna violation | tile-g |
-| Tile GDS | every via streamed | all vias of the DEF in the GDS | tile-g |
-| Tile `signoff run`, func and shift, SS and FF, with SPEF | SIGNOFF PASS | FAIL: 19 checks pass; slack, electrical, routing, LVS, gatesim, power and IR fail (see `signoff/pending`) | tile-g |
-| Top `signoff run` | SIGNOFF PASS | FAIL: lock, size, design, bench, coverage, mutants and goals pass; the rest need the routed top | top-e |
-| Tile utilization after routing | 58% | 61.2% without fill, FAILS | tile-g |
-| Scan shift, every chain | pass | tile routed 16 of 16; top 176 of 176 on the earlier placed top | tile-g, top-c |
-| SLVT share | at most 32% | tile 9.7%, top 6.8% | tile-f, top-e |
-| Scan chains | at most 300 flops | tile 16 of 166 to 167, top 48 of 82 to 275 | tile-f, top-e |
-| Top's own size | plan 34,000, bar 51,000 synthesized | 46,620 synthesized (46,599 as sign-off counts) | top-d |
-| Top setup at SS, after placement, ideal clocks | within 5% of the period | WNS -6.9 ps, TNS -0.019 ns | top-e |
-| Top hold at FF, ideal clocks | 0 | -14.4 ps, repaired only after the tree | top-e |
-| Top outline and floorplan | 2:1, channels at most 10 um, pin sides, R0/MX rows | 493.6 x 246.8 um, channels 5.4 um, spine 95 um, all eight checks pass | top-e |
-| Top global route | no overflow | 143,348 after three rounds, FAILS | top-e |
-| Top clock tree, insertion 595 ps and skew 100 ps through the tiles | see the specification | not measured: the stage stopped (clock gates on the macro tree, enables at -556 ps) | runs/top-clock.rst |
+| Gate-level runs | all runs | tile final netlist 10 of 10; top synthesized netlist 10 of 10 (before `08cd071`) | tile-h sign-off |
+| Line and branch coverage | 90% | 99.3% and 99.0% | top, commit `08cd071` |
+| Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 19 of 20 | same, tile-h |
+| Tile size | about 24,000 cells | 20,541 synthesized, 22,489 after routing | tile-h |
+| Tile utilization, square | 58% | 57.9% after routing, 76.95 um square | tile-h |
+| Tile setup at SS, 0.943 ns, routed, extracted | no negative slack | WNS +26.5 ps | tile-h |
+| Tile hold at FF, routed, extracted | no negative slack | +7.7 ps | tile-h |
+| Tile routing | no violation | 0 router violations (round 7), no antenna violation, GDS holds every via | tile-h |
+| Tile static IR drop | 1% (the tile's share) | 0.35% VDD, 0.40% VSS, 11.77 mW at TT | tile-h sign-off |
+| Tile `signoff run`, func and shift, SS and FF, with SPEF | SIGNOFF PASS | PASS, 26 checks | tile-h |
+| Scan shift, every chain | pass | tile routed 16 of 16; top 176 of 176 on an earlier placed top | tile-h, top-c |
+| SLVT share | at most 32% | tile 10.4% | tile-h |
+| Scan chains | at most 300 flops | tile 16 of 166 to 167, top 48 of 82 to 275 | tile-h, top-h |
+| Top's own size | plan 34,000, bar 51,000 synthesized | 45,285 synthesized | top-h |
+| Top setup at SS, after placement, ideal clocks | no negative slack | WNS +2.2 ps | top-h |
+| Top outline and floorplan | 2:1, channels at most 10 um, pin sides, R0/MX rows | 502.2 x 251.1 um, channels 5.4 um, spine 95 um | top-h |
+| Top global route | no overflow | 15,560 after three rounds at placement, FAILS | top-h |
+| Clock insertion and skew from the top's clk port, tiles included | at most 595 ps and 100 ps | 576 to 1,027 ps at SS, skew 451 ps, FAILS | top-h clock tree |
+| Top setup and hold after the clock tree | no negative slack | SS WNS -124.8 ps, FF hold -141.9 ps, FAILS | top-h clock tree |
 | Top routing, GDS, timing with parasitics, IR drop, DRC, LVS | see the specification | not run: the top is not routed | |
 | Flat timing across the hierarchy | no negative slack | not run: needs the routed top | |
 
@@ -67,10 +64,10 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 | `make test` | the CI test: model self-test and case check, testbench with coverage and mutants, tile bench at three footprints, four-state run, tile flow through placement, floorplan check, early sign-off of both levels |
 | `make cases` | writes the test cases again from the model |
 | `make model` | runs the Murphi models and their failing variants (outside CI, about seven minutes) |
-| `make tile-place`, `make top-synth`, `make top-place` | flow stages through placement; the tile's stages rerun when the content of their inputs changes, the top's when their inputs are newer |
+| `make tile-place`, `make top-synth`, `make top-place` | flow stages through placement; a stage reruns when the content of its checked-in inputs changes |
 | `make -f flow/common.mk DESIGN=shr_tile cts route final views` | the tile from its clock tree to GDS and its views for the top |
 | `make -f flow/top.mk congestion cts route final` | the top's global route check, clock tree, routing and GDS |
-| `make signoff` | both levels to GDS, `signoff run` of each, the floorplan check on the final databases, the scan shift and flat timing; hours, and today it stops at the top's route stage (overflow) |
+| `make signoff` | both levels to GDS, `signoff run` of each, the floorplan check on the final databases, the scan shift and flat timing; hours, and the top's part is not yet clean (see the open items) |
 | `make scan-shift`, `make scan-shift-selftest` | scan shift through every chain of the routed levels, and its failing inputs |
 | `make flat-timing` | flat timing and clock insertion and skew across the hierarchy, from the sign-off runs' netlists and parasitics |
 | `make bench-top` | `signoff run` of the testbench, coverage and mutants |
@@ -78,9 +75,7 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 ## Open items
 
-- The top does not route: global route still overflows by 143,348 (top-e), in the spine band between the macro row and the south tiles. Its cause is open (runs/top-spine.rst). With no routed top there is no top GDS, extraction, timing with parasitics, IR drop, DRC, LVS, flat timing or clock insertion and skew through the tiles; these stand in `signoff/pending`.
-- The top's clock tree stage puts the 104 clock gates on the macro tree that it balances to the tiles' insertion, and their enables then miss by up to 556 ps (runs/top-clock.rst).
-- The tile's detailed route leaves 1,030 violations after six rounds, nearly all within 10 um of its pin edge (runs/tile-route.rst). Its setup is -18.8 ps at SS after extraction, and its utilization after routing is 61.2% against 58 +- 2.
-- The tile's sign-off run (runs/signoff.rst) gives SIGNOFF FAIL with 19 checks passed. It fails slack (-18.8 ps), electrical (14 slew misses), routing and LVS (the pin-edge violations), and gatesim, power and IR drop, which all stop on the testbench's check that `scan_out` stays low, a check that the stitched chains break in the final netlist. Three tile mutants survive (runs/signoff.rst).
-- One mutant survives: it changes `cfg_rdata` only while `cfg_ack` is low, where the interface leaves the value undefined (see the Verification chapter).
-- The scan shift simulation of the top was run on the earlier placed top (176 of 176 chains), not on a routed top.
+- The top's clock tree. The builder's register tree spreads the top's registers over 276 ps at SS (insertion 658 to 935 ps), because wide clock gates span the die, and the memories hung on its leaves reach 1,027 ps. It needs a trunk or H-tree of the project's own above the gates (runs/top-clock.rst). With that spread, hold repair at the top is capped and leaves misses (FF -141.9 ps after the tree), and setup misses by 124.8 ps.
+- The top's routing. Global route overflows by 15,560 at placement (top-h), mostly where the column nets and the memories' pin nets cross the macro row on M5 and M7 (runs/top-spine.rst). No top detailed route, GDS, extraction, IR drop, DRC, LVS, flat timing or sign-off timing exists yet; these stand in `signoff/pending`.
+- The scan shift simulation of the top was run on an earlier placed top (176 of 176 chains), not on a routed top.
+- One mutant survives at each level, in control logic, where no test can show it (Verification chapter).
