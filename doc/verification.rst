@@ -97,4 +97,4 @@ Known weaknesses
 * Configuration writes during traffic are specified as free in order and are not checked against the model.
 * The scan probe flushes a chain of up to 300 flops only in the ``clk`` domain. The top's ``cfg_clk`` chain sees about 76 of its cycles, so in a top netlist it is found by its contents toggling, not by a full flush.
 * The probe adds 304 cycles of reset to every run, which lengthens the workload run from 1,977 ns to 2,265 ns and lowers the average power taken over the whole run.
-* The scan shift simulation has run on the routed tile and on an earlier placed top, and flat timing has not run, since the top is not routed.
+* The scan shift simulation has run on the routed tile (16 of 16 chains) and on the top after its clock tree, through the routed tiles (176 of 176, top-h). Flat timing has not run, since the top is not routed.

@@ -32,3 +32,20 @@ On the placement top-e, before repair, the rising-edge arrivals were (ps, late a
 The tiles now sit inside the top's band, but the builder's register tree alone misses both limits of the specification (insertion at most 595 ps, skew at most 100 ps): 276 ps of spread at SS and a median of 687 ps. About 215 ps go from the port to the middle of the spine and about 190 ps to seven delay buffers ahead of the register tree, which the builder adds to match the gated branches. Two gates (``u_feeder.beat_gate`` and ``u_map_buffer.read_gate``) each clock about 790 registers spread over nearly the whole die, and ``u_broadcast.g_copy[0]`` spans x = 100 to 450 um. The builder's options ``-no_insertion_delay``, ``-delay_buffer_derate 0``, ``-distance_between_buffers 100`` and ``-balance_levels`` were each tried, and none narrowed it. The fix is a trunk or H-tree of the project's own above the gates, or the wide gates cloned by region.
 
 With that spread, hold repair on top-e found 8,823 endpoints (worst -262 ps, mostly scan shift paths between gated groups) and ran over 20 minutes without a result before it was stopped. Setup repair stalled on port paths into and out of the tiles, whose budgets count from the mean register arrival while the tile pins sit about 190 ps earlier, so it is capped at 2,000 iterations (``SETUP_REPAIR_ITERATIONS``).
+
+On top-h
+--------
+
+The stage ran on the placement top-h with hold repair capped at 2% of the cells (``HOLD_BUFFER_PERCENT``). Repair stops with an error at that cap (RSZ-0060), which the stage now catches and counts. From ``reports/4_cts.txt`` and ``reports/4_cts_tiles.txt``::
+
+    slow  setup WNS  -0.1248 ns  TNS    -6.0773 ns  hold WNS  -0.0925 ns
+    fast  setup WNS   0.0219 ns  TNS     0.0000 ns  hold WNS  -0.1419 ns
+
+                          slow_min  slow_max  fast_min  fast_max
+    top registers            658.3     934.7     367.7     547.2
+    tile registers           697.5     740.8     403.5     430.4
+    spread 276.3 ps at SS, 179.5 ps at FF
+
+    slow corner, tile insertion included:  575.7 to 1026.6 ps, skew 450.9 ps
+
+Hold repair found 9,245 endpoints (worst -222 ps at a reorder buffer memory's write data) and added 1,403 buffers before its cap, leaving -142.5 ps. The latest sink is the read clock of a reorder buffer memory, hung on its nearest register leaf at 1,027 ps. The stage also leaves slew misses on the scan-enable pins of the cloned clock gates (up to 1.1 ns), since the clones' SE pins were never given the scan-enable tree. These are the first things for the project's own trunk to fix. The run took 27 minutes at eight threads.

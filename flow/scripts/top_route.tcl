@@ -87,7 +87,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set congestion_report $::env(BUILD_DIR)/reports/5_route_congestion.rpt
 file delete $congestion_report
 pin_access
-global_route -allow_congestion -congestion_report_file $congestion_report
+global_route -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose \
+    -congestion_report_file $congestion_report
 set overflow 0
 if {[file exists $congestion_report]} {
     set congestion [open $congestion_report]

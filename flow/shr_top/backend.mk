@@ -27,4 +27,8 @@ export ROUTING_ADJUSTMENT = 0.15
 # rounds, some 80 a round after the third, so the pass stops at round six.
 export DETAILED_ROUTE_ROUNDS = 6
 export OVERFLOW_LIMIT = 40000
+# The router's default of 50 rip-up rounds ran over 15 minutes on top-h
+# without a word. Ten rounds on the far more crowded top-d took about an
+# hour.
+export ROUTE_CONGESTION_ITERATIONS = 10
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Global route congestion of the placed top (top-h), 502 x 251 um: eight tiles in two rows around the spine of map macros](runs/top_congestion_h.png)
 
-**Status: not signed off.** The tile is signed off: `signoff run` of the routed tile (run tile-h) gives SIGNOFF PASS. The top is not: it is placed (top-h) with its clock tree built, and its first route is the next step. Its global route still overflows (15,560 at placement, down from 143,348 in top-e), and the builder's register tree misses the insertion and skew targets, so the top has no routed database, GDS or sign-off timing in this state. Figures below come from the runs named in the table and recorded in `runs/`, made with the flow of commit `581b90e` and the RTL of commit `08cd071`. CI (`make test`) was last seen green on commit `c208b2e`, in 18 minutes.
+**Status: not signed off.** The tile is signed off: `signoff run` of the routed tile (run tile-h) gives SIGNOFF PASS. The top is not: it is placed (top-h) with its clock tree built, and its first route is the next step. Its global route still overflows (15,560 at placement, down from 143,348 in top-e), and the builder's register tree misses the insertion and skew targets, so the top has no routed database, GDS or sign-off timing in this state. Figures below come from the runs named in the table and recorded in `runs/`, made with the flow of commit `581b90e` and the RTL of commit `08cd071`. CI (`make test`) was last seen green on commit `581b90e`, in 17 minutes.
 
 ## RTL freeze
 
@@ -27,7 +27,7 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Tile routing | no violation | 0 router violations (round 7), no antenna violation, GDS holds every via | tile-h |
 | Tile static IR drop | 1% (the tile's share) | 0.35% VDD, 0.40% VSS, 11.77 mW at TT | tile-h sign-off |
 | Tile `signoff run`, func and shift, SS and FF, with SPEF | SIGNOFF PASS | PASS, 26 checks | tile-h |
-| Scan shift, every chain | pass | tile routed 16 of 16; top 176 of 176 on an earlier placed top | tile-h, top-c |
+| Scan shift, every chain | pass | tile routed 16 of 16; top 176 of 176 after its clock tree, through the routed tiles | tile-h, top-h |
 | SLVT share | at most 32% | tile 10.4% | tile-h |
 | Scan chains | at most 300 flops | tile 16 of 166 to 167, top 48 of 82 to 275 | tile-h, top-h |
 | Top's own size | plan 34,000, bar 51,000 synthesized | 45,285 synthesized | top-h |
@@ -77,5 +77,5 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 - The top's clock tree. The builder's register tree spreads the top's registers over 276 ps at SS (insertion 658 to 935 ps), because wide clock gates span the die, and the memories hung on its leaves reach 1,027 ps. It needs a trunk or H-tree of the project's own above the gates (runs/top-clock.rst). With that spread, hold repair at the top is capped and leaves misses (FF -141.9 ps after the tree), and setup misses by 124.8 ps.
 - The top's routing. Global route overflows by 15,560 at placement (top-h), mostly where the column nets and the memories' pin nets cross the macro row on M5 and M7 (runs/top-spine.rst). No top detailed route, GDS, extraction, IR drop, DRC, LVS, flat timing or sign-off timing exists yet; these stand in `signoff/pending`.
-- The scan shift simulation of the top was run on an earlier placed top (176 of 176 chains), not on a routed top.
+- The scan shift simulation of the top was run after its clock tree (176 of 176 chains), not on a routed top.
 - One mutant survives at each level, in control logic, where no test can show it (Verification chapter).
