@@ -46,6 +46,46 @@ Tile, ``signoff run signoff/shr_tile.toml --record``::
     figures: bench_groups_per_kcycle=1000 bench_max_ray_latency_cycles=13 synth_cells=20541 die_area_um2=5921.3 core_area_um2=5593.5 cell_area_um2=3215.4 wire_length_um=1.3038e+05 power_mw=11.768 period_ns=0.943 setup_slack_ns=0.026452 hold_slack_ns=0.007734 timed_endpoints=13503 exceptions=1 excepted_endpoints=0
     SIGNOFF PASS shr_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
+Top, ``signoff run signoff/shr_top.toml`` on the top of run top-h after its clock tree (commit c262471), which has no final database, so every check that reads one stands open on its row of ``signoff/pending``. Gate-level runs pass 10 of 10 on the synthesized netlist of the RTL of commit 08cd071, and the final netlist is missing::
+
+    signoff 1.6d: shr_top (block, asap7); logs in /var/cache/shr-build/signoff/shr_top
+    OPEN  placement    0 of 1 items passed, 0 s
+    OPEN  antenna      0 of 1 items passed, 0 s
+    OPEN  grid         0 of 1 items passed, 0 s
+    OPEN  rtl          0 of 1 items passed, 0 s
+    OPEN  structure    0 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    OPEN  routing      0 of 1 items passed, 0 s
+    OPEN  lvs          0 of 1 items passed, 0 s
+    OPEN  macros       0 of 1 items passed, 0 s
+    OPEN  drc          0 of 1 items passed, 0 s
+    OPEN  ir           0 of 1 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  crossings    0 of 1 items passed, 0 s
+    OPEN  parasitics   0 of 1 items passed, 0 s
+    OPEN  slack        0 of 1 items passed, 0 s
+    OPEN  clocks       0 of 1 items passed, 0 s
+    OPEN  electrical   0 of 1 items passed, 0 s
+    OPEN  power        0 of 1 items passed, 0 s
+    OPEN  sdc          0 of 1 items passed, 0 s
+    OPEN  constrained  0 of 1 items passed, 0 s
+    OPEN  exceptions   0 of 1 items passed, 0 s
+    OPEN  corners      5 of 6 items passed, 0 s
+    OPEN  equiv        0 of 1 items passed, 26 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  design       14 of 14 items passed, 34 s
+    PASS  bench        14 of 14 items passed, 180 s
+    PASS  coverage     3 of 3 items passed, 181 s
+    OPEN  gatesim      10 of 11 items passed, 228 s
+    PASS  mutants      2 of 2 items passed, 545 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+    figures: bench_groups_per_kcycle=1000 bench_max_ray_latency_cycles=13 synth_cells=45264
+    SIGNOFF OPEN shr_top (not signed off): 7 passed; open: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, record; not applicable: frozen, rebuilt, faults
+
 First pass
 ----------
 

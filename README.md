@@ -27,6 +27,7 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Tile routing | no violation | 0 router violations (round 7), no antenna violation, GDS holds every via | tile-h |
 | Tile static IR drop | 1% (the tile's share) | 0.35% VDD, 0.40% VSS, 11.77 mW at TT | tile-h sign-off |
 | Tile `signoff run`, func and shift, SS and FF, with SPEF | SIGNOFF PASS | PASS, 26 checks | tile-h |
+| Top `signoff run` | SIGNOFF PASS | OPEN: lock, size, design, bench, coverage, mutants and goals pass; the rest wait for the routed top (`signoff/pending`) | top-h, after its clock tree |
 | Scan shift, every chain | pass | tile routed 16 of 16; top 176 of 176 after its clock tree, through the routed tiles | tile-h, top-h |
 | SLVT share | at most 32% | tile 10.4% | tile-h |
 | Scan chains | at most 300 flops | tile 16 of 166 to 167, top 48 of 82 to 275 | tile-h, top-h |
