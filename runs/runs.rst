@@ -195,6 +195,24 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 15,560 (3 rounds)
      -
      - 57,384 own cells, 8,926.1 um2 (RTL of commit 08cd071)
+   * - top-h
+     - shr_top
+     - clock tree
+     - -0.1248
+     - -6.077
+     - -0.1419
+     -
+     -
+     - insertion 576 to 1,027 ps at SS with the tiles, skew 451 ps
+   * - top-h
+     - shr_top
+     - global route in the route stage, not finished
+     -
+     -
+     -
+     -
+     -
+     - stopped after about an hour of rip-up rounds (runs/top-route.rst)
 
 The records below give the cause and the fix of each.
 
@@ -207,4 +225,5 @@ The records below give the cause and the fix of each.
    top-size
    top-spine
    top-clock
+   top-route
    bench

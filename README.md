@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Global route congestion of the placed top (top-h), 502 x 251 um: eight tiles in two rows around the spine of map macros](runs/top_congestion_h.png)
 
-**Status: not signed off.** The tile is signed off: `signoff run` of the routed tile (run tile-h) gives SIGNOFF PASS. The top is not: it is placed (top-h) with its clock tree built, and its first route is the next step. Its global route still overflows (15,560 at placement, down from 143,348 in top-e), and the builder's register tree misses the insertion and skew targets, so the top has no routed database, GDS or sign-off timing in this state. Figures below come from the runs named in the table and recorded in `runs/`, made with the flow of commit `581b90e` and the RTL of commit `08cd071`. CI (`make test`) was last seen green on commit `581b90e`, in 17 minutes.
+**Status: not signed off.** The tile is signed off: `signoff run` of the routed tile (run tile-h) gives SIGNOFF PASS. The top is not: it is placed (top-h) with its clock tree built, and its first route did not get past global routing in this pass (runs/top-route.rst). Its global route still overflows (15,560 at placement, down from 143,348 in top-e), and the builder's register tree misses the insertion and skew targets, so the top has no routed database, GDS or sign-off timing in this state. Figures below come from the runs named in the table and recorded in `runs/`, made with the flow of commit `581b90e` and the RTL of commit `08cd071`. CI (`make test`) was last seen green on commit `814d6b6`, in 13 minutes.
 
 ## RTL freeze
 
@@ -77,6 +77,6 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 ## Open items
 
 - The top's clock tree. The builder's register tree spreads the top's registers over 276 ps at SS (insertion 658 to 935 ps), because wide clock gates span the die, and the memories hung on its leaves reach 1,027 ps. It needs a trunk or H-tree of the project's own above the gates (runs/top-clock.rst). With that spread, hold repair at the top is capped and leaves misses (FF -141.9 ps after the tree), and setup misses by 124.8 ps.
-- The top's routing. Global route overflows by 15,560 at placement (top-h), mostly where the column nets and the memories' pin nets cross the macro row on M5 and M7 (runs/top-spine.rst). No top detailed route, GDS, extraction, IR drop, DRC, LVS, flat timing or sign-off timing exists yet; these stand in `signoff/pending`.
+- The top's routing. Global route overflows by 15,560 at placement (top-h), mostly where the column nets and the memories' pin nets cross the macro row on M5 and M7 (runs/top-spine.rst). The route stage's global route ran about an hour of rip-up rounds without finishing. No top detailed route, GDS, extraction, IR drop, DRC, LVS, flat timing or sign-off timing exists yet; these stand in `signoff/pending`. The tiles are also placed off the M5 track grid, which the route stage mends by moving each tile by up to 72 nm; the floorplan should place them on it.
 - The scan shift simulation of the top was run after its clock tree (176 of 176 chains), not on a routed top.
 - One mutant survives at each level, in control logic, where no test can show it (Verification chapter).
