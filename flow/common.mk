@@ -139,11 +139,3 @@ $(ABSTRACT_DIR)/$(DESIGN_NAME)_fast.lib $(ABSTRACT_DIR)/$(DESIGN_NAME)_typical.l
     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/sig/views
 	mkdir -p $(ABSTRACT_DIR)
 	VIEW_CORNER=$* $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl > $(BUILD_DIR)/logs/7_views_$*.log 2>&1
-
-# early views for the top's clock tree, one session a corner
-export EARLY_VIEW_DIR = $(BUILD_DIR)/abstract_cts
-.PHONY: early-views
-early-views: $(foreach corner,slow fast,$(EARLY_VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
-$(EARLY_VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/scripts/cts_views.tcl
-	mkdir -p $(EARLY_VIEW_DIR)
-	VIEW_CORNER=$* $(OPENROAD) $(FLOW_DIR)/scripts/cts_views.tcl > $(BUILD_DIR)/logs/4_views_$*.log 2>&1

@@ -152,17 +152,12 @@ $(BUILD_DIR)/reports/check_floorplan.txt: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/
 	mv $@.tmp $@
 
 # clock tree, hold repair
-# The tree is built against the tile's views from its own clock tree stage,
-# so that it can start before the tile is routed.
-EARLY_VIEW_DIR = $(TILE_BUILD_DIR)/abstract_cts
-EARLY_VIEWS = $(EARLY_VIEW_DIR)/shr_tile_slow.lib $(EARLY_VIEW_DIR)/shr_tile_fast.lib
-$(EARLY_VIEWS) &:
-	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" \
-	  $(MAKE) -f $(FLOW_DIR)/common.mk DESIGN=shr_tile BUILD_DIR=$(TILE_BUILD_DIR) early-views
-
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(EARLY_VIEWS) $(BUILD_DIR)/sig/cts
-	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(EARLY_VIEW_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
-	FAST_LIB_FILES="$(CELL_LIBS_fast) $(EARLY_VIEW_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
+# The tree is built against the routed tile's views. Built against the
+# tile's views from its own clock tree stage, a top is balanced to a clock
+# latency that the routed tile does not have (7 ps at SS on tile-h).
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/cts
+	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
+	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
 	  $(OPENROAD_WIDE) $(FLOW_DIR)/scripts/top_cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1
 
 # global route, repair, antennas, detailed route

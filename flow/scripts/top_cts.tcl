@@ -49,10 +49,337 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 230 "[expr {[llength $memory_pins] / 2}] memory and [llength $tile_pins] tile clock pins taken off the tree"
 
-# clock tree
-repair_clock_inverters
+# wide clock gates cloned by region
+# The register tree spread 276 ps on top-h: five gates each clocked 768 to
+# 1,081 registers over 360 to 420 um of the die, so the builder drew each a
+# deep tree and delayed every other branch to match it. A gate whose
+# registers span more than CLOCK_GATE_SPAN um in either direction is split
+# into groups of about CLOCK_GATE_SINKS registers by k-means on their
+# places, and each group gets a copy of the gate at its centre, with the
+# same clock, enable and scan enable.
+proc sink_groups {points count} {
+    # start from slices along the longer side
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set centres {}
+    for {set group 0} {$group < $count} {incr group} {
+        set slice [lrange $sorted [expr {$group * [llength $sorted] / $count}] \
+                      [expr {($group + 1) * [llength $sorted] / $count - 1}]]
+        lappend centres [list [expr {[tcl::mathop::+ {*}[lmap point $slice {lindex $point 1}]] / [llength $slice]}] \
+                              [expr {[tcl::mathop::+ {*}[lmap point $slice {lindex $point 2}]] / [llength $slice]}]]
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set members [lrepeat $count {}]
+        foreach point $points {
+            lassign $point iterm x y
+            set best 0
+            set nearest ""
+            set index 0
+            foreach centre $centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set best $index
+                }
+                incr index
+            }
+            lset members $best [concat [lindex $members $best] [list $point]]
+        }
+        set centres {}
+        set groups {}
+        foreach group $members {
+            if {![llength $group]} {
+                continue
+            }
+            lappend centres [list [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}] \
+                                  [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]]
+            lappend groups $group
+        }
+        set count [llength $centres]
+    }
+    return [lmap group $groups centre $centres {list $centre $group}]
+}
+
+set span_limit [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
+set clone_count 0
+set split_gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set points {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {![llength $points]} {
+        continue
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $span_limit && \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span_limit} {
+        continue
+    }
+    set count [expr {max(2, int(ceil([llength $points] / double($::env(CLOCK_GATE_SINKS)))))}]
+    set groups [sink_groups $points $count]
+    # the first group stays on the gate, which moves to its centre
+    set index 0
+    foreach group $groups {
+        lassign $group centre members
+        lassign $centre x y
+        if {$index == 0} {
+            set gate $inst
+            $gate setPlacementStatus PLACED
+        } else {
+            set gate [odb::dbInst_create $block $master "[$inst getName]_region_$index"]
+            foreach pin {CLK ENA SE} {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$gate findITerm $pin] connect $net
+                }
+            }
+            set net [odb::dbNet_create $block "[$output getName]_region_$index"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach point $members {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clone_count
+        }
+        $gate setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+        $gate setPlacementStatus PLACED
+        incr index
+    }
+    incr split_gates
+}
+utl::info FLW 243 "$split_gates wide clock gates split, $clone_count copies added"
+detailed_placement
+
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+
+proc add_buffer {name x y input} {
+    global block buffer_master
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    $inst setLocation [expr {round($x - [$buffer_master getWidth] / 2)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+# a new buffer takes over the input of an existing one
+proc add_buffer_before {name inst} {
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    lassign [$inst getLocation] x y
+    $input disconnect
+    set buffer [add_buffer $name [expr {$x + [[$inst getMaster] getWidth] / 2}] $y $net]
+    $input connect [[$buffer findITerm Y] getNet]
+    return $buffer
+}
+
+# a buffer with an output net and no input yet
+proc new_buffer {name x y {master ""}} {
+    global block buffer_master
+    if {$master eq ""} {
+        set master $buffer_master
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+# The nearest point outside every macro and tile, with a margin of two
+# microns, since rows stop short of them.
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set margin [expr {2 * $dbu}]
+        lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
+set core [$block getCoreArea]
+proc free_point {x y} {
+    global blocked core
+    for {set round 0} {$round < 4} {incr round} {
+        set moved 0
+        foreach box $blocked {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set best ""
+                foreach candidate [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+                    set distance [expr {abs([lindex $candidate 0] - $x) + abs([lindex $candidate 1] - $y)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance {*}$candidate]
+                    }
+                }
+                lassign $best -> x y
+                set moved 1
+            }
+        }
+        set x [expr {min(max($x, [$core xMin] + 1000), [$core xMax] - 1000)}]
+        set y [expr {min(max($y, [$core yMin] + 1000), [$core yMax] - 1000)}]
+        if {!$moved} {
+            break
+        }
+    }
+    return [list $x $y]
+}
+
+# clock trunk
+# The builder's tree for the whole die came out 14 to 21 buffers deep and
+# spread 265 ps, even with the wide gates copied: it pads every branch to its
+# slowest. The top's own trunk carries the clock from the port to one tap in
+# each region of CLOCK_REGION um square that holds registers or clock gates.
+# Each node splits its taps in four, twice in halves along the longer side,
+# and a repeater stands every CLOCK_REPEATER_DISTANCE um. On a first trunk of
+# two-way nodes every 100 um, each stage cost about 45 ps in its buffer and
+# only 15 ps in its wire, and the taps came 517 to 567 ps after the port, so
+# the trunk has few stages of CLOCK_TRUNK_BUFFER. The builder then draws only
+# the trees below the taps and the clock gates, and the branches are evened
+# out after it.
+set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set region [expr {round($::env(CLOCK_REGION) * $dbu)}]
+set repeat [expr {$::env(CLOCK_REPEATER_DISTANCE) * $dbu}]
+set port_net [[$block findBTerm clk] getNet]
+set regions [dict create]
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend regions "[expr {$x / $region}],[expr {$y / $region}]" [list $iterm $x $y]
+}
+set taps {}
+set tap_nets {}
+foreach key [lsort [dict keys $regions]] {
+    set sinks [dict get $regions $key]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+    lassign [free_point $x $y] x y
+    set tap [new_buffer clock_tap_[llength $taps] $x $y $trunk_master]
+    set output [[$tap findITerm Y] getNet]
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lappend taps [list $tap $x $y]
+    lappend tap_nets [$output getName]
+}
+
+set repeaters 0
+# connects a buffer's input to a net driven at (x, y), with repeaters on the way
+proc feed {net x y inst} {
+    global repeat repeaters trunk_master
+    lassign [$inst getLocation] to_x to_y
+    set to_x [expr {$to_x + [[$inst getMaster] getWidth] / 2}]
+    set count [expr {int((abs($to_x - $x) + abs($to_y - $y)) / $repeat)}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set fraction [expr {double($step) / ($count + 1)}]
+        lassign [free_point [expr {$x + ($to_x - $x) * $fraction}] [expr {$y + ($to_y - $y) * $fraction}]] rx ry
+        set repeater [new_buffer clock_repeater_$repeaters $rx $ry $trunk_master]
+        incr repeaters
+        [$repeater findITerm A] connect $net
+        set net [[$repeater findITerm Y] getNet]
+    }
+    [$inst findITerm A] connect $net
+}
+
+# taps: list of {inst x y}, split in halves along the longer side
+proc halves {taps} {
+    set xs [lmap tap $taps {lindex $tap 1}]
+    set ys [lmap tap $taps {lindex $tap 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set taps [lsort -integer -index $axis $taps]
+    set half [expr {[llength $taps] / 2}]
+    return [list [lrange $taps 0 [expr {$half - 1}]] [lrange $taps $half end]]
+}
+
+set nodes 0
+# returns the buffer that drives the taps
+proc trunk_node {taps} {
+    global nodes trunk_master
+    if {[llength $taps] == 1} {
+        return [lindex $taps 0 0]
+    }
+    set groups {}
+    foreach half [halves $taps] {
+        if {[llength $half] > 1 && [llength $taps] > 4} {
+            lappend groups {*}[halves $half]
+        } else {
+            lappend groups $half
+        }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap tap $taps {lindex $tap 1}]] / [llength $taps]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap tap $taps {lindex $tap 2}]] / [llength $taps]}]
+    lassign [free_point $x $y] x y
+    set node [new_buffer clock_node_$nodes $x $y $trunk_master]
+    incr nodes
+    set output [[$node findITerm Y] getNet]
+    foreach group $groups {
+        feed $output $x $y [trunk_node $group]
+    }
+    return $node
+}
+set root [trunk_node $taps]
+# The port's driver is a BUFx4 in the SDC, so a trunk buffer stands at the
+# port.
+set port_box [[$block findBTerm clk] getBBox]
+lassign [free_point [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+                    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]] port_x port_y
+set port_buffer [new_buffer clock_port $port_x $port_y $trunk_master]
+[$port_buffer findITerm A] connect $port_net
+feed [[$port_buffer findITerm Y] getNet] $port_x $port_y $root
+utl::info FLW 244 "clock trunk: [llength $taps] taps, $nodes nodes, $repeaters repeaters"
+
+# clock gates
+# An ICGx1 drives the root of the tree below it. Every gate becomes the
+# stronger CLOCK_GATE_CELL of its own flavour.
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^ICGx1_(ASAP7_75t_.*)$} $name -> flavour]} {
+        $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)_$flavour]
+    }
+}
+
+# trees below the taps and the clock gates
+set tree_nets $tap_nets
+lappend tree_nets [[[$block findBTerm cfg_clk] getNet] getName]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} {
+            lappend tree_nets [$output getName]
+        }
+    }
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_BUFFER) \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]
 
 # memories on the register tree
 # Leaves are the nets of the ungated tree, reached from the root through
@@ -115,6 +442,125 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# branches evened out
+# The latest sink sets the target. Each tap, then each clock gate and each
+# ungated leaf net, then every leaf net, gets buffers of CLOCK_DELAY_BUFFER in front of it for as
+# much as its latest sink falls short of the target, rounded down; the
+# rounds count them from the delay that the last round gave, and stop when
+# no branch is short by more than CLOCK_LEAF_TOLERANCE ps.
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set memory_clock_pins [lmap {iterm name} $memory_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+
+# For each sink of clk (registers and memories), its arrival and the taps,
+# gates and leaf drivers above it.
+proc sink_branches {} {
+    global memory_clock_pins
+    estimate_parasitics -placement
+    set sinks {}
+    foreach pin [concat [all_registers -clock clk -clock_pins] $memory_clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq "shr_tile"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set leaf [[$net getFirstOutput] getInst]
+        set tap ""
+        set gate ""
+        set inst $leaf
+        for {set depth 0} {$depth < 64 && $inst ne "NULL"} {incr depth} {
+            set name [$inst getName]
+            if {[string match ICG* [[$inst getMaster] getName]] && $gate eq ""} {
+                set gate $name
+            }
+            if {[string match clock_tap_* $name]} {
+                set tap $name
+                break
+            }
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                set input [$inst findITerm CLK]
+            }
+            set driver [[$input getNet] getFirstOutput]
+            set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        }
+        lappend sinks [list [get_property $pin arrival_max_rise] $tap \
+                           [expr {$gate eq "" ? [$leaf getName] : $gate}] [$leaf getName]]
+    }
+    return $sinks
+}
+
+# latest arrival for each branch point at one level: 1 taps, 2 clock gates
+# and ungated leaves, 3 every leaf
+proc branch_latest {sinks level} {
+    set latest [dict create]
+    foreach sink $sinks {
+        set name [lindex $sink $level]
+        set arrival [lindex $sink 0]
+        if {$name ne "" && (![dict exists $latest $name] || [dict get $latest $name] < $arrival)} {
+            dict set latest $name $arrival
+        }
+    }
+    return $latest
+}
+
+proc delay_in_front {name count} {
+    global block delay_master delays
+    set inst [$block findInst $name]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+    }
+    set net [$input getNet]
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [[$inst getMaster] getWidth] / 2}]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+        set delay [new_buffer clock_delay_$delays $x $y $delay_master]
+        incr delays
+        [$delay findITerm A] connect $net
+        set net [[$delay findITerm Y] getNet]
+    }
+    $input disconnect
+    $input connect $net
+}
+
+set delays 0
+set step 20.0
+set sinks [sink_branches]
+set arrivals [lmap sink $sinks {lindex $sink 0}]
+set target [tcl::mathfunc::max {*}$arrivals]
+set first_spread [expr {$target - [tcl::mathfunc::min {*}$arrivals]}]
+foreach level {1 2 2 3 3 3} {
+    set added {}
+    dict for {name latest} [branch_latest $sinks $level] {
+        set count [expr {int(($target - $latest) / $step)}]
+        if {$target - $latest > $::env(CLOCK_LEAF_TOLERANCE) && $count > 0} {
+            delay_in_front $name $count
+            dict set added $name [list $latest $count]
+        }
+    }
+    if {![dict size $added]} {
+        break
+    }
+    set sinks [sink_branches]
+    set latest [branch_latest $sinks $level]
+    set gains {}
+    dict for {name record} $added {
+        lassign $record before count
+        lappend gains [expr {([dict get $latest $name] - $before) / $count}]
+    }
+    set step [expr {max(5.0, [median $gains])}]
+}
+set arrivals [lmap sink $sinks {lindex $sink 0}]
+utl::info FLW 245 [format "branches: spread %.1f ps before and %.1f ps after %d delay buffers, latest %.1f ps" \
+    $first_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $delays \
+    [tcl::mathfunc::max {*}$arrivals]]
+detailed_placement
+
 # tile clock target
 # A tile's registers see its clk pin arrival plus the internal insertion
 # that its Liberty view gives as clock tree path arcs. The trunk aims the
@@ -153,10 +599,6 @@ proc register_clock_pins {} {
     return $pins
 }
 
-proc median {values} {
-    set values [lsort -real $values]
-    return [lindex $values [expr {[llength $values] / 2}]]
-}
 
 set tile_delay_slow [clock_tree_path $::env(SLOW_LIB_FILES) $tile_master]
 set tile_delay_fast [clock_tree_path $::env(FAST_LIB_FILES) $tile_master]
@@ -171,31 +613,6 @@ utl::info FLW 235 [format "top registers at %.1f ps median at SS, tile clk pins 
 # the standard cell channels along the tile rows, so that its buffers stay
 # clear of the memories in the spine. Each row is split in halves down to
 # one buffer a tile, which is where the delay is trimmed.
-set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
-
-proc add_buffer {name x y input} {
-    global block buffer_master
-    set inst [odb::dbInst_create $block $buffer_master $name]
-    $inst setLocation [expr {round($x - [$buffer_master getWidth] / 2)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    return $inst
-}
-
-# a new buffer takes over the input of an existing one
-proc add_buffer_before {name inst} {
-    set input [$inst findITerm A]
-    set net [$input getNet]
-    lassign [$inst getLocation] x y
-    $input disconnect
-    set buffer [add_buffer $name [expr {$x + [[$inst getMaster] getWidth] / 2}] $y $net]
-    $input connect [[$buffer findITerm Y] getNet]
-    return $buffer
-}
-
 # pins: list of {iterm x y}, all in one row
 proc tile_branch {name input pins} {
     global tile_leaves

@@ -81,6 +81,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     utl::info FLW 241 "[$inst getName] moved by $shift nm onto the tracks"
 }
 
+# clock nets without a non-default rule
+# With overflow left after its rip-up rounds, the global router takes the
+# rule off a dozen clock nets (GRT-0273) and starts all its rounds again; on
+# top-h it did so over and over for an hour. The rules come off every clock
+# net first, so that the rounds run once.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+utl::info FLW 242 "non-default rule taken off $ndr_nets nets"
+
 # global route
 # The router writes its congestion report only where it overflows. A route
 # over the limit stops here.
@@ -104,10 +118,14 @@ if {$overflow > $::env(OVERFLOW_LIMIT)} {
 }
 
 # repair at global route
+# Repair buffers on nets that cross a tile land over it, up to 38 um from
+# the nearest row, where the legalizer's default reach of 100 rows stopped
+# (DPL-0036 on top-h), so every legalization here may move a cell 150 um.
+set displacement {150 150}
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $displacement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
@@ -126,7 +144,7 @@ set_dont_use $::env(HOLD_BUFFERS)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $displacement
 global_route -end_incremental
 
 # Legalizing the hold buffers cost 18 ps of setup on the dev tile, won back
@@ -134,7 +152,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $displacement
 global_route -end_incremental
 check_placement -verbose
 
@@ -145,6 +163,9 @@ puts $summary "antenna violations after global route [check_antennas]"
 estimate_parasitics -global_routing
 set report_name 5_grt
 source $::env(FLOW_DIR)/scripts/report.tcl
+
+# Saved so that detailed routing can start again from here.
+write_db $::env(BUILD_DIR)/5_1_grt.odb
 
 # detailed route
 # The first pass stops after a set number of rounds and counts what is left.

@@ -1,8 +1,25 @@
 # clock tree
-# Clock buffers take the flops' flavour, the first in ASAP7_USE_VT.
-export CTS_BUFFER = BUFx12_ASAP7_75t_L
+# The builder's buffers are of the fastest flavour too: at SS each stage of
+# BUFx12 in LVT cost about 45 ps on the first trunk (runs/top-clock.rst).
+export CTS_BUFFER = BUFx12_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
 export MIN_CLOCK_ROUTING_LAYER = M4
+# Clock gates whose registers spread over more than this many um are copied,
+# one copy for each group of about CLOCK_GATE_SINKS registers
+# (runs/top-clock.rst).
+export CLOCK_GATE_SPAN = 100
+export CLOCK_GATE_SINKS = 100
+# The top's own clock trunk ends in one tap for each region of this many um
+# square, with a repeater of CLOCK_TRUNK_BUFFER every CLOCK_REPEATER_DISTANCE
+# um. Branches are then padded with CLOCK_DELAY_BUFFER to within
+# CLOCK_LEAF_TOLERANCE ps of the latest (runs/top-clock.rst). The trunk uses
+# the fastest flavour, since its stages, not its wires, set the insertion.
+export CLOCK_REGION = 60
+export CLOCK_REPEATER_DISTANCE = 180
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx4
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_LEAF_TOLERANCE = 10
 # in ps, how far a tile's clk pin may stay ahead of its target on the trunk
 export TILE_CLOCK_TOLERANCE = 10
 # in ps, the SDC's unit
