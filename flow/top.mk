@@ -12,8 +12,8 @@ export BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN)
 
 OPENROAD = openroad -exit -no_init -threads 4
 OPENROAD_WIDE = openroad -exit -no_init -threads 8
-# detailed routing takes most of the machine, with room for one other run
-OPENROAD_ROUTE = openroad -exit -no_init -threads 11
+# detailed routing takes the machine
+OPENROAD_ROUTE = openroad -exit -no_init -threads 14
 # pictures need the GUI, here offscreen
 OPENROAD_GUI = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui
 
@@ -50,7 +50,7 @@ ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 PLACE_VIEWS = $(PLACE_VIEW_DIR)/shr_tile.lef $(PLACE_VIEW_DIR)/shr_tile_slow.lib $(PLACE_VIEW_DIR)/shr_tile_fast.lib
 TILE_VIEWS = $(ABSTRACT_DIR)/shr_tile.lef $(ABSTRACT_DIR)/shr_tile_slow.lib $(ABSTRACT_DIR)/shr_tile_fast.lib
 
-.PHONY: abstract views synth floorplan place congestion shift-report check cts route final
+.PHONY: abstract views synth floorplan place congestion shift-report check cts route final picture
 abstract: $(PLACE_VIEWS) $(PLACE_VIEW_DIR)/shr_tile_typical.lib
 views: $(TILE_VIEWS) $(ABSTRACT_DIR)/shr_tile_typical.lib
 synth: $(BUILD_DIR)/1_synth.v
@@ -62,6 +62,7 @@ check: $(BUILD_DIR)/reports/check_floorplan.txt
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.gds
+picture: $(BUILD_DIR)/6_final.png
 
 # stages start again when the content of their checked-in inputs changes,
 # not their dates, since every checkout is laid anew
@@ -86,7 +87,8 @@ $(BUILD_DIR)/sig/cts: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_cts.tcl \
 	  $(FLOW_DIR)/scripts/report.tcl $(FLOW_DIR)/scripts/clock_report.tcl
 $(BUILD_DIR)/sig/route: FORCE
-	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_route.tcl
+	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_route.tcl \
+	  $(FLOW_DIR)/scripts/top_tracks.tcl $(FLOW_DIR)/scripts/top_detail_route.tcl
 $(BUILD_DIR)/sig/final: FORCE
 	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/final.tcl
 $(BUILD_DIR)/sig/gds: FORCE
@@ -166,6 +168,14 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/
 	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
 	  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1
 
+# detailed routing again from the database saved after global route, for a
+# pass whose detailed route stopped
+.PHONY: detail-route-again
+detail-route-again: $(TILE_VIEWS)
+	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
+	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
+	  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_droute.tcl > $(BUILD_DIR)/logs/5_droute.log 2>&1
+
 # fill, netlist and parasitics
 # The filler placer matches each gap to its neighbours' implant, so every
 # flavour needs its own fill.
@@ -189,3 +199,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(TILE_BUILD_DIR)/6_final.gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_vias.py $(BUILD_DIR)/6_final.def $(@:.gds=.tmp.gds) \
 	  > $(BUILD_DIR)/reports/6_gds_vias.txt
 	mv $(@:.gds=.tmp.gds) $@
+
+# picture of the routed top, for the records
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/scripts/layout_image.tcl
+	$(OPENROAD_GUI) $(FLOW_DIR)/scripts/layout_image.tcl > $(BUILD_DIR)/logs/6_picture.log 2>&1

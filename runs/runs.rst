@@ -213,6 +213,69 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      -
      - stopped after about an hour of rip-up rounds (runs/top-route.rst)
+   * - top-h
+     - shr_top
+     - global route in the route stage, ten rounds
+     -
+     -
+     -
+     - 10,283
+     -
+     - non-default rules off the clock nets; stopped after it in legalization (DPL-0036)
+   * - top-i
+     - shr_top
+     - clock tree
+     - -0.1274
+     - -3.385
+     - -0.0460
+     -
+     -
+     - own trunk on top-h's placement; top registers 558.6 to 716.8 ps at SS (626.0 to 692.0 between the 1st and 99th percentile), tiles 594.2 to 637.0
+   * - top-i
+     - shr_top
+     - global route in the route stage, ten rounds
+     -
+     -
+     -
+     - 9,238
+     -
+     - stopped in the first incremental global route after repair, in favour of top-j
+   * - top-j
+     - shr_top
+     - global route
+     - +0.0010
+     - 0
+     - -0.0155
+     - 3,797 (3 rounds)
+     -
+     - spine 105.84 um, die 523.8 x 261.9 um, 58,007 own cells, 9,012.5 um2
+   * - top-j
+     - shr_top
+     - clock tree
+     - -0.1148
+     - -2.211
+     - -0.0440
+     -
+     -
+     - top registers 538.5 to 715.7 ps at SS, tiles 625.7 to 667.9
+   * - top-j
+     - shr_top
+     - global route in the route stage, ten rounds
+     -
+     -
+     -
+     - 1,981
+     -
+     - routed without repair: SS WNS -0.6477 ns, TNS -314.4 ns, hold -0.1096 ns before detailed routing
+   * - top-j
+     - shr_top
+     - detailed route, two rounds, extracted
+     - -0.5594
+     - -415.7
+     - -0.1195 (SS), -0.1121 (FF)
+     - 1,981
+     - 25,902
+     - clk at top registers 526.4 to 856.3 ps at SS, skew 329.9 ps; no antenna violation
 
 The records below give the cause and the fix of each.
 

@@ -49,3 +49,30 @@ The stage ran on the placement top-h with hold repair capped at 2% of the cells 
     slow corner, tile insertion included:  575.7 to 1026.6 ps, skew 450.9 ps
 
 Hold repair found 9,245 endpoints (worst -222 ps at a reorder buffer memory's write data) and added 1,403 buffers before its cap, leaving -142.5 ps. The latest sink is the read clock of a reorder buffer memory, hung on its nearest register leaf at 1,027 ps. The stage also leaves slew misses on the scan-enable pins of the cloned clock gates (up to 1.1 ns), since the clones' SE pins were never given the scan-enable tree. These are the first things for the project's own trunk to fix. The run took 27 minutes at eight threads.
+
+The project's own trunk (top-i)
+-------------------------------
+
+Run top-i starts from the placement top-h. A look at top-h's tree leaf by leaf showed that its registers sat 14 to 21 buffers below the port: the builder put the clock gates two stages from the root and then strung delay buffers below every gate to match its slowest branch. Copying the wide gates alone (the first step below) moved the spread only from 276 to 265 ps, so the stage now builds the tree in four steps.
+
+1. Wide gates copied. A gate whose registers span more than 100 um (``CLOCK_GATE_SPAN``) is split into groups of about 100 registers (``CLOCK_GATE_SINKS``) by k-means on their places, and each group gets a copy of the gate at its centre, with the same clock, enable and scan enable. Eight gates were split into 45 (37 copies). Every ICGx1 becomes an ICGx4 of its flavour, since each gate drives the root of a tree.
+2. Trunk. One tap for each 60 um square region that holds registers or clock gates (26 taps), fed from the clk port through a buffer at the port, four-way nodes and a repeater every 180 um, all SLVT BUFx16f. A first trunk of two-way LVT nodes with a repeater every 100 um reached the taps 517 to 567 ps after the port, each stage costing about 45 ps in its buffer against 15 ps in its wire; the four-way SLVT trunk reaches the taps before padding at about 390 to 425 ps.
+3. The builder draws only the trees below the taps and the clock gates (``clock_tree_synthesis -clk_nets``), with SLVT BUFx12.
+4. Branches padded. The latest sink sets the target, and each tap, then each gate and ungated leaf, then every leaf gets BUFx4 delay buffers in front of it for as much as its latest sink falls short, rounded down, until none is short by more than 10 ps (``CLOCK_LEAF_TOLERANCE``). 414 delay buffers went in. The tile trunk is then aimed at the median register as before.
+
+From ``reports/4_cts_tiles.txt`` and ``reports/4_cts.txt`` of top-i, and from a single-corner session at SS on the same database (``report`` below is the stage's own two-corner report)::
+
+    slow  setup WNS  -0.1274 ns  TNS    -3.3851 ns  hold WNS  -0.0460 ns
+    fast  setup WNS   0.0390 ns  TNS     0.0000 ns  hold WNS  -0.0455 ns
+
+                          slow_min  slow_max  fast_min  fast_max
+    top registers            558.6     716.8     361.6     444.5
+    tile clk pins            421.4     423.9     264.5     267.4
+    tile registers           594.2     637.0     369.4     397.8
+
+    top registers at SS, single corner: 1st percentile 626.0 ps, median 664.8,
+    99th percentile 692.0, over 12,905 sinks
+
+Against top-h, the top registers' band between the 1st and 99th percentile is 66 ps wide, the tiles sit inside it, and the latest register came down from 935 to 717 ps. The spread from first to last is still 158 ps, set by a few leaves of two or three registers whose own wires differ by up to 100 ps (a leaf is padded by its latest sink), so both limits of the specification, 595 ps of insertion and 100 ps of skew, are still missed. Hold repair, still capped at 2% of the cells, found 6,392 endpoints against 9,245 and left -46 ps against -142. The setup misses that remain (64 endpoints, worst -127 ps in the two-corner report, -91 ps single-corner) are the scan_in ports into the north tiles: the port budget counts from the registers' mean arrival (627 ps), the tile's clock pin is 200 ps earlier, and the path crosses a south tile, over which the repair cannot place a buffer. The stage took 31 minutes at eight threads.
+
+Still to do on the tree: even out the sinks inside a leaf, bring the trunk's insertion down by about 120 ps (fewer stages between the taps and the registers), and lift the hold repair's cap.

@@ -23,4 +23,49 @@ Global route
 
 With the router's default of 50 rip-up rounds, global routing ran over 15 minutes without a line of output and was stopped. Capped at ten rounds (``ROUTE_CONGESTION_ITERATIONS``), the router ran its ten rounds, took the non-default rule off 22 clock nets to reduce congestion (GRT-0273), and started ten more, twice. It was still routing about an hour after it started when this pass ended, so no overflow figure, repair, detailed route or GDS of the top exists. The congestion check on the same placement read 15,560 after three rounds (``runs/top-spine.rst``), about 5,600 of it where the column nets and the memories' pin nets cross the macro row on M5 and M7.
 
-What was not run: detailed routing, extraction, the top's GDS, IR drop, DRC and LVS, flat timing, and the clock insertion and skew of the routed top.
+Second start (top-h)
+--------------------
+
+The router repeats all its rip-up rounds each time it takes a clock net's non-default rule off, so the stage now takes the rules off every clock net before global routing (245 nets on top-h). Global routing of top-h then finished in 42 minutes with 10,283 of overflow after ten rounds, 2,000 less than the three-round congestion check of the placement, which also counts with the rules on::
+
+    M2             1992467        608698           30.55%             6 /  1 / 3112
+    M3             2441793        775632           31.76%             1 /  8 / 1372
+    M4             1916310        546430           28.51%             4 /  1 / 3094
+    M5             2016693        552536           27.40%             1 /  6 / 632
+    M6             1457450        458025           31.43%             8 /  1 / 1791
+    M7             1460241        350556           24.01%             1 /  3 / 282
+    Total         11284954       3291877           29.17%            21 / 20 / 10283
+
+By band (``reports/5_route_congestion.rpt``), the north band carries 3,920 of it horizontally, the macro row 1,856 vertically and 1,610 horizontally, the south band 1,131 horizontally: the spine's horizontal tracks, not only the crossing of the macro row, are short. Repair after global routing then added 196 buffers on long nets, 13 of which landed over a tile, more than the legalizer's default 100 rows from any row, and the stage stopped (DPL-0036). Legalization in the route stage may now move a cell 150 um. This start was on top-h's old clock tree; the next runs from top-i's.
+
+Route of top-j
+--------------
+
+On top-j (the taller spine, ``runs/top-spine.rst``) with its own clock trunk, the route stage's global route finished in 30 minutes with 1,981 of overflow after ten rounds::
+
+    Total         13112084       3448531           26.30%            13 / 18 / 1981
+
+Repair after it then added 387 buffers on 260 nets with slew misses, and the first incremental global route after legalizing them had not ended 35 minutes later, as on top-i, where it ran over half an hour before that pass was stopped. This pass therefore routes without repair at global route (``ROUTE_REPAIR = 0``), a second run from the same clock tree database (build folder top_f). Its global route gave the same 1,981 of overflow in 29 minutes; timing then read, before any repair::
+
+    slow  setup WNS  -0.6477 ns  TNS  -314.3969 ns  hold WNS  -0.1096 ns
+    fast  setup WNS  -0.4948 ns  TNS    -9.3875 ns  hold WNS  -0.1053 ns
+
+The worst slews are on the scan-enable pins of the copied clock gates (up to 6.6 ns): each copy joins the net of its original's scan-enable pin, under case analysis the resizer leaves that net alone, and it now spans the die. The next pass hangs the copies on the scan-enable tree.
+
+Detailed routing stopped two and a half minutes into its first round::
+
+    [WARNING DRT-0419] No routing tracks pass through the center of Term u_map_buffer.g_buffer\[0\].g_bank\[0\].sram.macro/rd_out[0]
+    [ERROR DRT-0255] Maze Route cannot find path of net u_fill.write_data\[184\] in worker of routeBox ( 143640 135660 ) ( 147630 139650 ).
+
+The memories stand on the rows, and their M4 pins missed the M4 tracks by 12 nm. The stage now moves every macro onto the tracks (``flow/scripts/top_tracks.tcl``): the tiles along x as before, the memories along y, by 12 nm each. Detailed routing was started again from the database saved after global route (``flow/scripts/top_droute.tcl``), with the memories moved there.
+
+With ``DETAILED_ROUTE_ROUNDS`` of 1 (rounds 0 and 1, about 35 minutes each at 14 threads), detailed routing ended with 69,328 violations after round 0 and 25,902 after round 1; ``check_antennas`` found no violation on the routed wires, though no antenna repair ran. Extracted timing in the stage's own two-corner session (``reports/5_route.txt``, ``reports/5_route_clock.txt``)::
+
+    slow  setup WNS  -0.5594 ns  TNS  -415.6541 ns  hold WNS  -0.1195 ns
+    fast  setup WNS  -0.3834 ns  TNS    -8.6140 ns  hold WNS  -0.1121 ns
+
+    clk, top registers, slow corner: 526.4 to 856.3 ps, skew 329.9 ps
+
+The clock's spread grew from the tree stage's estimate (538.5 to 715.7 ps) once the tree was routed without its non-default rule and through the congested spine. Global route ran at 11 threads and detailed routing at 14 (``OPENROAD_ROUTE`` now 14); the memories were moved onto the tracks after global route in this pass, where the stage now moves them before it.
+
+What was not run on top-j in this session: timing repair and antenna repair after global route, more detailed route rounds, an ECO, the sign-off run, IR drop, DRC and LVS of the GDS, flat timing, and the scan shift simulation of the routed top. The final stage (fill, netlist, parasitics) and the GDS were started at the end of the session; whether they finished is not recorded here.

@@ -119,3 +119,18 @@ The column buffers are now placed by the script, beside their tile and straight 
      - 7,482
 
 The three band columns add up the overflow as the congestion report lists it, by gcell, which comes to less than the router's total. The north band also carries the ray queue and the results on their way to the reorder buffer, so it takes fewer trunks than the south band. Top-h, on the RTL with the core reset fix (commit 08cd071), takes 40% of them north, and its overflow swung back to the north band. The split alone will not clear it: the macro row keeps about 5,600 in every run, where the column nets and the memories' pin nets cross it on M5 and M7 only. Top-h is the placement that the first top route starts from.
+
+A taller spine (top-j)
+----------------------
+
+The route stage's global route of top-h (``runs/top-route.rst``) left 10,283 of overflow after ten rounds, most of it horizontal in the two bands beside the macro row, so the spine's own height was the next thing to change. Run top-j is top-h with ``SPINE_HEIGHT`` raised from 95.04 to 105.84 um (40 rows, 5.4 um more for each band); the die follows at 523.8 x 261.9 um (137,180 um2, 8.8% more), with end zones of 98.82 um. Its congestion check (three rounds, adjustment 0.15, ``reports/3_congestion.rpt``)::
+
+    M2             2414433        599402           24.83%             5 /  1 / 856
+    M3             2943875        775952           26.36%             0 /  6 / 843
+    M4             2302177        542749           23.58%             5 /  1 / 547
+    M5             2396368        571595           23.85%             1 /  6 / 879
+    M6             1699236        405393           23.86%             4 /  1 / 324
+    M7             1706037        365922           21.45%             1 /  3 / 348
+    Total         13462126       3261013           24.22%            16 / 18 / 3797
+
+That is a quarter of top-h's 15,560 from the same check. What is left lies at the macro row's south edge (about 2,000, vertical, where the column nets and the memories' pin nets go up into it) and in the north band (about 1,400, horizontal). Placement reads SS WNS +1.0 ps and FF hold -15.5 ps with ideal clocks; 58,007 own cells, 9,012.5 um2.

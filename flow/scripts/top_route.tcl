@@ -29,57 +29,8 @@ foreach layer_name {M1 M2 M3 M4 M5 M6} {
     odb::dbBox_create $tile_master [$tech findLayer $layer_name] 0 0 [$tile_master getWidth] [$tile_master getHeight]
 }
 
-# tiles onto the tracks
-# The tiles are placed on the site grid, and their pins on M3 and M5 then
-# miss the top's tracks by up to half a pitch, where the router finds no
-# access (DRT-0073). Each tile moves along its edge by the least amount that
-# puts one pin of each layer on a track, under 0.15 um, which its halo and
-# the power straps along its rows allow.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "shr_tile"} {
-        continue
-    }
-    set offsets {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-        if {[$layer getDirection] ne "VERTICAL" || [dict exists $offsets [$layer getName]]} {
-            continue
-        }
-        set tracks [[ord::get_db_block] findTrackGrid $layer]
-        set first [lindex [$tracks getGridX] 0]
-        set pitch [expr {[lindex [$tracks getGridX] 1] - $first}]
-        set box [$iterm getBBox]
-        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        dict set offsets [$layer getName] [list [expr {($centre - $first) % $pitch}] $pitch]
-    }
-    set shift ""
-    for {set step 0} {$step <= 150} {incr step} {
-        foreach candidate [list $step [expr {-$step}]] {
-            set fits 1
-            dict for {name offset} $offsets {
-                lassign $offset remainder pitch
-                if {($remainder + $candidate) % $pitch != 0} {
-                    set fits 0
-                }
-            }
-            if {$fits && $shift eq ""} {
-                set shift $candidate
-            }
-        }
-    }
-    if {$shift eq ""} {
-        utl::error FLW 240 "[$inst getName]: no shift within 0.15 um puts its pins on the tracks"
-    }
-    lassign [$inst getLocation] x y
-    set status [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $shift}] $y
-    $inst setPlacementStatus $status
-    utl::info FLW 241 "[$inst getName] moved by $shift nm onto the tracks"
-}
+# macros onto the tracks
+source $::env(FLOW_DIR)/scripts/top_tracks.tcl
 
 # clock nets without a non-default rule
 # With overflow left after its rip-up rounds, the global router takes the
@@ -117,48 +68,54 @@ if {$overflow > $::env(OVERFLOW_LIMIT)} {
     utl::error FLW 232 "global route overflow $overflow, over $::env(OVERFLOW_LIMIT): not worth a detailed route"
 }
 
-# repair at global route
-# Repair buffers on nets that cross a tile land over it, up to 38 um from
-# the nearest row, where the legalizer's default reach of 100 rows stopped
-# (DPL-0036 on top-h), so every legalization here may move a cell 150 um.
-set displacement {150 150}
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement $displacement
-global_route -end_incremental
+# Repair at global route, of timing and antennas, costs three incremental
+# global routes and more in the antenna rounds. At the overflow that top-i
+# left, the first of them ran over half an hour, so a pass can leave repair
+# to the ECO stage (ROUTE_REPAIR = 0).
+if {$::env(ROUTE_REPAIR)} {
+    # repair at global route
+    # Repair buffers on nets that cross a tile land over it, up to 38 um from
+    # the nearest row, where the legalizer's default reach of 100 rows stopped
+    # (DPL-0036 on top-h), so every legalization here may move a cell 150 um.
+    set displacement {150 150}
+    estimate_parasitics -global_routing
+    repair_design
+    global_route -start_incremental
+    detailed_placement -max_displacement $displacement
+    global_route -end_incremental
 
-estimate_parasitics -global_routing
-repair_timing -setup
-# The SDC holds scan_en low. Here it is let free for hold repair, so that the
-# shift paths from QN to SI are mended too, with its setup paths cut, since
-# sign-off times them only in the shift mode at 5 ns.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-unset_dont_use $::env(HOLD_BUFFERS)
-# hold repair stops with an error at its buffer cap, and the stage goes on
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
-    utl::warn FLW 239 "hold repair stopped: $message"
+    estimate_parasitics -global_routing
+    repair_timing -setup
+    # The SDC holds scan_en low. Here it is let free for hold repair, so that the
+    # shift paths from QN to SI are mended too, with its setup paths cut, since
+    # sign-off times them only in the shift mode at 5 ns.
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    unset_dont_use $::env(HOLD_BUFFERS)
+    # hold repair stops with an error at its buffer cap, and the stage goes on
+    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+        utl::warn FLW 239 "hold repair stopped: $message"
+    }
+    set_dont_use $::env(HOLD_BUFFERS)
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    global_route -start_incremental
+    detailed_placement -max_displacement $displacement
+    global_route -end_incremental
+
+    # Legalizing the hold buffers cost 18 ps of setup on the dev tile, won back
+    # by a second pass.
+    estimate_parasitics -global_routing
+    repair_timing -setup
+    global_route -start_incremental
+    detailed_placement -max_displacement $displacement
+    global_route -end_incremental
+    check_placement -verbose
+
+    # antennas
+    repair_antennas -iterations 5
+    puts $summary "antenna violations after global route [check_antennas]"
 }
-set_dont_use $::env(HOLD_BUFFERS)
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-global_route -start_incremental
-detailed_placement -max_displacement $displacement
-global_route -end_incremental
-
-# Legalizing the hold buffers cost 18 ps of setup on the dev tile, won back
-# by a second pass.
-estimate_parasitics -global_routing
-repair_timing -setup
-global_route -start_incremental
-detailed_placement -max_displacement $displacement
-global_route -end_incremental
-check_placement -verbose
-
-# antennas
-repair_antennas -iterations 5
-puts $summary "antenna violations after global route [check_antennas]"
 
 estimate_parasitics -global_routing
 set report_name 5_grt
@@ -167,28 +124,4 @@ source $::env(FLOW_DIR)/scripts/report.tcl
 # Saved so that detailed routing can start again from here.
 write_db $::env(BUILD_DIR)/5_1_grt.odb
 
-# detailed route
-# The first pass stops after a set number of rounds and counts what is left.
-detailed_route -output_drc $::env(BUILD_DIR)/reports/5_route_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_ROUNDS)
-
-# Written before extraction, which drops the router's patches.
-write_db $::env(BUILD_DIR)/5_route.odb
-
-puts $summary "detailed route violations [drt::detailed_route_num_drvs]"
-puts $summary "antenna violations after detailed route \
-    [check_antennas -report_file $::env(BUILD_DIR)/reports/5_route_antenna.txt]"
-close $summary
-
-# extracted timing
-# The SPEF is read once for each corner, or the fast corner keeps the slow
-# one's parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/5_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
-}
-set report_name 5_route
-source $::env(FLOW_DIR)/scripts/report.tcl
-source $::env(FLOW_DIR)/scripts/clock_report.tcl
+source $::env(FLOW_DIR)/scripts/top_detail_route.tcl

@@ -6,10 +6,13 @@
 # The tiles block M1 to M6, so the spine carries every east-west net, about
 # 2,000 at its middle. Beside the macro row M2, M4 and M6 give 64 tracks a
 # micron, over the 46.8 um of the macros only M6 gives 15.6. A spine of
-# 95.04 um (352 rows) has 48.2 x 64 + 46.8 x 15.6 = 3,800 tracks, so the
-# 2,000 nets take about half of them.
+# 95.04 um (352 rows) has 48.2 x 64 + 46.8 x 15.6 = 3,800 tracks, and its
+# global route (top-h) still overflowed by 10,283, mostly along the bands
+# beside the macros. 105.84 um (392 rows, top-j) gives 59.0 x 64 + 730 =
+# 4,510 and overflowed by 3,797 where top-h did by 15,560 at placement
+# (runs/top-spine.rst).
 export CORE_MARGIN = 1.08
-export SPINE_HEIGHT = 95.04
+export SPINE_HEIGHT = 105.84
 # Channels of 5.4 um, one strap pitch, keep the spine short. No route needs
 # them, because every tile pin faces the spine.
 export TILE_CHANNEL = 5.4

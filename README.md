@@ -2,9 +2,9 @@
 
 Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight screen samples per clock against a double-buffered shadow map with a percentage-closer filter, sends an occlusion ray for every sample whose class is enabled for rays, merges the returned visibilities in a 128-group reorder buffer and retires the groups in order. It is written in SystemVerilog and hardened on ASAP7 at 1.06 GHz in two levels: the filter tile `shr_tile`, placed eight times, and the top `shr_top` with the feeders, the reorder buffer and 13 SRAM macros.
 
-![Global route congestion of the placed top (top-h), 502 x 251 um: eight tiles in two rows around the spine of map macros](runs/top_congestion_h.png)
+![Global route congestion of the placed top (top-j), 523.8 x 261.9 um: eight tiles in two rows around the spine of map macros](runs/top_congestion_j.png)
 
-**Status: not signed off.** The tile is signed off: `signoff run` of the routed tile (run tile-h) gives SIGNOFF PASS. The top is not: it is placed (top-h) with its clock tree built, and its first route did not get past global routing in this pass (runs/top-route.rst). Its global route still overflows (15,560 at placement, down from 143,348 in top-e), and the builder's register tree misses the insertion and skew targets, so the top has no routed database, GDS or sign-off timing in this state. Figures below come from the runs named in the table and recorded in `runs/`, made with the flow of commit `581b90e` and the RTL of commit `08cd071`. CI (`make test`) was last seen green on commit `814d6b6`, in 13 minutes.
+**Status: not signed off.** The tile is signed off: `signoff run` of the routed tile (run tile-h) gives SIGNOFF PASS. The top is not. Its latest pass, top-j, has a taller spine (105.84 um; die 523.8 x 261.9 um), the project's own clock trunk and a first, dirty detailed route: global route left 1,981 of overflow after ten rounds, timing was not repaired after global route (each incremental global route after repair ran over half an hour), and detailed routing stopped after two rounds with 25,902 violations (runs/top-route.rst). Figures below come from the runs named in the table and recorded in `runs/`, made with the flow of the commit that carries this README and the RTL of commit `08cd071`. CI (`make test`) was last seen green on commit `814d6b6`, in 13 minutes, and passed again after the last landing (`6db7528`, 15 minutes).
 
 ## RTL freeze
 
@@ -27,17 +27,18 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Tile routing | no violation | 0 router violations (round 7), no antenna violation, GDS holds every via | tile-h |
 | Tile static IR drop | 1% (the tile's share) | 0.35% VDD, 0.40% VSS, 11.77 mW at TT | tile-h sign-off |
 | Tile `signoff run`, func and shift, SS and FF, with SPEF | SIGNOFF PASS | PASS, 26 checks | tile-h |
-| Top `signoff run` | SIGNOFF PASS | OPEN: lock, size, design, bench, coverage, mutants and goals pass; the rest wait for the routed top (`signoff/pending`) | top-h, after its clock tree |
+| Top `signoff run` | SIGNOFF PASS | OPEN on top-h after its clock tree: lock, size, design, bench, coverage, mutants and goals pass; not run on the routed top-j (`signoff/pending`) | top-h |
 | Scan shift, every chain | pass | tile routed 16 of 16; top 176 of 176 after its clock tree, through the routed tiles | tile-h, top-h |
 | SLVT share | at most 32% | tile 10.4% | tile-h |
 | Scan chains | at most 300 flops | tile 16 of 166 to 167, top 48 of 82 to 275 | tile-h, top-h |
 | Top's own size | plan 34,000, bar 51,000 synthesized | 45,285 synthesized | top-h |
-| Top setup at SS, after placement, ideal clocks | no negative slack | WNS +2.2 ps | top-h |
-| Top outline and floorplan | 2:1, channels at most 10 um, pin sides, R0/MX rows | 502.2 x 251.1 um, channels 5.4 um, spine 95 um | top-h |
-| Top global route | no overflow | 15,560 after three rounds at placement, FAILS | top-h |
-| Clock insertion and skew from the top's clk port, tiles included | at most 595 ps and 100 ps | 576 to 1,027 ps at SS, skew 451 ps, FAILS | top-h clock tree |
-| Top setup and hold after the clock tree | no negative slack | SS WNS -124.8 ps, FF hold -141.9 ps, FAILS | top-h clock tree |
-| Top routing, GDS, timing with parasitics, IR drop, DRC, LVS | see the specification | not run: the top is not routed | |
+| Top setup at SS, after placement, ideal clocks | no negative slack | WNS +1.0 ps | top-j |
+| Top outline and floorplan | 2:1, channels at most 10 um, pin sides, R0/MX rows | 523.8 x 261.9 um, channels 5.4 um, spine 105.84 um | top-j |
+| Top global route | no overflow | 3,797 after three rounds at placement, 1,981 after ten in the route stage, FAILS | top-j |
+| Clock insertion and skew from the top's clk port | at most 595 ps and 100 ps | after the tree 538.5 to 715.7 ps at SS (tiles 625.7 to 667.9); routed 526.4 to 856.3 ps, skew 329.9 ps, FAILS | top-j |
+| Top setup and hold, routed and extracted, no repair after global route | no negative slack | SS WNS -559.4 ps, hold -119.5 ps (SS) and -112.1 ps (FF), FAILS | top-j |
+| Top routing | no violation | 25,902 router violations after two rounds, FAILS; no antenna violation (check_antennas) | top-j |
+| Top GDS, IR drop, DRC, LVS, `signoff run` on the routed top | see the specification | not run this session | |
 | Flat timing across the hierarchy | no negative slack | not run: needs the routed top | |
 
 ## Layout of the repository
@@ -67,7 +68,8 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 | `make model` | runs the Murphi models and their failing variants (outside CI, about seven minutes) |
 | `make tile-place`, `make top-synth`, `make top-place` | flow stages through placement; a stage reruns when the content of its checked-in inputs changes |
 | `make -f flow/common.mk DESIGN=shr_tile cts route final views` | the tile from its clock tree to GDS and its views for the top |
-| `make -f flow/top.mk congestion cts route final` | the top's global route check, clock tree, routing and GDS |
+| `make -f flow/top.mk congestion cts route final picture` | the top's global route check, clock tree, routing, GDS and a picture of the routed top |
+| `make -f flow/top.mk detail-route-again` | the top's detailed route again from the database saved after global route |
 | `make signoff` | both levels to GDS, `signoff run` of each, the floorplan check on the final databases, the scan shift and flat timing; hours, and the top's part is not yet clean (see the open items) |
 | `make scan-shift`, `make scan-shift-selftest` | scan shift through every chain of the routed levels, and its failing inputs |
 | `make flat-timing` | flat timing and clock insertion and skew across the hierarchy, from the sign-off runs' netlists and parasitics |
@@ -76,7 +78,8 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 ## Open items
 
-- The top's clock tree. The builder's register tree spreads the top's registers over 276 ps at SS (insertion 658 to 935 ps), because wide clock gates span the die, and the memories hung on its leaves reach 1,027 ps. It needs a trunk or H-tree of the project's own above the gates (runs/top-clock.rst). With that spread, hold repair at the top is capped and leaves misses (FF -141.9 ps after the tree), and setup misses by 124.8 ps.
-- The top's routing. Global route overflows by 15,560 at placement (top-h), mostly where the column nets and the memories' pin nets cross the macro row on M5 and M7 (runs/top-spine.rst). The route stage's global route ran about an hour of rip-up rounds without finishing. No top detailed route, GDS, extraction, IR drop, DRC, LVS, flat timing or sign-off timing exists yet; these stand in `signoff/pending`. The tiles are also placed off the M5 track grid, which the route stage mends by moving each tile by up to 72 nm; the floorplan should place them on it.
-- The scan shift simulation of the top was run after its clock tree (176 of 176 chains), not on a routed top.
+- The top's routing (top-j, runs/top-route.rst): 25,902 router violations after two rounds of detailed routing, from 1,981 of global route overflow, mostly at the macro row's south edge and in the north band. Timing and antennas were not repaired after global route, since each incremental global route after repair ran over half an hour; repair belongs in an ECO stage on the routed database. The route stage moves the memories (12 nm) and tiles (36 to 72 nm) onto the tracks; the floorplan should place them there.
+- The top's clock (runs/top-clock.rst): the project's own trunk brought the registers to 626 to 692 ps at SS between the 1st and 99th percentile after the tree, but the routed tree spreads 526 to 856 ps, against 595 and 100 ps. The copied clock gates' scan-enable pins hang on one net that spans the die (6.6 ns of slew): they need the scan-enable tree.
+- Port paths from the scan_in ports into the north tiles miss setup by about 100 ps: their budget counts from the registers' mean arrival while the tile clock pins are 200 ps earlier, and the paths cross a south tile.
+- No sign-off run, IR drop, DRC, LVS, flat timing or scan shift on the routed top this session; all stand in `signoff/pending`.
 - One mutant survives at each level, in control logic, where no test can show it (Verification chapter).
