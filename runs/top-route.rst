@@ -68,4 +68,6 @@ With ``DETAILED_ROUTE_ROUNDS`` of 1 (rounds 0 and 1, about 35 minutes each at 14
 
 The clock's spread grew from the tree stage's estimate (538.5 to 715.7 ps) once the tree was routed without its non-default rule and through the congested spine. Global route ran at 11 threads and detailed routing at 14 (``OPENROAD_ROUTE`` now 14); the memories were moved onto the tracks after global route in this pass, where the stage now moves them before it.
 
-What was not run on top-j in this session: timing repair and antenna repair after global route, more detailed route rounds, an ECO, the sign-off run, IR drop, DRC and LVS of the GDS, flat timing, and the scan shift simulation of the routed top. The final stage (fill, netlist, parasitics) and the GDS were started at the end of the session; whether they finished is not recorded here.
+The final stage (fill, netlist, parasitics) and the GDS then ran through ``make -f flow/top.mk final picture``; the GDS holds all 1,085,627 signal vias of the database (``reports/6_gds_vias.txt``). The picture of the routed top is ``runs/top_route_j.png``.
+
+What was not run on top-j in this session: timing repair and antenna repair after global route, more detailed route rounds, an ECO, the sign-off run, IR drop, DRC and LVS of the GDS, flat timing, and the scan shift simulation of the routed top.

@@ -2,7 +2,7 @@
 
 Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight screen samples per clock against a double-buffered shadow map with a percentage-closer filter, sends an occlusion ray for every sample whose class is enabled for rays, merges the returned visibilities in a 128-group reorder buffer and retires the groups in order. It is written in SystemVerilog and hardened on ASAP7 at 1.06 GHz in two levels: the filter tile `shr_tile`, placed eight times, and the top `shr_top` with the feeders, the reorder buffer and 13 SRAM macros.
 
-![Global route congestion of the placed top (top-j), 523.8 x 261.9 um: eight tiles in two rows around the spine of map macros](runs/top_congestion_j.png)
+![Routed top (top-j), 523.8 x 261.9 um: eight tiles in two rows around the spine of map macros, after two rounds of detailed routing](runs/top_route_j.png)
 
 **Status: not signed off.** The tile is signed off: `signoff run` of the routed tile (run tile-h) gives SIGNOFF PASS. The top is not. Its latest pass, top-j, has a taller spine (105.84 um; die 523.8 x 261.9 um), the project's own clock trunk and a first, dirty detailed route: global route left 1,981 of overflow after ten rounds, timing was not repaired after global route (each incremental global route after repair ran over half an hour), and detailed routing stopped after two rounds with 25,902 violations (runs/top-route.rst). Figures below come from the runs named in the table and recorded in `runs/`, made with the flow of the commit that carries this README and the RTL of commit `08cd071`. CI (`make test`) was last seen green on commit `814d6b6`, in 13 minutes, and passed again after the last landing (`6db7528`, 15 minutes).
 
@@ -38,7 +38,8 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Clock insertion and skew from the top's clk port | at most 595 ps and 100 ps | after the tree 538.5 to 715.7 ps at SS (tiles 625.7 to 667.9); routed 526.4 to 856.3 ps, skew 329.9 ps, FAILS | top-j |
 | Top setup and hold, routed and extracted, no repair after global route | no negative slack | SS WNS -559.4 ps, hold -119.5 ps (SS) and -112.1 ps (FF), FAILS | top-j |
 | Top routing | no violation | 25,902 router violations after two rounds, FAILS; no antenna violation (check_antennas) | top-j |
-| Top GDS, IR drop, DRC, LVS, `signoff run` on the routed top | see the specification | not run this session | |
+| Top GDS | written | written, every signal via of the database in it | top-j |
+| Top IR drop, DRC, LVS, `signoff run` on the routed top | see the specification | not run this session | |
 | Flat timing across the hierarchy | no negative slack | not run: needs the routed top | |
 
 ## Layout of the repository
