@@ -749,8 +749,13 @@ estimate_parasitics -placement
 # electrical repair
 # The builder clones clock gates whose registers are spread out, and leaves
 # the enable nets of the clones unbuffered across the die (one ENA pin saw
-# 1.2 ns of slew), so those nets are repaired ahead of timing.
+# 1.2 ns of slew), so those nets are repaired ahead of timing. A copied
+# gate's SE pin joins its original's scan-enable net, which then spans the
+# die (6.6 ns of slew on top-j), and the resizer leaves a net under case
+# analysis alone, so scan_en is let free for this repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # timing repair
 # The SDC holds scan_en low. Here it is let free for hold repair, so that the
