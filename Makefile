@@ -60,12 +60,12 @@ scan-shift-selftest:
 
 # flat timing and the clock tree across the hierarchy, from the sign-off runs'
 # netlists and parasitics
-FLAT = scripts/flat_timing.sh --top-out build/signoff/shr_top --tile-out build/signoff/shr_tile
+FLAT_INPUTS = --top-out build/signoff/shr_top --tile-out build/signoff/shr_tile
 flat-timing:
-	$(FLAT) slack --corner slow
-	$(FLAT) slack --corner fast
-	$(FLAT) clock --corner slow
-	$(FLAT) clock --corner fast
+	scripts/flat_timing.sh slack --corner slow $(FLAT_INPUTS)
+	scripts/flat_timing.sh slack --corner fast $(FLAT_INPUTS)
+	scripts/flat_timing.sh clock --corner slow $(FLAT_INPUTS)
+	scripts/flat_timing.sh clock --corner fast $(FLAT_INPUTS)
 
 # constraints and taps before routing
 early: tile-place top-synth

@@ -6,7 +6,7 @@ usage() {
   cat <<'EOF'
 usage: scripts/flat_timing.sh slack|clock --corner slow|fast [inputs] [options]
 
-inputs, by sign-off output folder (layout/final.v, parasitics/CORNER.spef):
+inputs, by sign-off output folder (layout/final.v, parasitics/SS.spef or FF.spef):
   --top-out DIR --tile-out DIR
 or by file:
   --top NETLIST --tile NETLIST [--top-spef SPEF] [--tile-spef SPEF]
@@ -81,14 +81,19 @@ case "$corner" in
 esac
 [ "$report" = clock ] && [ $ideal = 1 ] && fail "a clock tree report needs propagated clocks"
 
-# a sign-off folder gives the netlist and the corner's SPEF, both required
+# a sign-off folder gives the netlist and the corner's SPEF, both required;
+# its SPEF files are named by the kit's corner (SS, FF)
+case "$corner" in
+  slow) extraction=SS ;;
+  fast) extraction=FF ;;
+esac
 if [ -n "$top_out" ]; then
   top=$top_out/layout/final.v
-  top_spef=$top_out/parasitics/$corner.spef
+  top_spef=$top_out/parasitics/$extraction.spef
 fi
 if [ -n "$tile_out" ]; then
   tile=$tile_out/layout/final.v
-  tile_spef=$tile_out/parasitics/$corner.spef
+  tile_spef=$tile_out/parasitics/$extraction.spef
 fi
 [ -n "$top" ] && [ -n "$tile" ] || usage
 for file in "$top" "$tile" "$sdc" $top_spef $tile_spef; do

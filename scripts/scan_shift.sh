@@ -95,7 +95,7 @@ fi
 # cell models
 # The Liberty views are read at the typical corner, whose functions are those
 # of every corner. read_liberty leaves the clock gate out, so its model comes
-# from tb/cells.
+# from tb/cells, where the larger gates reuse the ICGx1 model.
 libraries=()
 for vt in LVT RVT SLVT; do
   libraries+=("$kit/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz" "$kit/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz"
@@ -122,7 +122,7 @@ python3 $generator testbench --out "$out" --netlist "$out/$level.v" --top shr_$l
 
 start=$SECONDS
 if ! iverilog -g2012 -s scan_shift_tb -o "$out/scan_shift.vvp" "$out/scan_shift_tb.sv" "${sources[@]}" \
-    "$out/cells.v" tb/cells/ICGx1_ASAP7_75t_R.v "$out/physical.v" > "$out/build.log" 2>&1; then
+    "$out/cells.v" tb/cells/ICG*.v "$out/physical.v" > "$out/build.log" 2>&1; then
   grep -i error "$out/build.log" | head -n 5
   fail "simulation build failed, see $out/build.log"
 fi
