@@ -83,7 +83,8 @@ $(BUILD_DIR)/sig/final: FORCE
 $(BUILD_DIR)/sig/gds: FORCE
 	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/gds_vias.py
 $(BUILD_DIR)/sig/views: FORCE
-	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/clock_report.tcl
+	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/clock_report.tcl \
+	  $(FLOW_DIR)/scripts/lef_outline.tcl
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/sig/synth
 	mkdir -p $(BUILD_DIR)/logs

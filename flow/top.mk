@@ -50,7 +50,7 @@ ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 PLACE_VIEWS = $(PLACE_VIEW_DIR)/shr_tile.lef $(PLACE_VIEW_DIR)/shr_tile_slow.lib $(PLACE_VIEW_DIR)/shr_tile_fast.lib
 TILE_VIEWS = $(ABSTRACT_DIR)/shr_tile.lef $(ABSTRACT_DIR)/shr_tile_slow.lib $(ABSTRACT_DIR)/shr_tile_fast.lib
 
-.PHONY: abstract views synth floorplan place congestion shift-report check cts route final picture
+.PHONY: abstract views synth floorplan place congestion shift-report check cts route eco final picture
 abstract: $(PLACE_VIEWS) $(PLACE_VIEW_DIR)/shr_tile_typical.lib
 views: $(TILE_VIEWS) $(ABSTRACT_DIR)/shr_tile_typical.lib
 synth: $(BUILD_DIR)/1_synth.v
@@ -61,6 +61,7 @@ shift-report: $(BUILD_DIR)/reports/shift.txt
 check: $(BUILD_DIR)/reports/check_floorplan.txt
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
 final: $(BUILD_DIR)/6_final.gds
 picture: $(BUILD_DIR)/6_final.png
 
@@ -69,7 +70,7 @@ picture: $(BUILD_DIR)/6_final.png
 SIGNATURE = $(PROJECT_ROOT)/scripts/signature.sh
 .PHONY: FORCE
 $(BUILD_DIR)/sig/abstract: FORCE
-	@$(SIGNATURE) $@ $(TILE_SDC_FILE) $(FLOW_DIR)/scripts/abstract.tcl
+	@$(SIGNATURE) $@ $(TILE_SDC_FILE) $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/lef_outline.tcl
 $(BUILD_DIR)/sig/synth: FORCE
 	@$(SIGNATURE) $@ $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/config.mk
 $(BUILD_DIR)/sig/floorplan: FORCE
@@ -85,10 +86,14 @@ $(BUILD_DIR)/sig/check: FORCE
 	@$(SIGNATURE) $@ $(PROJECT_ROOT)/scripts/check_floorplan.py
 $(BUILD_DIR)/sig/cts: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_cts.tcl \
-	  $(FLOW_DIR)/scripts/report.tcl $(FLOW_DIR)/scripts/clock_report.tcl
+	  $(FLOW_DIR)/scripts/report.tcl $(FLOW_DIR)/scripts/clock_report.tcl \
+	  $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl
 $(BUILD_DIR)/sig/route: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_route.tcl \
-	  $(FLOW_DIR)/scripts/top_tracks.tcl $(FLOW_DIR)/scripts/top_detail_route.tcl
+	  $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/top_tracks.tcl $(FLOW_DIR)/scripts/top_detail_route.tcl
+$(BUILD_DIR)/sig/eco: FORCE
+	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_eco.tcl \
+	  $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl
 $(BUILD_DIR)/sig/final: FORCE
 	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/final.tcl
 $(BUILD_DIR)/sig/gds: FORCE
@@ -175,6 +180,15 @@ detail-route-again: $(TILE_VIEWS)
 	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
 	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
 	  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_droute.tcl > $(BUILD_DIR)/logs/5_droute.log 2>&1
+
+# repair on the routed database
+# Timing and slews are repaired against the route stage's parasitics, and
+# only the nets of new and resized cells are routed again. The GDS is still
+# written from the route stage's database.
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/eco
+	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
+	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
+	  $(OPENROAD_WIDE) $(FLOW_DIR)/scripts/top_eco.tcl > $(BUILD_DIR)/logs/5_eco.log 2>&1
 
 # fill, netlist and parasitics
 # The filler placer matches each gap to its neighbours' implant, so every

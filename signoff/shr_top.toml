@@ -80,3 +80,53 @@ name = "cfg_*"
 modes = ["shift"]
 input_ns = [0.0, 1.6]
 output_ns = [0.0, 1.6]
+
+# register map and retire lane format (Interface, Register port and Retire)
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "no register has a field in bits 29 and 31, and the ID value has zeros there"
+
+[[allow]]
+what = "constant_output"
+names = ["ret_data[0]", "ret_data[16]", "ret_data[32]", "ret_data[48]", "ret_data[64]", "ret_data[80]", "ret_data[96]", "ret_data[112]"]
+reason = "bit 0 of each retire lane is zero by the lane format"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register has a field above bit 27"
+
+# register port handshake and resets (Specification, Clocks and resets)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first"]
+reason = "core reset input, two-flop synchronizer into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.first"]
+reason = "register port reset input, two-flop synchronizer into cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.reset"]
+reason = "the synchronized core reset withholds cfg_ack through its own two-flop synchronizer in cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.front.request", "u_cfg.front.clear_request", "u_cfg.regs.acknowledge", "u_cfg.port_reset_sync.sync_out"]
+reason = "four-phase request and acknowledge, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.front.write_data", "u_cfg.front.address", "u_cfg.front.write"]
+reason = "held in cfg_clk from request to acknowledge, and taken in clk only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.regs.read_data"]
+to = ["u_cfg.front.cfg_rdata"]
+reason = "held in clk until the request falls, and captured in cfg_clk under the synchronized acknowledge"

@@ -734,7 +734,9 @@ module shr_top_tb;
       fail("cfg_ack high while cfg_rst_n is asserted");
     if (cfg_ack && cfg_rst_n && cfg_since_release <= 2 && cfg_last_low_run > RESET_GRACE)
       fail("cfg_ack high while the register port leaves its reset");
-    if (cfg_ack && !rst_n && $realtime - reset_fall_time > 3 * period_ns * 1ns + 4 * CFG_PERIOD_PS * 1ps)
+    // A netlist's cfg_clk chain shifts through cfg_ack during the scan probe,
+    // so the core reset check starts at the probe's end, as its time does.
+    if (cfg_ack && !rst_n && !scan_en && $realtime - reset_fall_time > 3 * period_ns * 1ns + 4 * CFG_PERIOD_PS * 1ps)
       fail("cfg_ack high while rst_n is asserted");
     if (!rst_n)
       acks_in_request = 0;

@@ -19,4 +19,6 @@ write_timing_model -library_name shr_tile_$corner -cell_name shr_tile \
 # physical view
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/shr_tile.lef
+    source $::env(FLOW_DIR)/scripts/lef_outline.tcl
+    obstruct_outline $::env(ABSTRACT_DIR)/shr_tile.lef
 }

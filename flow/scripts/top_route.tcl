@@ -1,33 +1,7 @@
-define_corners slow fast
-foreach file $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $file
-}
-foreach file $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $file
-}
-read_db $::env(BUILD_DIR)/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    $::env(ROUTING_ADJUSTMENT)
-set_dont_use $::env(PLACE_DONT_USE)
-set_max_fanout $::env(MAX_FANOUT) [current_design]
-set summary [open $::env(BUILD_DIR)/reports/5_route_summary.txt w]
+set database 4_cts.odb
+source $::env(FLOW_DIR)/scripts/top_open.tcl
 
-# tile obstructions
-# The tile's view obstructs only the bounding box of the shapes in its placed
-# database, and the routed tile uses more of its margins. Each tile blocks
-# every one of its layers over its whole outline, as the memories do.
-set tech [[ord::get_db] getTech]
-set tile_master [[ord::get_db] findMaster shr_tile]
-foreach layer_name {M1 M2 M3 M4 M5 M6} {
-    odb::dbBox_create $tile_master [$tech findLayer $layer_name] 0 0 [$tile_master getWidth] [$tile_master getHeight]
-}
+set summary [open $::env(BUILD_DIR)/reports/5_route_summary.txt w]
 
 # macros onto the tracks
 source $::env(FLOW_DIR)/scripts/top_tracks.tcl

@@ -25,4 +25,6 @@ source $::env(FLOW_DIR)/scripts/clock_report.tcl
 # physical view
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+    source $::env(FLOW_DIR)/scripts/lef_outline.tcl
+    obstruct_outline $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
 }

@@ -50,6 +50,8 @@ export ROUTE_REPAIR = 0
 # pass stops after rounds 0 and 1 to count what is left (25,902).
 export DETAILED_ROUTE_ROUNDS = 1
 export OVERFLOW_LIMIT = 40000
+# detailed route rounds of the ECO on the routed database
+export ECO_ROUTE_ROUNDS = 1
 # The router's default of 50 rip-up rounds ran over 15 minutes on top-h
 # without a word. Ten rounds on the far more crowded top-d took about an
 # hour.

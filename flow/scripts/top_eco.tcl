@@ -1,0 +1,94 @@
+set database 5_route.odb
+source $::env(FLOW_DIR)/scripts/top_open.tcl
+
+set block [ord::get_db_block]
+set summary [open $::env(BUILD_DIR)/reports/5_eco_summary.txt w]
+
+# routed parasitics
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
+}
+set report_name 5_eco_before
+source $::env(FLOW_DIR)/scripts/report.tcl
+
+# masters as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+global_route -start_incremental
+source $::env(FLOW_DIR)/scripts/gate_scan_enable.tcl
+
+source $::env(FLOW_DIR)/scripts/top_repair.tcl
+
+# legalization of new and resized cells
+# Cells that kept their master are locked, so that only the new and resized
+# ones move and the rest keep their wires.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement -max_displacement {150 150}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of the nets whose pins changed
+set torn 0
+set nets $::scan_enable_nets
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr torn
+    }
+}
+puts $summary "eco: [llength $changed] new or resized cells, wires of $torn nets taken up"
+# The routed top still overflows, so the incremental route is allowed to.
+global_route -end_incremental -allow_congestion \
+    -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+
+estimate_parasitics -global_routing
+set report_name 5_eco_grt
+source $::env(FLOW_DIR)/scripts/report.tcl
+write_db $::env(BUILD_DIR)/5_eco_grt.odb
+
+# detailed route
+detailed_route -output_drc $::env(BUILD_DIR)/reports/5_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ROUNDS)
+write_db $::env(BUILD_DIR)/5_eco.odb
+puts $summary "detailed route violations [drt::detailed_route_num_drvs]"
+puts $summary "antenna violations after detailed route \
+    [check_antennas -report_file $::env(BUILD_DIR)/reports/5_eco_antenna.txt]"
+close $summary
+
+# extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/5_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_eco.spef
+}
+set report_name 5_eco
+source $::env(FLOW_DIR)/scripts/report.tcl
+source $::env(FLOW_DIR)/scripts/clock_report.tcl

@@ -1,0 +1,28 @@
+# Repair of slews, setup and hold after the tree and on the routed top
+# (sourced by top_cts.tcl and top_eco.tcl).
+
+# electrical repair
+# The builder clones clock gates whose registers are spread out, and leaves
+# the enable nets of the clones unbuffered across the die (one ENA pin saw
+# 1.2 ns of slew), so those nets are repaired ahead of timing. The resizer
+# leaves a net under case analysis alone, so scan_en is let free for this
+# repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# timing repair
+# The SDC holds scan_en low. Here it is let free for hold repair, so that the
+# shift paths from QN to SI are mended too, with its setup paths cut, since
+# sign-off times them only in the shift mode at 5 ns.
+repair_timing -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+unset_dont_use $::env(HOLD_BUFFERS)
+# hold repair stops with an error at its buffer cap, and the stage goes on
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    utl::warn FLW 238 "hold repair stopped: $message"
+}
+set_dont_use $::env(HOLD_BUFFERS)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
