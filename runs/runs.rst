@@ -276,6 +276,42 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 1,981
      - 25,902
      - clk at top registers 526.4 to 856.3 ps at SS, skew 329.9 ps; no antenna violation
+   * - top-k
+     - shr_top
+     - clock tree
+     - -0.1149
+     - -2.213
+     - -0.0453
+     -
+     -
+     - top-j's placement rebuilt on a new machine (58,007 own cells, 3,797 at the congestion check, as top-j); top registers 538.5 to 715.7 ps at SS, tiles 625.7 to 667.9
+   * - top-k
+     - shr_top
+     - global route in the route stage, ten rounds
+     - -0.8852
+     - -414.3
+     - -0.1179
+     - 2,039
+     -
+     - routed without repair
+   * - top-k
+     - shr_top
+     - detailed route, two rounds, extracted, GDS
+     - -0.8979
+     - -537.7
+     - -0.1440 (SS), -0.1427 (FF)
+     - 2,039
+     - 26,750
+     - clk at top registers 550.8 to 914.8 ps at SS, skew 364.0 ps; no antenna violation; the ECO-free baseline of the sign-off run (runs/signoff.rst)
+   * - top-k ECO
+     - shr_top
+     - ECO on the routed database, global route
+     - -1.2520
+     - -1,062.1
+     - -0.2742
+     -
+     -
+     - repair, then incremental global route of the changed nets; worse than before it, detailed route stopped (runs/top-route.rst)
 
 The records below give the cause and the fix of each.
 

@@ -1,6 +1,99 @@
 Sign-off runs
 =============
 
+Top-k, the first run on a routed top
+------------------------------------
+
+The routed top of run top-k (flow of commit 26b5502, RTL of commit 08cd071) is the ECO-free baseline: no timing or electrical repair after global route, and two rounds of detailed routing. ``signoff run signoff/shr_top.toml -j 6`` read its final database, GDS and netlist::
+
+    signoff 1.6d: shr_top (block, asap7)
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    FAIL  antenna      0 of 1 items passed, 48 s
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  design       14 of 14 items passed, 95 s
+    OPEN  structure    4 of 6 items passed, 122 s
+    FAIL  placement    4 of 5 items passed, 122 s
+    PASS  bench        14 of 14 items passed, 141 s
+    OPEN  crossings    1 of 2 items passed, 181 s
+    PASS  coverage     3 of 3 items passed, 206 s
+    FAIL  equiv        6 of 7 items passed, 254 s
+    FAIL  grid         7 of 8 items passed, 334 s
+    OPEN  power        0 of 1 items passed, 660 s
+    OPEN  ir           0 of 1 items passed, 660 s
+    OPEN  macros       14 of 15 items passed, 802 s
+    OPEN  gatesim      10 of 20 items passed, 934 s
+    FAIL  parasitics   3 of 4 items passed, 946 s
+    OPEN  electrical   1 of 13 items passed, 947 s
+    OPEN  slack        18 of 36 items passed, 960 s
+    FAIL  corners      11 of 12 items passed, 960 s
+    OPEN  lvs          6 of 7 items passed, 1447 s
+    FAIL  rtl          6 of 7 items passed, 2822 s
+    FAIL  exceptions   3 of 4 items passed, 2902 s
+    OPEN  clocks       11 of 16 items passed, 2903 s
+    FAIL  constrained  19 of 20 items passed, 2903 s
+    FAIL  sdc          21 of 22 items passed, 2907 s
+    OPEN  routing      4 of 41 items passed, 4324 s
+    PASS  mutants      2 of 2 items passed, 4326 s
+    OPEN  drc          3 of 19 items passed, 6755 s
+    FAIL  levels       1 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+    figures: bench_groups_per_kcycle=1000 bench_max_ray_latency_cycles=13 synth_cells=45264 die_area_um2=1.3718e+05 core_area_um2=1.3549e+05 cell_area_um2=9815.1 wire_length_um=1.9795e+06 period_ns=0.943 setup_slack_ns=-0.89794 hold_slack_ns=-0.144 timed_endpoints=76946 exceptions=18 excepted_endpoints=724 max_delays_ns=0.943
+    SIGNOFF FAIL shr_top (not signed off): 7 passed; failed: equiv, rtl, placement, grid, antenna, corners, parasitics, sdc, constrained, exceptions, levels; open: gatesim, structure, crossings, macros, routing, power, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, faults
+
+Eleven checks (antenna, placement, equiv, grid, parasitics, corners, rtl, exceptions, constrained, sdc, levels) failed only because ``signoff/pending`` still held a row for them from before the top was routed, and nothing under the row failed. Those rows are removed. Equivalence of the final netlist with the RTL and with the synthesized netlist passes, compared with ``scan_en`` at 0, as do the power grid, the parasitics and the constraint checks.
+
+The misses, each now a row of ``signoff/pending``:
+
+* Slack: SS setup -897.9 ps (2,348 endpoints, 539.6 ns in all), the collector's ``rayed`` bit into the ray link's request register over one detoured 84 fF net (``runs/top-route.rst``); hold -144.0 ps at SS and -142.7 ps at FF, mostly scan shift paths and the stall into the tiles; ``scan_out`` port paths from the tiles 228 ps short of their output budget.
+* Electrical: 709 pins over the 320 ps slew limit at SS. The worst are the copied clock gates' SE pins at 3.6 ns, whose scan-enable net spans the die, and three broadcast register outputs drive up to 59.4 fF against 46.1.
+* Clocks: the registers at the ports spread 156.5 ps at SS against 47.2, and 104 register clock pins see over 60 ps of slew at TT (141.4 ps worst).
+* Routing: 37 of 41 rule items fail, nearly all in the spine between y = 100 and 185 um; LVS finds 1,039 shorts there, VDD to VSS among them.
+* Macros: the top's database holds the tile's master from its placed view, whose obstructions start 1.08 um from the west edge, and the route stage added obstructions over the whole outline on M1 to M6. Sign-off compares it with the routed view, whose obstructions start at 1.039 um, and finds 12 differences. Both views now obstruct the whole outline on every layer (``flow/scripts/lef_outline.tcl``), and the route stage adds nothing; no routed top has been made with them yet.
+* Structure and crossings: ten constant outputs and four unread inputs that the register map and the retire lane format call for, and the register port handshake and the two resets, had no entries. They are now listed under ``[[allow]]`` and ``[[crossing]]`` in ``signoff/shr_top.toml``, and the check below was run again with them.
+* Gate-level runs, power and IR drop: every test on the final netlist stops in the scan probe with ``BENCH FAIL cfg_ack high while rst_n is asserted (edge 35, 33313)``. During the probe the netlist's ``cfg_clk`` chain shifts through the ``cfg_ack`` register, which the RTL does not have. The bench already timed this check from the probe's end and already let the register port reset check wait for it, but did not hold the core reset check off while ``scan_en`` was high. That check now waits for the probe's end too. The synthesized netlist, which has no chains, passed all ten runs before. No activity was written, so power and IR drop were not judged.
+
+With the testbench mended and the new entries, the affected checks were run again on the same databases (``signoff run signoff/shr_top.toml --only bench,gatesim,power,ir,structure,crossings``)::
+
+    signoff 1.6d: shr_top (block, asap7)
+    FAIL  structure    7 of 8 items passed, 81 s
+    PASS  bench        14 of 14 items passed, 90 s
+    FAIL  crossings    8 of 9 items passed, 114 s
+    FAIL  gatesim      20 of 21 items passed, 448 s
+    FAIL  power        4 of 5 items passed, 590 s
+    OPEN  ir           0 of 2 items passed, 1627 s
+    figures: bench_groups_per_kcycle=1000 bench_max_ray_latency_cycles=13 power_mw=241.48
+    SIGNOFF FAIL shr_top (not signed off): 1 passed; failed: gatesim, structure, crossings, power; open: ir; not run: lock, design, coverage, mutants, size, equiv, rtl, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Each FAIL there is only the pending row that the run was read against; the items themselves pass. All ten tests pass on the final netlist, with three seeds and all ones, and the bench on the RTL still passes. The workload draws 241.5 mW at TT, an estimate since each memory counts only with the power that the specification gives it and each tile with the 11.77 mW of its own run. The static IR drop is 1.46% on VDD and 1.53% on VSS against the top's 1.0%, worst at a clock trunk buffer in the spine (307, 148 um), and stays open.
+
+DRC ran on 287 of the die's 1,431 windows of 10 um and found 4,285 markers in 16 rules that stock blocks do not break, mostly M4 spacing (2,290), M4 bends (960) and V4 spacing (344), in the spine where the router left its violations. A mutant in the register port's read load survives, as at top-h.
+
+The project's own checks on the same databases: the scan shift passes through all 176 chains of the routed top (``make scan-shift``, 9 minutes), and the floorplan check of the final database passes (aspect 2.000:1, channels 5.418 um, 48 chains of 82 to 275 flops, SLVT 10.7%). Flat timing (``make flat-timing``, sign-off's netlists and parasitics of both levels, 243,053 leaf cells) fails::
+
+    group           WNS_ps       TNS_ps   failing      (setup, SS)
+    all             -897.9    -614210.7      3556
+    to_tiles        -691.2     -56075.4       519
+    from_tiles      -330.0      -7867.7        75
+    stall            359.3          0.0         0
+    tile_reset       379.5          0.0         0
+    broadcast       -691.2     -47416.5       427
+
+    group           WNS_ps       TNS_ps   failing      (hold, FF)
+    all             -150.1    -179723.8      5837
+    stall           -150.1      -1640.6        25
+    broadcast       -131.1     -35360.5       720
+
+The clock tree report across the hierarchy (SS) puts the north tiles' clk pins at 747 to 761 ps and the south tiles' at 573 to 608 ps, so that every register lies between 550.8 and 984.9 ps, a skew of 359.4 ps against 595 ps of insertion and 100 ps of skew. After the tree the tile clk pins were estimated at 453 to 455 ps (``reports/4_cts_tiles.txt``, wires at M5's resistance). Routed without the non-default rule, the south tiles' branches came out 120 to 150 ps slower than that estimate and the north tiles' about 300 ps, since those cross the congested spine.
+
+Tile-h rebuilt
+--------------
+
+On the new machine the tile was built again from the checkout and ``signoff run signoff/shr_tile.toml -j 4`` gave SIGNOFF PASS, 27 checks, with the record check comparing its figures with ``runs/signoff.csv``: setup +27.7 ps at SS against the recorded +26.5 ps, hold +7.7 ps, 22,489 cells, the same outline and wire length. The tile's scan shift passes through all 16 chains, and the floorplan check of its final database passes.
+
 Tile-h
 ------
 

@@ -68,6 +68,55 @@ With ``DETAILED_ROUTE_ROUNDS`` of 1 (rounds 0 and 1, about 35 minutes each at 14
 
 The clock's spread grew from the tree stage's estimate (538.5 to 715.7 ps) once the tree was routed without its non-default rule and through the congested spine. Global route ran at 11 threads and detailed routing at 14 (``OPENROAD_ROUTE`` now 14); the memories were moved onto the tracks after global route in this pass, where the stage now moves them before it.
 
-The final stage (fill, netlist, parasitics) and the GDS then ran through ``make -f flow/top.mk final picture``; the GDS holds all 1,085,627 signal vias of the database (``reports/6_gds_vias.txt``). The picture of the routed top is ``runs/top_route_j.png``.
+The final stage (fill, netlist, parasitics) and the GDS then ran through ``make -f flow/top.mk final picture``; the GDS holds all 1,085,627 signal vias of the database (``reports/6_gds_vias.txt``). The picture of top-j was replaced by that of top-k.
 
 What was not run on top-j in this session: timing repair and antenna repair after global route, more detailed route rounds, an ECO, the sign-off run, IR drop, DRC and LVS of the GDS, flat timing, and the scan shift simulation of the routed top.
+
+Top-k: the flow again on a new machine
+--------------------------------------
+
+The build folder was lost with the machine, so every stage ran again from the checkout: the tile to GDS and its views, then the top. The tile came out as tile-h (22,489 cells, 57.9% utilization, 0 router violations, SIGNOFF PASS, ``runs/signoff.rst``), and the top's placement as top-j (58,007 own cells, SS WNS +1.0 ps, 3,797 of overflow at the congestion check). The one change in the tree stage was to let ``scan_en`` free around the electrical repair after the tree (commit 26b5502). It did not mend the copied clock gates' scan-enable pins, which read up to 2.0 ns of slew in the stage's report (``reports/4_cts_electrical.txt``, 38 pins over the 320 ps limit), although the same repair in a separate session on the stage's database buffered them. Clock and timing after the tree are within 0.1 ps of top-j's.
+
+Global route left 2,039 of overflow after ten rounds, and detailed routing 67,925 violations after round 0 and 26,750 after round 1 (one hour and 17 minutes at 14 threads), against 1,981 and 25,902 on top-j. Extracted, in the stage's own two-corner session::
+
+    slow  setup WNS  -0.8979 ns  TNS  -537.7015 ns  hold WNS  -0.1440 ns
+    fast  setup WNS  -0.3608 ns  TNS   -35.8171 ns  hold WNS  -0.1427 ns
+
+    clk, top registers, slow corner: 550.8 to 914.8 ps, skew 364.0 ps
+
+The worst path runs from the collector into the ray link's request register, and 598 ps of it is one net, an 84 fF wire from a placement buffer to an AO21 that detours through the congested spine::
+
+     1   83.98   45.96   36.45 1857.32 ^ place16082/Y (BUFx6f_ASAP7_75t_L)
+     1    0.74   47.80  597.87 2455.19 ^ _54725_/Y (AO21x1_ASAP7_75t_R)
+
+Nothing repairs such a net after global route in this flow (``ROUTE_REPAIR = 0``), which is the ECO stage's job. The final stage and the GDS followed (1,084,667 signal vias, none missing), and top-k is the ECO-free baseline of the top's first full sign-off run (``runs/signoff.rst``). The picture of the routed top is ``runs/top_route_k.png``.
+
+First ECO trial on top-k
+------------------------
+
+The ECO stage (``flow/scripts/top_eco.tcl``, ``make -f flow/top.mk eco``) reads the routed database and the route stage's parasitics, moves every clock gate's SE pin onto the scan-enable net of its nearest scan flop (``flow/scripts/gate_scan_enable.tcl``: 142 gates, 9 idle buffers removed), repairs slews, setup and hold, legalizes only the new and resized cells, takes up the wires of the nets whose pins changed and routes them again, first globally and then in detail. It was run once on top-k, outside make and at eight threads, beside the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - before, extracted
+     - SS WNS -897.9 ps, TNS -537.7 ns, hold -144.0 ps
+   * - repair_design, scan_en free
+     - 368 buffers on 503 nets, 45 cells resized; the gates' SE slews mended
+   * - repair_timing -setup, 2,000 moves
+     - 2,411 cells resized, 40 cloned, 118 pin swaps; -464.5 ps by the resizer's own estimate
+   * - repair_timing -hold, capped at 2% of the cells
+     - 1,483 buffers, -101.3 ps left (RSZ-0060)
+   * - incremental global route
+     - about 35 minutes on one thread
+   * - at global route, every net estimated from its route
+     - SS WNS -1,252.0 ps, TNS -1,062.1 ns, hold -273.7 ps; 1,028 pins over the slew limit
+
+The incremental global route sent the repaired nets around the full spine: a new BUFx2 drove 129 fF, and its load saw 3.5 ns of slew::
+
+     1  129.14  237.49   89.24  997.84 v wire29241/Y (BUFx2_ASAP7_75t_L)
+     2    1.07  124.12 1493.42 2491.26 v place23828/Y (BUFx3_ASAP7_75t_L)
+
+The trial made timing worse, so its detailed route was stopped, and the stage is not in the chain to the GDS. The clock estimate at global route (``set_wire_rc -clock``) also put the registers about 400 ps earlier than extraction, so that step's figures compare only with each other. The ECO cannot mend a top whose spine overflows: the congestion has to go first.
