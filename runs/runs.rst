@@ -302,7 +302,7 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - -0.1440 (SS), -0.1427 (FF)
      - 2,039
      - 26,750
-     - clk at top registers 550.8 to 914.8 ps at SS, skew 364.0 ps; no antenna violation; the ECO-free baseline of the sign-off run (runs/signoff.rst)
+     - 9,815.1 um2 of own cells; clk at top registers 550.8 to 914.8 ps at SS, skew 364.0 ps; no antenna violation; the ECO-free baseline of the sign-off run (runs/signoff.rst)
    * - top-k ECO
      - shr_top
      - ECO on the routed database, global route
