@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Routed top (top-k), 523.8 x 261.9 um: eight tiles in two rows around the spine of map macros, after two rounds of detailed routing](runs/top_route_k.png)
 
-**Status: not signed off.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-h, and again after the rebuild on a new machine). The top is not. Its latest pass, top-k, is top-j's flow run again from the checkout: the taller spine (105.84 um; die 523.8 x 261.9 um), the project's own clock trunk and a dirty detailed route (2,039 of global route overflow, 26,750 router violations after two rounds), with no timing repair after global route. It is the ECO-free baseline of the top's first full `signoff run` (runs/signoff.rst), which the open items below follow. Figures below come from the runs named in the table and recorded in `runs/`, made with the flow of commit `26b5502` for top-k (the flow of this commit adds the scan-enable fix to the tree stage and the ECO stage) and the RTL of commit `08cd071`. CI (`make test`) passed after the landings of `6db7528` (15 minutes) and `bcd2f7d` (13 minutes).
+**Status: not signed off.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-h, and again after the rebuild on a new machine). The top is not. Its latest pass, top-k, is top-j's flow run again from the checkout: the taller spine (105.84 um; die 523.8 x 261.9 um), the project's own clock trunk and a dirty detailed route (2,039 of global route overflow, 26,750 router violations after two rounds), with no timing repair after global route. It is the ECO-free baseline of the top's first full `signoff run` (runs/signoff.rst), which the open items below follow. Figures below come from the runs named in the table and recorded in `runs/`, made with the flow of commit `26b5502` for top-k (the flow of this commit adds the scan-enable fix to the tree stage, obstructions over the whole tile outline in its views and the ECO stage, none of them yet in a routed top) and the RTL of commit `08cd071`. CI (`make test`) passed after the landings of `6db7528` (15 minutes) and `bcd2f7d` (13 minutes).
 
 ## RTL freeze
 
