@@ -107,3 +107,7 @@ min = 1000
 [[goal]]
 figure = "bench_max_ray_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 137200
