@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import fnmatch
 import math
 import os
@@ -19,7 +20,7 @@ TARGETS = {
     "shr_tile": {
         "aspect": 1.0,
         "utilization_pct": (None, 2.0),
-        "pin_sides": {"*": "south"},
+        "pin_sides": {"*": ("south", None)},
         "pin_layers": {"M3", "M5"},
         "top_layer": "M6",
         "scan_chains": (16, 300),
@@ -27,17 +28,22 @@ TARGETS = {
     },
     "shr_top": {
         "aspect": (2.0, 2.0),
-        "pin_sides": {"clk": "south-west", "smp_*": "west", "ret_*": "east",
-                      "fill_*": "north-west", "ray_*": "north-east",
-                      "cfg_*": "south", "rst_n": "south", "scan_*": "south"},
+        "pin_sides": {"clk": ("south", "west corner"), "smp_*": ("west", "band"),
+                      "ret_*": ("east", None), "fill_*": ("north", "west of the tiles"),
+                      "ray_*": ("north", "east half"), "cfg_*": ("south", None),
+                      "rst_n": ("south", None), "scan_*": ("south", None)},
         "top_layer": "M7",
         "tile_rows": {"master": "shr_tile", "rows": 2, "columns": 4, "channel_um": 10.0,
                       "orientations": {"north": "R0", "south": "MX"}},
-        "spine": {"master": "fakeram7_64x256", "count": 8},
+        "map_blocks": {"count": 8, "pairs": 2},
+        "sample_band_um": 60.0,
+        "clear_spine": True,
+        "register_files": {"count": 5},
         "macro_orientations": {
             "fakeram7_64x256": [(r"g_buffer\\?\[0", "MY"), (r"g_buffer\\?\[1", "R0")],
             "fakeregfile_128x64": [(r"", "R0")],
         },
+        "pin_tracks": ["shr_tile", "fakeram7_64x256", "fakeregfile_128x64"],
         "scan_chains": (48, 300),
         "slvt_pct": 32.0,
     },
@@ -126,36 +132,47 @@ def signal_pins(block):
 CORNER_UM = 10.0
 
 
-def on_side(block, box, side):
-    # "north-west" is the west half of the north edge, "south-west" the
-    # corner end of the south edge, and so on.
-    edge, _, part = side.partition("-")
+def on_side(block, box, side, places):
+    edge, part = side
     if edge_of(block, box) != edge:
         return False
     die = die_box(block)
     centre = (box.xMin() + box.xMax()) / 2
-    if part == "":
+    if part is None:
         return True
-    if edge in ("north", "south") and part == "west":
-        limit = die.xMin() + (CORNER_UM * block.getDbUnitsPerMicron() if edge == "south" else die.dx() / 2)
-        return centre <= limit
-    if edge in ("north", "south") and part == "east":
-        limit = die.xMax() - (CORNER_UM * block.getDbUnitsPerMicron() if edge == "south" else die.dx() / 2)
-        return centre >= limit
+    if part == "west corner":
+        return centre <= die.xMin() + CORNER_UM * block.getDbUnitsPerMicron()
+    if part == "east half":
+        return centre >= die.xMax() - die.dx() / 2
+    if part == "west of the tiles":
+        span = places["tiles"]
+        return span is not None and box.xMax() <= span[0]
+    if part == "band":
+        band = places["band"]
+        return band is not None and box.yMin() >= band[0] and box.yMax() <= band[1]
     return False
 
 
 def check_pin_sides(block, target, settings):
     if target is None:
         return False, "no pin sides given for this level"
+    places = {"tiles": tile_span(block), "band": sample_band(block)}
     wrong = []
+    total = 0
     for bterm in signal_pins(block):
-        side = next((side for pattern, side in target.items()
-                     if fnmatch.fnmatchcase(bterm.getName(), pattern)), None)
+        total += 1
+        pattern, side = next(((pattern, side) for pattern, side in target.items()
+                              if fnmatch.fnmatchcase(bterm.getName(), pattern)), (None, None))
         boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
-        if side is None or not boxes or not all(on_side(block, box, side) for box in boxes):
-            wrong.append(bterm.getName())
-    return not wrong, f"{len(wrong)} signal pins off their side {wrong[:5]}"
+        if side is None or not boxes or not all(on_side(block, box, side, places) for box in boxes):
+            wrong.append((pattern or "unlisted", bterm.getName()))
+    text = f"{len(wrong)} of {total} signal pins off their side"
+    if wrong:
+        counts = collections.Counter(pattern for pattern, _ in wrong)
+        text += f" ({', '.join(f'{pattern} {count}' for pattern, count in counts.items())}) {[name for _, name in wrong[:3]]}"
+    if places["band"] is None and any(part == "band" for _, part in target.values()):
+        text += ", no band between the map macro blocks"
+    return not wrong, text
 
 
 def check_pin_layers(block, target, settings):
@@ -266,19 +283,141 @@ def check_tile_rows(block, target, settings):
     return not problems, f"{text} {problems[:3]}" if problems else text
 
 
-def check_spine(block, target, settings):
+def label(inst):
+    return inst.getName().replace("\\", "")
+
+
+def tile_span(block):
+    # x range of the tile columns
+    tiles = instances_of(block, "shr_tile")
+    if not tiles:
+        return None
+    return min(inst.getBBox().xMin() for inst in tiles), max(inst.getBBox().xMax() for inst in tiles)
+
+
+def spine_box(block):
+    # over the tile span, between the two tile rows
     rows = tile_rows(block, "shr_tile")
     if len(rows) != 2:
-        return False, "no two tile rows to hold a spine"
+        return None
+    west, east = tile_span(block)
     bottom = max(inst.getBBox().yMax() for inst in rows[0])
     top = min(inst.getBBox().yMin() for inst in rows[1])
-    macros = instances_of(block, target["master"])
-    outside = [inst.getName() for inst in macros
-               if inst.getBBox().yMin() < bottom or inst.getBBox().yMax() > top]
-    levels = {inst.getBBox().yMin() for inst in macros}
-    text = (f"spine {microns(block, top - bottom):.3f} um high, {len(macros)} {target['master']}, "
-            f"{len(outside)} outside it, in {len(levels)} row(s)")
-    return top > bottom and len(macros) == target["count"] and not outside and len(levels) == 1, text
+    return west, bottom, east, top
+
+
+def map_blocks(block):
+    # map macros south and north of the spine's centre line, and any across it
+    spine = spine_box(block)
+    if spine is None:
+        return None
+    middle = (spine[1] + spine[3]) / 2
+    blocks = {"south": [], "north": [], "across": []}
+    for inst in instances_of(block, "fakeram7_64x256"):
+        box = inst.getBBox()
+        if box.yMax() <= middle:
+            blocks["south"].append(inst)
+        elif box.yMin() >= middle:
+            blocks["north"].append(inst)
+        else:
+            blocks["across"].append(inst)
+    return blocks
+
+
+def sample_band(block):
+    # y range between the south and north map macro blocks
+    blocks = map_blocks(block)
+    if blocks is None or blocks["across"] or not blocks["south"] or not blocks["north"]:
+        return None
+    return (max(inst.getBBox().yMax() for inst in blocks["south"]),
+            min(inst.getBBox().yMin() for inst in blocks["north"]))
+
+
+def bank_pair_problems(block, pair, gaps):
+    west, east = sorted(pair, key=lambda inst: inst.getBBox().xMin())
+    names = [re.search(r"g_buffer\\?\[(\d+)\\?\]\.g_bank\\?\[(\d+)", inst.getName()) for inst in (west, east)]
+    if None in names:
+        return [f"{label(west)} and {label(east)} are not map buffer banks"]
+    if names[0].group(1) != "0" or names[1].group(1) != "1" or names[0].group(2) != names[1].group(2):
+        return [f"{label(west)} stands west of {label(east)}, not buffer 0 west of buffer 1 of one bank"]
+    gap = east.getBBox().xMin() - west.getBBox().xMax()
+    if gap <= 0:
+        return [f"{label(west)} and {label(east)} leave no pin gap"]
+    gaps.append(microns(block, gap))
+    return []
+
+
+def check_map_blocks(block, target, settings):
+    macros = instances_of(block, "fakeram7_64x256")
+    span = tile_span(block)
+    blocks = map_blocks(block)
+    if span is None or blocks is None:
+        return False, f"{len(macros)} map macros, but no two tile rows to place them against"
+    problems = []
+    if len(macros) != target["count"]:
+        problems.append(f"{len(macros)} map macros, target {target['count']}")
+    inside = [label(inst) for inst in macros if inst.getBBox().xMax() > span[0]]
+    if inside:
+        problems.append(f"{len(inside)} reach into the tile span ({inside[0]})")
+    if blocks["across"]:
+        problems.append(f"{len(blocks['across'])} cross the spine's centre line ({label(blocks['across'][0])})")
+    gaps = []
+    for side in ("south", "north"):
+        levels = {}
+        for inst in blocks[side]:
+            levels.setdefault(inst.getBBox().yMin(), []).append(inst)
+        if not levels:
+            problems.append(f"no {side} block")
+            continue
+        if len(levels) != target["pairs"] or any(len(pair) != 2 for pair in levels.values()):
+            problems.append(f"{side} block of {len(blocks[side])} macros in {len(levels)} rows, "
+                            f"target {target['pairs']} bank pairs stacked")
+            continue
+        pairs = [levels[y] for y in sorted(levels)]
+        for lower, upper in zip(pairs, pairs[1:]):
+            if max(inst.getBBox().yMax() for inst in lower) > min(inst.getBBox().yMin() for inst in upper):
+                problems.append(f"{side} block has overlapping bank pairs")
+        for pair in pairs:
+            problems += bank_pair_problems(block, pair, gaps)
+    if len(problems) > 3:
+        problems[2:] = [f"{problems[2]} and {len(problems) - 3} more"]
+    if problems:
+        return False, ", ".join(problems)
+    return True, (f"{len(macros)} map macros west of the tile span, {len(blocks['south'])} south and "
+                  f"{len(blocks['north'])} north of the spine's centre line, {len(gaps)} bank pairs facing, "
+                  f"pin gaps {min(gaps):.3f} to {max(gaps):.3f} um (MEMORY_PIN_GAP {settings.get('MEMORY_PIN_GAP')})")
+
+
+def check_sample_band(block, target, settings):
+    band = sample_band(block)
+    if band is None:
+        return False, "no band, since the map macros are not one block south and one north of the spine's centre line"
+    height = microns(block, band[1] - band[0])
+    text = (f"{height:.3f} um between the map macro blocks ({microns(block, band[0]):.3f} to "
+            f"{microns(block, band[1]):.3f} um), at least {target:g} um")
+    return height >= target, text
+
+
+def check_clear_spine(block, target, settings):
+    spine = spine_box(block)
+    if spine is None or spine[3] <= spine[1]:
+        return False, "no spine between two tile rows"
+    west, bottom, east, top = spine
+    inside = [label(inst) for inst in block.getInsts() if inst.getMaster().isBlock()
+              and inst.getBBox().xMin() < east and inst.getBBox().xMax() > west
+              and inst.getBBox().yMin() < top and inst.getBBox().yMax() > bottom]
+    text = f"spine {microns(block, east - west):.3f} x {microns(block, top - bottom):.3f} um, {len(inside) or 'no'} macros in it"
+    return not inside, f"{text} {inside[:3]}" if inside else text
+
+
+def check_register_files(block, target, settings):
+    files = instances_of(block, "fakeregfile_128x64")
+    span = tile_span(block)
+    if span is None:
+        return False, f"{len(files)} register files, but no tiles to place them against"
+    west = [label(inst) for inst in files if inst.getBBox().xMin() < span[1]]
+    text = f"{len(files) - len(west)} of {len(files)} register files east of the tile span, target {target['count']}"
+    return len(files) == target["count"] and not west, f"{text} {west[:3]}" if west else text
 
 
 def check_macro_orientations(block, target, settings):
@@ -289,25 +428,43 @@ def check_macro_orientations(block, target, settings):
             count += 1
             orientation = next((orient for pattern, orient in rules if re.search(pattern, inst.getName())), None)
             if inst.getOrient() != orientation:
-                wrong.append(f"{inst.getName()} {inst.getOrient()}")
-    # a mirrored map macro has its pins on its east edge, so its partner
-    # must stand just east of it
-    facing = 0
-    rams = instances_of(block, "fakeram7_64x256")
-    for inst in rams:
-        if inst.getOrient() != "MY":
-            continue
-        partners = [other for other in rams if other.getOrient() == "R0"
-                    and other.getBBox().yMin() == inst.getBBox().yMin()
-                    and other.getBBox().xMin() > inst.getBBox().xMax()]
-        nearest = min(partners, key=lambda other: other.getBBox().xMin(), default=None)
-        bank = re.search(r"g_bank\\?\[(\d+)", inst.getName())
-        if nearest is not None and bank and re.search(rf"g_bank\\?\[{bank.group(1)}\\?\]", nearest.getName()):
-            facing += 1
-        else:
-            wrong.append(f"{inst.getName()} faces no partner of its bank")
-    text = f"{count - len(wrong)} of {count} macros as designed, {facing} map macro pairs face each other"
+                wrong.append(f"{label(inst)} {inst.getOrient()}")
+    text = f"{count - len(wrong)} of {count} macros as designed"
     return not wrong and count > 0, f"{text} {wrong[:3]}" if wrong else text
+
+
+def check_pin_tracks(block, target, settings):
+    # Every pattern of a layer's track grid counts. A pin is on a track when
+    # its centre is, along x on vertical layers and along y on horizontal ones.
+    tracks = {}
+    for grid in block.getTrackGrids():
+        layer = grid.getTechLayer()
+        positions = grid.getGridX() if layer.getDirection() == "VERTICAL" else grid.getGridY()
+        tracks[layer.getName()] = (layer.getDirection(), set(positions))
+    pins = 0
+    missed = collections.Counter()
+    for inst in block.getInsts():
+        if inst.getMaster().getName() not in target:
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            pins += 1
+            shapes = iterm.getGeometries()
+            off = set() if shapes else {"no shape"}
+            for layer, box in shapes:
+                direction, positions = tracks.get(layer.getName(), (None, set()))
+                doubled = box.xMin() + box.xMax() if direction == "VERTICAL" else box.yMin() + box.yMax()
+                if doubled % 2 or doubled // 2 not in positions:
+                    off.add(layer.getName())
+            if off:
+                missed[min(off)] += 1
+    if pins == 0:
+        return False, f"no signal pins on {', '.join(target)}"
+    text = f"{sum(missed.values())} of {pins} macro signal pins off the top's tracks"
+    if missed:
+        text += f" ({', '.join(f'{layer} {count}' for layer, count in sorted(missed.items()))})"
+    return not missed, text
 
 
 def check_slvt_share(block, target, settings):
@@ -335,8 +492,12 @@ CHECKS = {
     "top_layer": check_top_layer,
     "scan_chains": check_scan_chains,
     "tile_rows": check_tile_rows,
-    "spine": check_spine,
+    "map_blocks": check_map_blocks,
+    "sample_band_um": check_sample_band,
+    "clear_spine": check_clear_spine,
+    "register_files": check_register_files,
     "macro_orientations": check_macro_orientations,
+    "pin_tracks": check_pin_tracks,
     "slvt_pct": check_slvt_share,
 }
 
@@ -367,7 +528,7 @@ def main():
         else:
             passed, text = check(block, target, settings)
         failed += not passed
-        print(f"{'PASS' if passed else 'FAIL'}  {name:16s} {text}")
+        print(f"{'PASS' if passed else 'FAIL'}  {name:18s} {text}")
     print(f"{len(TARGETS[args.level]) + (not settings) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

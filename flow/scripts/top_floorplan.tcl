@@ -101,24 +101,34 @@ foreach inst $tiles {
 }
 
 # map macros
-# Bank b of both buffers stands under column b. Buffer 0 is mirrored so that
+# Two blocks at the west end, flush with the core's west edge, one at the
+# north edge and one at the south edge, so that the band between them holds
+# the sample input and the feeder and the spine between the tile rows holds
+# no macro. Each block stacks two bank pairs. Buffer 0 is mirrored so that
 # its pins, on the west edge of the master, face those of buffer 1 across
 # the pin gap.
 set gap $::env(MEMORY_PIN_GAP)
-set ram_y [on_rows [expr {$spine_middle - $ram_height / 2}]]
-set ram_top [expr {$ram_y + $ram_height}]
+set core_top [expr {$die_height - $margin}]
+set pair_slots [dict create 0 [expr {$core_top - $ram_height}] 1 [expr {$core_top - 2 * $ram_height}] \
+    2 $margin 3 [expr {$margin + $ram_height}]]
+set pair_left $margin
 set pin_gaps {}
 foreach inst $rams {
     regexp {g_buffer\\?\[([0-9]+)\\?\]\.g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> buffer bank
-    set centre [expr {$west_column + $bank * $column_pitch + $tile_width / 2}]
+    set y [dict get $pair_slots $bank]
     if {$buffer == 0} {
-        place_fixed $inst [on_sites [expr {$centre - $gap / 2 - $ram_width}]] $ram_y MY
+        place_fixed $inst [on_sites $pair_left] $y MY
     } else {
-        set x [on_sites [expr {$centre + $gap / 2}]]
-        place_fixed $inst $x $ram_y R0
-        dict set pin_gaps $bank [list [expr {$x - $gap}] $x]
+        set x [on_sites [expr {$pair_left + $ram_width + $gap}]]
+        place_fixed $inst $x $y R0
+        dict set pin_gaps $bank [list [expr {$x - $gap}] $y $x [expr {$y + $ram_height}]]
     }
 }
+set block_right [on_sites [expr {$pair_left + 2 * $ram_width + $gap}]]
+set band_bottom [expr {$margin + 2 * $ram_height}]
+set band_top [expr {$core_top - 2 * $ram_height}]
+utl::info FLW 204 [format "map macro blocks %.3f um wide, band between them %.3f to %.3f um" \
+    [expr {$block_right - $pair_left}] $band_bottom $band_top]
 
 # register files
 # One column near the east edge with the pins facing west into the reorder
@@ -133,6 +143,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     place_fixed $inst $regfile_x $y R0
     set y [on_rows [expr {$y + $regfile_height + $regfile_gap}]]
 }
+
+# macros onto the routing tracks
+source $::env(FLOW_DIR)/scripts/top_tracks.tcl
 
 # taps and rows
 # Rows stop 1.08 um (four rows) short of every macro. The tile channels and
@@ -149,9 +162,8 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # The placer keeps out of the memories' pin gaps, which are left to the hold
 # buffers that their inputs will need. Soft blockages still let repair and
 # legalization put buffers there.
-dict for {bank span} $pin_gaps {
-    lassign $span left right
-    create_blockage -region [list $left $ram_y $right $ram_top] -soft
+dict for {bank region} $pin_gaps {
+    create_blockage -region $region -soft
 }
 set regfile_pin_width 4.32
 create_blockage -region [list [expr {$regfile_x - $regfile_pin_width}] [expr {$spine_middle - $column_height / 2}] \
@@ -217,27 +229,35 @@ set core_left $margin
 set core_right [expr {$die_width - $margin}]
 set east_zone [expr {$core_right - $zone}]
 
-# samples on the west edge
+# Samples on the west edge, level with the band between the macro blocks.
+# The pin placer moves pins within about a micron of a run's ends, so the run
+# stays that far inside the band.
 place_run [concat [bits smp_data 0 383] smp_valid smp_ready [bits smp_data 384 767]] \
-    west $margin [expr {$die_height - $margin}] $horizontal
+    west [expr {$band_bottom + 1.08}] [expr {$band_top - 1.08}] $horizontal
 
 # retire on the east edge, level with the spine
 place_run [concat [bits ret_data 0 63] ret_valid ret_ready [bits ret_data 64 127]] \
     east $spine_bottom $spine_top $horizontal
 
-# fill on the north edge over the west zone
+# The fill pins stand on the north edge between the north macro block and the
+# west tile column, over the fill input register. Pins over a macro on M3
+# would have no way down but the margin's few M4 tracks.
+set strip_left [expr {$block_right + $halo}]
+set strip_right [expr {$west_column - $halo}]
 place_run [concat [bits fill_data 0 127] fill_valid fill_ready [bits fill_data 128 255]] \
-    north $core_left [expr {$core_left + $zone}] $vertical
+    north $strip_left $strip_right $vertical
 
 # ray requests and returns on the north edge over the east zone
 place_run [concat ray_req_valid ray_req_ready [bits ray_req_data 0 63] ray_ret_valid [bits ray_ret_data 0 17]] \
     north $east_zone $core_right $vertical
 
-# The clock enters at the south-west corner, followed by the core reset and
-# the scan ports of the west half: top chains 0 to 23 and the chains of
-# tiles 0 to 3.
-place_run [concat clk rst_n scan_en [scan_pairs 0 23] [scan_pairs 48 111]] \
-    south $core_left [expr {$core_left + $zone}] $vertical
+# The clock enters at the south-west corner, over the south macro block, on
+# M5, which the memories leave free. The core reset and the scan ports of the
+# west half (top chains 0 to 23 and the chains of tiles 0 to 3) follow in the
+# strip east of the block.
+place_run clk south $core_left [expr {$core_left + 4.0}] M5
+place_run [concat rst_n scan_en [scan_pairs 0 23] [scan_pairs 48 111]] \
+    south $strip_left $strip_right $vertical
 
 # register port and the scan ports of the east half
 place_run [concat [scan_pairs 24 47] [scan_pairs 112 175] cfg_clk cfg_rst_n cfg_req cfg_we \

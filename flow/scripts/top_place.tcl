@@ -42,15 +42,14 @@ foreach net [$block getNets] {
     }
 }
 
-# Each column's buffers stand in the rows beside one of its two tiles,
-# fixed while the placer runs, so that it puts each broadcast register in
-# that band too. The nets are ranked by their pin's place along the tile
-# edge and dealt to the north and the south band, so that both carry
-# trunks (with all of them in one band, top-e overflowed there). Within a
-# band they are staggered over a few rows.
+# Each column's buffers are fixed while the placer runs, in lanes spread
+# over the spine's height, so that the trunks to them fill the spine evenly
+# and each buffer's drops to its north and south tile pins add up to the
+# spine's height. The nets are ranked by their pin's place along the tile
+# edge and dealt to the lanes in turn, so that neighbouring pins start their
+# drops from different lanes.
 set master [[ord::get_db] findMaster $::env(COLUMN_BUFFER)]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set halo [expr {4 * $row_height}]
 set edges [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^g_tile\\?\[([0-9]+)\\?\]} [$inst getName] -> tile]} {
@@ -70,16 +69,14 @@ foreach {net columns} $candidates {
     lappend ranked [list [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getBBox] xMin]}] $net $columns]
 }
 set ranked [lsort -integer -index 0 $ranked]
+set lanes $::env(COLUMN_BUFFER_LANES)
+set clearance [expr {round($::env(COLUMN_BUFFER_CLEARANCE) * $dbu)}]
 set count 0
 set fixed {}
 set rank 0
-set placed [dict create 0 0 1 0]
 foreach entry $ranked {
     lassign $entry -> net columns
-    set share $::env(NORTH_TRUNK_SHARE)
-    set north [expr {int(($rank + 1) * $share) > int($rank * $share)}]
-    set row [expr {[dict get $placed $north] % $::env(COLUMN_BUFFER_ROWS)}]
-    dict incr placed $north
+    set lane [expr {$rank % $lanes}]
     incr rank
     dict for {column iterms} $columns {
         set x 0
@@ -88,11 +85,10 @@ foreach entry $ranked {
             set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
         }
         set x [expr {$x / [llength $iterms] - [$master getWidth] / 2}]
-        if {$north} {
-            set y [expr {[dict get $edges $column north] - $halo - ($row + 1) * $row_height}]
-        } else {
-            set y [expr {[dict get $edges $column south] + $halo + $row * $row_height}]
-        }
+        set bottom [expr {[dict get $edges $column south] + $clearance}]
+        set top [expr {[dict get $edges $column north] - $clearance - $row_height}]
+        set y [expr {$bottom + ($top - $bottom) * ($lane + 0.5) / $lanes}]
+        set y [expr {[dict get $edges $column south] + round(($y - [dict get $edges $column south]) / $row_height) * $row_height}]
         incr count
         set buffer [odb::dbInst_create $block $master column_buffer_$count]
         set output [odb::dbNet_create $block column_net_$count]

@@ -3,17 +3,15 @@ source $::env(FLOW_DIR)/scripts/top_open.tcl
 
 set summary [open $::env(BUILD_DIR)/reports/5_route_summary.txt w]
 
-# macros onto the tracks
-source $::env(FLOW_DIR)/scripts/top_tracks.tcl
-
-# clock nets without a non-default rule
+# clock nets without the builder's rule
 # With overflow left after its rip-up rounds, the global router takes the
 # rule off a dozen clock nets (GRT-0273) and starts all its rounds again; on
-# top-h it did so over and over for an hour. The rules come off every clock
-# net first, so that the rounds run once.
+# top-h it did so over and over for an hour. The builder's rules come off,
+# and only the trunk keeps its own.
 set ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
         $net setNonDefaultRule NULL
         incr ndr_nets
     }

@@ -4,13 +4,12 @@
 # is a whole number of both.
 #
 # The tiles block M1 to M6, so the spine carries every east-west net, about
-# 2,000 at its middle. Beside the macro row M2, M4 and M6 give 64 tracks a
-# micron, over the 46.8 um of the macros only M6 gives 15.6. A spine of
-# 95.04 um (352 rows) has 48.2 x 64 + 46.8 x 15.6 = 3,800 tracks, and its
-# global route (top-h) still overflowed by 10,283, mostly along the bands
-# beside the macros. 105.84 um (392 rows, top-j) gives 59.0 x 64 + 730 =
-# 4,510 and overflowed by 3,797 where top-h did by 15,560 at placement
-# (runs/top-spine.rst).
+# 1,900 at the west end of the tile span. With the map macros at the west
+# end, every layer of the spine is open: M2, M4 and M6 give about 62 tracks
+# a micron. The first floorplan put the macros in a row in the spine, and
+# its global route overflowed by 2,039 with this 105.84 um spine (top-k,
+# runs/top-route.rst). The spine stays at 105.84 um (392 rows) until the
+# new placement's global route gives its demand.
 export CORE_MARGIN = 1.08
 export SPINE_HEIGHT = 105.84
 # Channels of 5.4 um, one strap pitch, keep the spine short. No route needs
@@ -33,17 +32,13 @@ export SCAN_CHAINS = 48
 export SCAN_MAX_LENGTH = 300
 
 # place
-# Each broadcast buffer drives the two tile pins of its column, one beside
-# it and one across the macro row.
+# Each broadcast buffer drives the two tile pins of its column, one above
+# it and one below. Its lane is one of this many, spread over the spine's
+# height less this clearance in um at each tile edge, which the pins' own
+# turns need.
 export COLUMN_BUFFER = BUFx4f_ASAP7_75t_R
-# Buffers of one band and column stand in this many rows, so they start
-# about a micron apart.
-export COLUMN_BUFFER_ROWS = 8
-# Share of the broadcast trunks in the north band, the rest run in the south
-# band. The north band also carries the ray queue and the results to the
-# reorder buffer. With half of the trunks there (top-f) it overflowed ten
-# times as much as the south band, with a third (top-g) half as much.
-export NORTH_TRUNK_SHARE = 0.4
+export COLUMN_BUFFER_LANES = 24
+export COLUMN_BUFFER_CLEARANCE = 6.0
 # Sample input registers stand in a column this far from the core's west edge.
 export SAMPLE_COLUMN = 2.7
 export PLACE_DENSITY = 0.60
