@@ -61,11 +61,20 @@ scan-shift-selftest:
 # flat timing and the clock tree across the hierarchy, from the sign-off runs'
 # netlists and parasitics
 FLAT_INPUTS = --top-out build/signoff/shr_top --tile-out build/signoff/shr_tile
-flat-timing:
-	scripts/flat_timing.sh slack --corner slow $(FLAT_INPUTS)
-	scripts/flat_timing.sh slack --corner fast $(FLAT_INPUTS)
-	scripts/flat_timing.sh clock --corner slow $(FLAT_INPUTS)
-	scripts/flat_timing.sh clock --corner fast $(FLAT_INPUTS)
+FLAT_REPORTS = flat-timing-slack-slow flat-timing-slack-fast flat-timing-clock-slow flat-timing-clock-fast
+.PHONY: $(FLAT_REPORTS)
+flat-timing: $(FLAT_REPORTS)
+
+$(FLAT_REPORTS): flat-timing-%:
+	scripts/flat_timing.sh $(firstword $(subst -, ,$*)) --corner $(lastword $(subst -, ,$*)) $(FLAT_INPUTS)
+
+# hand-off views of both levels, each read back by the tool that consumes it
+.PHONY: handoff handoff-selftest
+handoff:
+	$(MAKE) -f flow/handoff.mk -j 3
+
+handoff-selftest:
+	$(MAKE) -f flow/handoff.mk selftest
 
 # constraints and taps before routing
 early: tile-place top-synth
@@ -73,14 +82,42 @@ early: tile-place top-synth
 	$(SIGNOFF) signoff/shr_top.toml --early build/shr_top/1_synth.v -D views=abstract_place --out build/signoff/early_top
 
 # every level to GDS, sign-off of each and the project's own checks; hours
+# The steps run side by side, each one stage at a time, and their thread
+# counts are fixed so that the steps that meet stay within 15 cores: the
+# tile's route (6) beside the top's placement (4), the tile's sign-off (6)
+# beside the top's tree (8), the top's route (14) alone, the top's sign-off
+# (12) beside the scan shift (2), then the four flat timing runs (2 each).
+.PHONY: tile-routed tile-signoff top-placed top-tree top-routed top-signoff top-checks
 signoff:
-	$(TILE_FLOW) final views
-	$(SIGNOFF) signoff/shr_tile.toml --out build/signoff/shr_tile
+	$(MAKE) -j 2 top-signoff top-checks
+	$(MAKE) -j 4 -O flat-timing
+
+tile-routed: tile-place
+	$(TILE_FLOW) -j 1 final views
+
+tile-signoff: tile-routed
+	signoff run -j 6 signoff/shr_tile.toml --out build/signoff/shr_tile
 	python3 scripts/check_floorplan.py shr_tile build/shr_tile/6_final.odb
-	$(TOP_FLOW) final
-	$(SIGNOFF) signoff/shr_top.toml --out build/signoff/shr_top
+
+top-placed: tile-place
+	$(TOP_FLOW) -j 1 place
+
+top-tree: top-placed tile-routed
+	$(TOP_FLOW) -j 1 cts
+
+# The top's route takes 14 threads, so it waits for the tile's sign-off,
+# which the top's sign-off also reads for the tiles' power.
+top-routed: top-tree tile-signoff
+	$(TOP_FLOW) -j 1 final
+
+top-signoff: top-routed
+	signoff run -j 12 signoff/shr_top.toml --out build/signoff/shr_top
+
+# The scan shift reads the final databases, not the sign-off folders, so it
+# runs beside the top's sign-off.
+top-checks: top-routed
 	python3 scripts/check_floorplan.py shr_top build/shr_top/6_final.odb
-	$(MAKE) scan-shift flat-timing
+	$(MAKE) -j 1 scan-shift
 
 # the CI run
 test: check-cases

@@ -1,19 +1,54 @@
 Integration notes
 =================
 
-Adamello-SHR is placed once in every shader core, between the G-buffer resolve stage (samples), the shadow-map producer (fill), the core's ray unit (ray requests and returns) and the shading stage that consumes the retired groups. Every port, record and rule that a neighbour must follow is in the Interface chapter. This chapter gives what chip integration needs beyond it.
+Adamello-SHR is placed once in each of the 32 shader cores, between the G-buffer resolve stage (samples), the shadow-map producer (fill), the core's ray unit (ray requests and returns) and the shading stage that consumes the retired groups. It is delivered as the hard macro ``shr_top``, 523.8 x 261.9 um, which contains the eight filter tiles ``shr_tile`` and the 13 memories. Every port, record and rule that a neighbour must follow is in the Interface chapter. This chapter gives what chip integration needs beyond it.
 
-Clocks and resets
------------------
+Figures name the run that made them, as recorded in ``runs/``. The tile's latest run, tile-h, is signed off. The top's latest routed run, top-k, is not, and its figures stand until the release run replaces them.
 
-``clk`` is the shader core clock, 0.943 ns, entering at the south-west corner of the block, which is the core's clock drop. ``cfg_clk`` is the register bus clock, 4.0 ns, asynchronous to ``clk``. In scan shift both run at 5.0 ns with ``scan_en`` high.
+Views
+-----
 
-Both resets must be asserted at power-up, for at least two cycles of their own clock, because only ``cfg_rst_n`` clears the core side of the register handshake. After a core reset the fill producer must restart at beat 0 of a map and the sample producer at group 0 of a screen tile, and the configuration registers must be written again. The ray unit may keep returning rays issued before the reset. They are dropped for 110 cycles after the reset, so the ray unit's latency must never exceed 110 cycles.
+``make handoff`` writes the views of both levels from the final databases of the flow into ``build/handoff/shr_top`` and ``build/handoff/shr_tile``, reads each of them back with the tool that consumes it, and lists them with their sources and checksums in ``build/handoff/manifest.txt``. The files of a level are named after it.
 
-Port timing
------------
+.. list-table::
+   :header-rows: 1
 
-The budgets below are the external delays that the block's constraints assume, counted from the mean clock arrival at the block's registers. Every input lands in a register and every output leaves a register, so the neighbour owns the rest of the cycle.
+   * - File
+     - Contents
+     - Read back by
+   * - ``shr_top.gds``
+     - layout, with the tile's layout placed eight times and the memories as empty cells, since the kit has no layout for them
+     - KLayout
+   * - ``shr_top.odb``, ``shr_top.def``
+     - routed database and DEF of the final stage
+     - OpenROAD
+   * - ``shr_top.v``
+     - netlist of every cell, taps, fillers and decaps included, with the supply connections
+     - OpenROAD, against the LEF views
+   * - ``shr_top_sim.v``
+     - the signed-off netlist, without taps, fillers and decaps, for simulation and timing
+     - sta
+   * - ``shr_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics, the same extraction under each corner's name, since the kit has one set of extraction rules
+     - sta
+   * - ``shr_top_func.sdc``, ``shr_top_shift.sdc``
+     - constraints by mode
+     - sta
+   * - ``shr_top.lef``
+     - abstract
+     - OpenROAD
+   * - ``shr_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views
+     - sta, as one cell in a wrapper under the func constraints
+
+The tile's files are the same, and its abstract is the one written from the routed tile (``build/shr_tile/abstract``), which the top's clock tree and route stages read. The top's timing views are written from the routed and extracted top, one corner in each session, because with several corners loaded the fast view takes the slow corner's delays. They are written from the func constraints without their driving cells, since a timing model counts the clock port's driver into every arc. The memories have only a typical Liberty view in the kit, which is read at every corner.
+
+The constraint files source the sign-off environment's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a tool that reads them needs that file at the same path.
+
+Pins
+----
+
+Every signal pin lies on the die edge of its interface, centred on a track of its layer, as wide as a wire of that layer and four track pitches deep. Along a run of pins the layers alternate, M3 and M5 on the north and south edges and M4 and M6 on the west and east edges. The table gives the pin plan of the coming release, read from its floorplan database (``2_floorplan.odb``). No routed database has this plan yet.
 
 .. list-table::
    :header-rows: 1
@@ -21,51 +56,231 @@ The budgets below are the external delays that the block's constraints assume, c
    * - Interface
      - Ports
      - Edge
+     - Layers
+     - Pin centres (um)
+   * - Samples
+     - ``smp_data[767:0]``, ``smp_valid``, ``smp_ready``
+     - west, between the two blocks of map macros
+     - M4, M6
+     - y 95.0 to 166.0
+   * - Fill
+     - ``fill_data[255:0]``, ``fill_valid``, ``fill_ready``
+     - north, east of the north block of map macros
+     - M3, M5
+     - x 80.8 to 98.1
+   * - Ray requests
+     - ``ray_req_valid``, ``ray_req_ready``, ``ray_req_data[63:0]``
+     - north
+     - M3, M5
+     - x 424.0 to 500.0
+   * - Ray returns
+     - ``ray_ret_valid``, ``ray_ret_data[17:0]``
+     - north
+     - M3, M5
+     - x 501.0 to 522.0
+   * - Retire
+     - ``ret_data[127:0]``, ``ret_valid``, ``ret_ready``
+     - east, level with the spine
+     - M4, M6
+     - y 78.0 to 183.0
+   * - Clock
+     - ``clk``
+     - south, over the south block of map macros
+     - M5
+     - x 3.0
+   * - Core reset and scan enable
+     - ``rst_n``, ``scan_en``
+     - south
+     - M3, M5
+     - x 81.0
+   * - Scan, west half
+     - chains 0 to 23 and 48 to 111
+     - south
+     - ``scan_in`` M3, ``scan_out`` M5
+     - x 80.9 to 98.1
+   * - Scan, east half
+     - chains 24 to 47 and 112 to 175
+     - south
+     - ``scan_in`` M3, ``scan_out`` M5
+     - x 424.0 to 492.0
+   * - Register port
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
+     - south
+     - M3, M5
+     - x 492.0 to 522.0
+
+In top-k's routed database the samples spread over the whole west edge (y 1.0 to 260.0 um), the fill pins stood at x 1.0 to 99.0 um on the north edge, and ``clk`` was on M3 at x 1.0 um.
+
+Port timing
+-----------
+
+The budgets below are the external delays that the block's constraints assume, counted from the mean clock arrival at the block's registers. The constraints take as reference the register whose clock arrival lies nearest the mean at every corner. Every input lands in a register and every output leaves a register, so the neighbour owns the rest of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
      - External delay
    * - Samples
      - ``smp_*``
-     - west
      - 425 ps
    * - Fill
      - ``fill_*``
-     - north, west half
      - 470 ps
-   * - Ray requests
-     - ``ray_req_*``
-     - north, east half
-     - 515 ps
-   * - Ray returns
-     - ``ray_ret_*``
-     - north, east half
+   * - Ray requests and returns
+     - ``ray_req_*``, ``ray_ret_*``
      - 515 ps
    * - Retire
      - ``ret_*``
-     - east
      - 380 ps
    * - Register port
      - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
-     - south
      - 1.6 ns on ``cfg_clk``
-   * - Reset and scan
-     - ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - south
-     - asynchronous resets; scan at 5.0 ns
+   * - Scan data
+     - ``scan_in``, ``scan_out``
+     - half the period of the chain's clock in the func mode, 471.5 ps on ``clk`` and 2.0 ns on ``cfg_clk`` (chain 47)
+   * - Resets
+     - ``rst_n``, ``cfg_rst_n``
+     - none, since they are asynchronous, but the route from the port to the first synchronizer flop is held to 943 ps
 
-The ports are driven by a BUFx4 of the kit and see a load of 4 fF in the block's constraints.
+The constraints drive every input with a BUFx4 of the kit (``BUFx4_ASAP7_75t_R``) and load every port with 4 fF. ``scan_en`` is a static mode signal and is not timed against ``clk``.
 
-Hierarchy and views
--------------------
+The floorplan keeps the paths behind the ports short. The input and output registers stand at their pins: the sample input register in a column 2.7 um inside the core's west edge, the fill input register under the fill pins, the retire output register in the 10.8 um strip between the register files and the east edge, and the ray link's registers in the east zone. The sign-off run of top-k found the ``scan_out`` paths from the tiles 228 ps short of their output budget. It gives no figure for the functional ports apart from the whole design's (setup -897.9 ps at SS, hold -144.0 ps at SS and -142.7 ps at FF).
 
-The block is hardened in two levels. ``shr_tile`` is placed eight times inside ``shr_top``. The north row of tiles is placed R0 and the south row MX. The top is built from the tile's abstract (LEF) and timing views (Liberty, one file per corner, each written in its own session).
+Clocks
+------
 
-The hand-off views of each level are its netlist, the routed database, GDS, LEF, Liberty for the slow and fast corners, SPEF and the constraints by mode (``flow/constraints``). The top's abstract is written from its routed database.
+``clk`` is the shader core clock, 0.943 ns (1.06 GHz). It enters at the south-west corner of the block, which is the core's clock drop. Inside, a trunk of SLVT BUFx16f buffers runs from the port to one tap for each 60 um square that holds registers, the clock tree builder's trees hang below the taps and the clock gates, and the eight tiles hang on a trunk of their own that ends at each tile's ``clk`` pin in the middle of its pin edge. Counted from the top's ``clk`` port to every register of the hierarchy, tiles included, the insertion delay must be at most 595 ps and the skew at most 100 ps.
 
-Power
------
+.. list-table:: Clock at the registers, top-k, flat across the hierarchy (``make flat-timing``)
+   :header-rows: 1
 
-The tiles use M1 to M6 and bring their supplies out on M6 straps. The top adds M7 straps over the tiles and the spine, which chip integration feeds from above. The static IR-drop limit of 2% per rail is shared, 1.0% inside a tile and 1.0% in the top, so the chip's grid down to the top's M7 straps is not part of the block's budget. For IR analysis each 64x256 macro takes 3.0 mW and each 128x64 macro 1.5 mW.
+   * - Corner
+     - Registers
+     - North tiles' ``clk`` pins
+     - South tiles' ``clk`` pins
+     - Skew
+   * - SS
+     - 550.8 to 984.9 ps
+     - 747 to 761 ps
+     - 573 to 608 ps
+     - 359.4 ps
+   * - FF
+     - 418.0 to 734.4 ps
+     - 586 to 599 ps
+     - 432 to 463 ps
+     - 260.0 ps
+
+Top-k misses both limits. The tile branches came out 120 to 300 ps slower after routing than the clock tree stage's estimate, the north ones most, since they cross the congested spine. The top's timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``.
+
+``cfg_clk`` is the register bus clock, 4.0 ns, asynchronous to ``clk``. It enters on the south edge at the register port and clocks 82 registers (top-k). In scan shift both clocks run at 5.0 ns with ``scan_en`` high. In the func mode ``scan_en`` is held low.
+
+Resets
+------
+
+``rst_n`` resets the core and ``cfg_rst_n`` the register port's ``cfg_clk`` front end. Both are active low and asynchronous. Each is synchronized into its own clock by two flops and then acts synchronously, because the kit's scan flops have no asynchronous reset. Datapath registers and map contents are not reset.
+
+#. At power-up both resets are asserted with both clocks running, each for at least two cycles of its own clock. Both are needed, because only ``cfg_rst_n`` clears the core side of the register handshake.
+#. The resets are released. The register port does not raise ``cfg_ack`` while either domain is in reset, counted from the end of its synchronizer.
+#. For the first two ``clk`` cycles after ``rst_n`` rises, ``smp_ready``, ``fill_ready``, ``ray_req_valid`` and ``ret_valid`` stay low. No ray request is issued and every ray return is dropped for 110 cycles after the synchronized reset ends, so the first request can leave 114 edges after ``rst_n`` rises.
+#. The configuration registers are written through the register port. Their reset values are in the Interface chapter.
+#. Traffic starts: the fill producer at beat 0 of a map and the sample producer at group 0 of a screen tile.
+
+A core reset during operation loses the work in flight. The ray unit may keep returning rays issued before it, and they are dropped by the 110-cycle hold-off, so the ray unit's latency must never exceed 110 cycles. After every core reset the sequence is taken up again at step 3. A register port reset alone clears the ``cfg_clk`` front end and holds ``cfg_ack`` low while the core keeps running.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake on ``cfg_clk``, with its pins at the east end of the south edge. The handshake and the register map are given in the Interface chapter. An access takes about four ``cfg_clk`` cycles and six ``clk`` cycles, and the requester must not rely on that figure. The request, the acknowledge and the resets cross between the clocks through two-flop synchronizers, and every path between the clocks is bounded inside the block by one ``clk`` period. The chip's register bus therefore needs no relation between ``cfg_clk`` and ``clk``.
 
 Scan
 ----
 
-The block has 176 scan chains on ``scan_in[175:0]`` and ``scan_out[175:0]``. Chains 0 to 47 are the top's own flops, and chain 48 + 16t + k is chain k of tile t. No chain holds more than 300 flops, and every chain stays in one clock domain. The scan flops of ASAP7 have only an inverted output, so a chain may invert its data from input to output. The chain report of each level gives the inversion of each chain.
+The block has 176 scan chains on ``scan_in[175:0]`` and ``scan_out[175:0]``, which are shifted with ``scan_en`` high and both clocks at 5.0 ns. The clock gates pass the clock while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Contents
+     - Clock
+     - Flops per chain
+   * - 0 to 46
+     - the top's own registers
+     - ``clk``
+     - 274 or 275 (top-k)
+   * - 47
+     - the top's ``cfg_clk`` registers
+     - ``cfg_clk``
+     - 82 (top-k)
+   * - 48 + 16t + k
+     - chain k of tile t
+     - ``clk``
+     - 166 or 167 (tile-h)
+
+No chain holds more than 300 flops, and every chain stays in one clock domain. The scan flops of ASAP7 have only an inverted output, so a chain may invert its data from input to output. The chain reports (``reports/scan_chains.txt`` in the build folder of each level) give the length of each chain, and the tile's also its inversion. A simulation of the routed top shifts through all 176 chains (top-k, ``make scan-shift``).
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its grid has rails on M1 and M2 at every row boundary and pairs of straps on M5 (0.12 um) and M6 (0.288 um) every 5.4 um. The tiles use M1 to M6 and bring their supplies out on their M6 straps. The memories bring theirs out on M4. The top adds M7 straps over the whole die, which are its supply pins.
+
+.. list-table:: M7 supply straps of ``shr_top``
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Direction
+     - vertical, over the full height of the die
+   * - Width and spacing
+     - 0.544 um, 0.544 um between the VSS and VDD strap of a pair
+   * - Pitch of the pairs
+     - 10.8 um, 49 pairs
+   * - Left edges
+     - ``VSS`` at x = 2.808 + 10.8n um, ``VDD`` at x = 3.896 + 10.8n um
+
+The chip's grid must feed every M7 strap from above, with M8 straps across the whole block. Besides the 49 pairs, the databases hold short M7 supply straps over the tile rows alone: a VSS strap at x = 179.5 um in the floorplan database of the release, and a pair at x = 343.4 um in top-k's.
+
+The static IR-drop limit of 2% per rail is shared between the levels, 1.0% in a tile and 1.0% in the top, since their drops add. The chip's grid down to the top's M7 straps is therefore not part of the block's budget. For the analysis each 64x256 memory takes 3.0 mW and each 128x64 memory 1.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Power at TT
+     - IR drop, VDD
+     - IR drop, VSS
+     - Limit
+   * - ``shr_tile``
+     - tile-h
+     - 11.77 mW
+     - 0.35%
+     - 0.40%
+     - 1.0%
+   * - ``shr_top``
+     - top-k
+     - 241.5 mW, an estimate
+     - 1.46%
+     - 1.53%
+     - 1.0%, missed
+
+Power is that of the bench's workload on the final netlist at TT. The top's figure is an estimate, because the memories have only a typical model and each counts with the power given above, and each tile counts with the 11.77 mW of its own run. The top's worst drop lies at a clock trunk buffer in the spine (307, 148 um).
+
+Abstract
+--------
+
+``shr_top.lef`` describes a block of 523.8 x 261.9 um. It obstructs the whole outline on M1 to M7 and on the threshold-voltage implant layers, so the chip may route over the block only on M8 and M9. The signal pins are those of the table above, and ``VDD`` and ``VSS`` are the M7 straps. The tile's LEF obstructs its 76.95 um square outline in the same way on M1 to M6, and its supply pins are its M6 straps.
+
+The timing views model the block as one cell, with setup and hold arcs on the inputs, clock-to-output arcs on the outputs and the clock tree path arcs on the clocks, at SS (0.63 V, 100 C), TT and FF. ``VDD`` and ``VSS`` appear in them as inputs without timing, and the netlists leave them unconnected. The cell's area attribute is the sum of its cells' areas, not the outline.
+
+What was not checked
+--------------------
+
+* The top is not signed off. Top-k has 26,750 router violations after two rounds of detailed routing, 4,285 DRC markers and 1,039 LVS shorts, and misses timing, clock and IR drop as given above. Its views describe that layout.
+* ``make handoff`` has run on copies of top-k's and tile-h's databases, and not yet on the release run's.
+* The read-back shows that each view is read without error and that the views agree on the ports and on the instances. It does not compare the timing of the views with the flat timing of the netlists.
+* The memories' layout is not in the GDS, and their timing and power rest on the kit's typical view alone, read at every corner with a derate of 10% against the cells' 5%.
+* The block's ports carry no antenna data in the LEF, and no antenna check was made at the chip level.
+* The chip's grid, DRC and LVS with the block in place, crosstalk and electromigration were not checked.
