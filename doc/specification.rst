@@ -149,20 +149,42 @@ The footprint F sets the tile's size most. It is planned at 4x4 and may be 3x3 t
 Floorplan
 ---------
 
-The top is a rectangle of about 470 x 235 um (2:1). Two rows of four tiles flank an east-west spine. The north row is placed R0 and the south row MX, so that every tile's pin edge faces the spine. The channels between tiles are at most 10 um wide.
+The top is a 2:1 rectangle of 523.8 x 261.9 um (137,180 um2), the outline at RTL freeze and the die-area goal. Two rows of four tiles flank an east-west spine of 105.84 um. The north row is placed R0 and the south row MX, so that every tile's pin edge faces the spine, and the channels between tiles are 5.4 um. The core margin is 1.08 um. The tile columns leave an end zone of 98.82 um at each end.
 
-The spine holds the eight map macros in one row, the macros of each bank pair side by side with their pin edges facing each other, and the broadcast register copies between the macros and the tile pin edges. The west end zone holds the sample input registers and the feeder, with the fill registers in its north part. The east end zone holds the five register files, the collector, reorder buffer, ray queue and ray link. Samples enter on the west edge and results leave on the east edge. The fill and ray ports are on the north edge (fill in the west half, rays in the east half), and the register port, reset and scan ports are on the south edge. The clock enters at the south-west corner.
+The eight map macros stand at the west end, which is open over the full core height, as two blocks flush with the core's west edge, one at the north edge and one at the south edge. Each block stacks two bank pairs of 46.8 um. In a pair the buffer-0 macro is mirrored (MY) and stands west of the buffer-1 macro (R0) of the same bank, so both pin edges (M4) face each other across a pin gap of 12.42 um, which holds the memories' hold buffers and lets the 512 read nets turn out. A block is 78.9 um wide and 93.6 um tall, so it reaches 16.7 um into the spine's band, and the band left between the blocks is 72.5 um tall. That band holds the sample input registers, the feeder, the buffer select and part of the broadcast register, and the sample pins sit on the west edge level with it. The fill pins and the fill input register and FIFO stand in the strip between the north block and the tiles. The strip between the south block and the tiles holds no logic, so that the south banks' read nets leave their block northwards on M5 and M7 and not across the memories on M6, the only horizontal layer that the memories leave free.
 
-The tiles block M1 to M6, so every east-west net of the top runs in the spine: the bank words, the samples and results of the far tiles and the fill data, about 2,000 nets at the spine's middle. The spine height is set by that track count rather than by the macro height, which gives about 95 um.
+The spine between the tile rows holds no macro. It carries the window (1,024 bits from one register, with one buffer for each tile column standing in one of 24 lanes spread over the spine's height and driving the pins of its north and south tile), the 768-bit sample bus thinning eastward, the stall and tile reset copies, and the tile results running east to the collector. At the west end of the tile span that is about 1,900 east-west nets against about 62 horizontal tracks per micron on M2, M4 and M6, about 6,500 in the spine. The first floorplan put the macros in one row in the spine under the tile columns. That row blocked M1 to M4 over 80% of the tile span, and its global route overflowed in every run, by 2,039 after ten rounds in the route stage of top-k.
 
-A tile is a square of about 67 um at 58% utilization, uses M1 to M6 and has its supply pins on M6. Its pin edge carries about 1,250 signal pins on M3 and M5. The top adds M7 straps over the tiles and the spine.
+The east end zone holds the five register files in a column with their pins facing west, the collector, reorder buffer, ray queue and ray link. Results leave on the east edge level with the spine. The ray ports are on the north edge over the east zone, and the register port, reset and scan ports are on the south edge, the west half's scan ports in the strip east of the south macro block. The clock enters at the south-west corner on M5, over the south macro block.
 
-The static IR-drop limit of 2% per rail is shared between the levels, 1.0% in the tile and 1.0% at the top, since their drops add. For the analysis each 64x256 macro takes 3.0 mW and each 128x64 macro 1.5 mW.
+Tiles and memories are placed on the track grid of their pin layers in the floorplan stage, so that the route stage moves nothing.
+
+A tile is a square of 76.95 um at 58% utilization, uses M1 to M6 and has its supply pins on M6. Its pin edge carries about 1,250 signal pins on M3 and M5. The top adds M7 straps over the tiles and the spine.
+
+The static IR-drop limit of 2% per rail is shared between the levels, 1.0% in the tile and 1.0% at the top, since their drops add. For the analysis each 64x256 macro takes 3.0 mW and each 128x64 macro 1.5 mW. Every clock buffer of the top is centred on a pair of M5 straps, because the thin M1 and M2 rails between two straps set the drop at a strong buffer.
 
 Clock
 -----
 
-The clock runs from the south-west corner as a trunk to the centre of the spine and then as a balanced tree to each tile's ``clk`` pin (the centre of its pin edge) and to the spine and end-zone registers. The tiles' own insertion delay is counted in the balance, so that the insertion delay from the top port to every register of the hierarchy is at most 595 ps and the skew at most 100 ps. The skew between the spine and the far tiles comes out of the broadcast and stall cycle, which is the cycle that the floorplan makes longest.
+The clock enters at the south-west corner. The top's own trunk of SLVT BUFx16f stages carries it from a buffer at the port to one tap for each 60 um square region that holds registers or clock gates, through four-way nodes with a repeater every 180 um. The tree builder draws only the trees below the taps and below the clock gates, and every memory clock pin gets a buffer of its own from the nearest tap. The branches are then padded with delay buffers to within 10 ps of the latest. The tiles hang on an H of their own: a root in the middle of the tile span on the spine's centre line, fed from the net that feeds the trunk's root, an arm to the middle of each tile pair, a buffer for each column and one beside it for each tile, whose drop to the tile's ``clk`` pin (the middle of its pin edge) is half the spine. The H is aimed so that the tile registers land at the median of the top's registers. The trunk and the H run at double width and spacing.
+
+The insertion delay from the top's ``clk`` port to every register of the hierarchy must be at most 595 ps at SS, with a skew of at most 100 ps. The budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget at SS
+   * - tile ``clk`` pin to the tile's registers
+     - 165 to 200 ps, spread at most 35 ps
+   * - top ``clk`` port to the eight tile ``clk`` pins
+     - 280 to 300 ps, matched within 20 ps
+   * - top ``clk`` port to the top's registers and memories
+     - inside the tile registers' window
+   * - every register of the hierarchy
+     - one window of at most 100 ps ending by 595 ps
+
+The top's port registers (sample, fill, ray and retire) must lie within 5% of the period of each other, and the port budgets count from their mean arrival. A stage of the trunk costs about 45 ps at SS and 100 um of its wire about 15 ps, so the trunk has as few stages as the slew limit allows.
 
 Scan
 ----

@@ -109,6 +109,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/sig/cts
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/sig/route
 	$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1
 
+export FINAL_SOURCE = 5_route.odb
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/sig/final
 	$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1
 

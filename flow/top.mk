@@ -75,7 +75,7 @@ $(BUILD_DIR)/sig/synth: FORCE
 	@$(SIGNATURE) $@ $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/config.mk
 $(BUILD_DIR)/sig/floorplan: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/top_floorplan.tcl \
-	  $(FLOW_DIR)/scripts/scan_swap.tcl
+	  $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/top_tracks.tcl
 $(BUILD_DIR)/sig/place: FORCE
 	@$(SIGNATURE) $@ $(FLOW_DIR)/$(DESIGN)/layout.mk $(FLOW_DIR)/scripts/top_place.tcl $(FLOW_DIR)/scripts/report.tcl
 $(BUILD_DIR)/sig/congestion: FORCE
@@ -87,10 +87,11 @@ $(BUILD_DIR)/sig/check: FORCE
 $(BUILD_DIR)/sig/cts: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_cts.tcl \
 	  $(FLOW_DIR)/scripts/report.tcl $(FLOW_DIR)/scripts/clock_report.tcl \
-	  $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl
+	  $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl \
+	  $(FLOW_DIR)/scripts/clock_straps.tcl
 $(BUILD_DIR)/sig/route: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_route.tcl \
-	  $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/top_tracks.tcl $(FLOW_DIR)/scripts/top_detail_route.tcl
+	  $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/top_detail_route.tcl
 $(BUILD_DIR)/sig/eco: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_eco.tcl \
 	  $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl
@@ -183,8 +184,8 @@ detail-route-again: $(TILE_VIEWS)
 
 # repair on the routed database
 # Timing and slews are repaired against the route stage's parasitics, and
-# only the nets of new and resized cells are routed again. The GDS is still
-# written from the route stage's database.
+# only the nets of new and resized cells are routed again. The final stage
+# and the GDS start from its database.
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/eco
 	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
 	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
@@ -194,7 +195,8 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/
 # The filler placer matches each gap to its neighbours' implant, so every
 # flavour needs its own fill.
 export FILL_CELLS = $(foreach vt,$(ASAP7_USE_VT:%VT=%),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/sig/final
+export FINAL_SOURCE = 5_eco.odb
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/sig/final
 	$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1
 
 # GDS

@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/$::env(FINAL_SOURCE)
 
 # fill
 # Decaps go in after routing. They touch only M1, which carries no signal

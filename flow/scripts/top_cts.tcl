@@ -348,6 +348,7 @@ proc trunk_node {taps} {
     return $node
 }
 set root [trunk_node $taps]
+set trunk_root $root
 # The port's driver is a BUFx4 in the SDC, so a trunk buffer stands at the
 # port.
 set port_box [[$block findBTerm clk] getBBox]
@@ -382,60 +383,32 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_BUFFER) \
     -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]
 
-# memories on the register tree
-# Leaves are the nets of the ungated tree, reached from the root through
-# buffers alone, that clock at least one register.
-proc ungated_leaves {root} {
-    set leaves {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-                set output [[[$iterm getInst] findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend pending $output
-                }
-            } elseif {[$master findMTerm SI] ne "NULL"} {
-                incr registers
-            }
-        }
-        if {$registers} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
+# memories on the trunk
+# Each memory clock pin gets a buffer of its own beside it, fed from the
+# nearest tap, and the branches are evened out below with the registers'.
+# Hung on the nearest register leaf instead, the map macros in the corners of
+# the west end drew long wires from leaves sized for a few registers, came
+# 300 ps after them and set the target for every other branch (top-l's
+# first tree).
+set memory_buffers 0
 foreach {iterm name} $memory_pins {
-    set leaves [ungated_leaves [$block findNet $name]]
-    if {![llength $leaves]} {
-        utl::error FLW 231 "no register leaf on the tree of $name"
-    }
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set best ""
-    set nearest 0
-    foreach net $leaves {
-        foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal]} {
-                lassign [[$driver getInst] getLocation] driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {$best eq "" || $distance < $nearest} {
-                    set best $net
-                    set nearest $distance
-                }
-            }
+    set nearest ""
+    foreach tap $taps {
+        lassign $tap inst tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set source $inst
         }
     }
-    $iterm connect $best
+    lassign [free_point $x $y] x y
+    set buffer [new_buffer memory_clock_$memory_buffers $x $y]
+    incr memory_buffers
+    [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+    $iterm connect [[$buffer findITerm Y] getNet]
 }
 
 set ::clock_tree_built 1
@@ -610,79 +583,45 @@ utl::info FLW 235 [format "top registers at %.1f ps median at SS, tile clk pins 
     $register_median $tile_target]
 
 # tile trunk
-# It starts where the tree below the clk port first branches, and runs in
-# the standard cell channels along the tile rows, so that its buffers stay
-# clear of the memories in the spine. Each row is split in halves down to
-# one buffer a tile, which is where the delay is trimmed.
-# pins: list of {iterm x y}, all in one row
-proc tile_branch {name input pins} {
-    global tile_leaves
-    set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
-    set y [lindex $pins 0 2]
-    set buffer [add_buffer $name $x $y $input]
-    set output [[$buffer findITerm Y] getNet]
-    if {[llength $pins] == 1} {
-        set iterm [lindex $pins 0 0]
-        $iterm connect $output
-        lappend tile_leaves $iterm $buffer
-        return
-    }
-    set pins [lsort -real -index 1 $pins]
-    set half [expr {[llength $pins] / 2}]
-    tile_branch ${name}_0 $output [lrange $pins 0 [expr {$half - 1}]]
-    tile_branch ${name}_1 $output [lrange $pins $half end]
-}
-
-set port [$block findBTerm clk]
-set tap [$port getNet]
-while {1} {
-    set loads {}
-    foreach iterm [$tap getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [$iterm getInst]
-        }
-    }
-    if {[llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
-        break
-    }
-    set tap [[[lindex $loads 0] findITerm Y] getNet]
-}
-set driver [$tap getFirstOutput]
-if {$driver eq "NULL"} {
-    set tap_y [[$port getBBox] yMin]
-} else {
-    set tap_y [lindex [[$driver getInst] getLocation] 1]
-}
+# An H from the middle of the tile span on the spine's centre line: a root
+# there, one arm to the middle of the west and of the east tile pair, one
+# buffer for each column, and beside it one for each tile, whose drop to the
+# tile's clk pin is half the spine. The root shares the net that feeds the
+# top trunk's root, so both start from the same point of the trunk from the
+# port. A trunk fed from the west end put the north tiles' pins 140 to 190 ps
+# after the south tiles' once routed (top-k).
+set tap [[$trunk_root findITerm A] getNet]
 utl::info FLW 236 "tile trunk taps [$tap getName]"
-
-# Buffers stand two microns inside the spine from the pins' row, on the
-# side towards the die's middle.
-set die [$block getDieArea]
-set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-set inset [expr {2 * $dbu}]
-set rows [dict create]
+set columns [dict create]
+set pin_ys {}
 foreach iterm $tile_pins {
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set y [expr {$y < $middle ? $y + $inset : $y - $inset}]
-    dict lappend rows $y [list $iterm $x $y]
+    dict lappend columns $x [list $iterm $y]
+    lappend pin_ys $y
 }
-set all_x [lmap {y pins} $rows {lmap pin $pins {lindex $pin 1}}]
-set all_x [concat {*}$all_x]
-set root_x [expr {[tcl::mathop::+ {*}$all_x] / [llength $all_x]}]
-set root_y ""
-foreach y [dict keys $rows] {
-    if {$root_y eq "" || abs($y - $tap_y) < abs($root_y - $tap_y)} {
-        set root_y $y
-    }
-}
-set root [add_buffer tile_clock_root $root_x $root_y $tap]
+set middle [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+set column_xs [lsort -integer [dict keys $columns]]
+set root_x [expr {[tcl::mathop::+ {*}$column_xs] / [llength $column_xs]}]
+set root [add_buffer tile_clock_root $root_x $middle $tap]
 set tile_leaves {}
-set row_number 0
-foreach {y pins} $rows {
-    tile_branch tile_clock_$row_number [[$root findITerm Y] getNet] $pins
-    incr row_number
+set half [expr {[llength $column_xs] / 2}]
+set offset [expr {$dbu}]
+foreach arm {0 1} pair [list [lrange $column_xs 0 [expr {$half - 1}]] [lrange $column_xs $half end]] {
+    set arm_x [expr {[tcl::mathop::+ {*}$pair] / [llength $pair]}]
+    set arm_buffer [add_buffer tile_clock_$arm $arm_x $middle [[$root findITerm Y] getNet]]
+    foreach x $pair {
+        set column [add_buffer tile_clock_${arm}_[lsearch $pair $x] $x $middle [[$arm_buffer findITerm Y] getNet]]
+        foreach pin [dict get $columns $x] {
+            lassign $pin iterm y
+            set side [expr {$y > $middle ? 1 : -1}]
+            set leaf [add_buffer tile_clock_${arm}_[lsearch $pair $x]_[expr {$side > 0}] \
+                $x [expr {$middle + $side * $offset}] [[$column findITerm Y] getNet]]
+            $iterm connect [[$leaf findITerm Y] getNet]
+            lappend tile_leaves $iterm $leaf
+        }
+    }
 }
 
 # trunk delay
@@ -740,6 +679,8 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 237 [format "tile trunk: %d delay and %d trim buffers, clk pins at %.1f to %.1f ps" \
     $delays $trims [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+source $::env(FLOW_DIR)/scripts/clock_straps.tcl
 detailed_placement
 
 # port budgets against the built tree
@@ -800,5 +741,20 @@ foreach corner {slow fast} {
     puts $report "\n$corner corner, tile insertion included\n$latency"
 }
 close $report
+
+# trunk rule
+# The trunk from the port and the tile H carry the clock over hundreds of
+# microns, so their nets take double width and spacing, which the route
+# stage keeps.
+create_ndr -name clock_trunk -width {*2} -spacing {*2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(clock_port|clock_repeater_|clock_node_|tile_clock_)} [$inst getName]]} {
+        [[$inst findITerm Y] getNet] setNonDefaultRule $trunk_rule
+        incr trunk_nets
+    }
+}
+utl::info FLW 246 "$trunk_nets trunk nets at double width and spacing"
 
 write_db $::env(BUILD_DIR)/4_cts.odb

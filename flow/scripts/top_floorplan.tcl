@@ -158,6 +158,31 @@ tapcell -distance $::env(TAP_DISTANCE) \
     -halo_width_x $halo -halo_width_y $halo \
     -row_min_width $channel
 
+# The strip between the south macro block and the south tiles loses its rows
+# and their taps, so that it holds no logic. On top-l the placer put the
+# buffer select of the south banks there, and their read nets crossed the
+# memories on M6, the only horizontal layer that the memories leave free
+# (about 190 of the 228 of global route overflow).
+set strip_box [list [expr {round($block_right * $dbu)}] 0 [expr {round($west_column * $dbu)}] \
+    [expr {round($spine_bottom * $dbu)}]]
+lassign $strip_box strip_left strip_bottom strip_right strip_top
+set removed_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $strip_left && [$box xMax] <= $strip_right && [$box yMax] <= $strip_top} {
+        odb::dbRow_destroy $row
+        incr removed_rows
+    }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] >= $strip_left \
+            && [$box xMax] <= $strip_right && [$box yMax] <= $strip_top} {
+        odb::dbInst_destroy $inst
+    }
+}
+utl::info FLW 205 "$removed_rows rows removed east of the south macro block"
+
 # pin gaps
 # The placer keeps out of the memories' pin gaps, which are left to the hold
 # buffers that their inputs will need. Soft blockages still let repair and
@@ -165,6 +190,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
 dict for {bank region} $pin_gaps {
     create_blockage -region $region -soft
 }
+
 set regfile_pin_width 4.32
 create_blockage -region [list [expr {$regfile_x - $regfile_pin_width}] [expr {$spine_middle - $column_height / 2}] \
     $regfile_x [expr {$spine_middle + $column_height / 2}]] -soft

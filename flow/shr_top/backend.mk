@@ -36,22 +36,16 @@ export HOLD_BUFFER_PERCENT = 2
 export SETUP_REPAIR_ITERATIONS = 2000
 
 # routing
-# The spine is the only east-west passage. This first pass routes what a
-# placement like top-h leaves (15,560 before the tree) to count the router's
-# violations, and stops at global route on anything as crowded as top-e.
+# With the map macros at the west end the spine no longer overflows (170
+# after three rip-up rounds at placement on top-l, against 3,797 on top-j),
+# so the route stage repairs after global route and routes in detail until
+# the router's violations are gone or the rounds run out. The ECO stage on
+# the routed database takes what is left.
 export ROUTING_ADJUSTMENT = 0.15
-# Repair of timing and antennas after global route: on top-i and top-j the
-# first incremental global route after it ran over half an hour, so this
-# pass routes without it and leaves repair to an ECO on the routed database
-# (runs/top-route.rst).
-export ROUTE_REPAIR = 0
-# On the tile, the router's violations fell from 10,230 to about 900 in nine
-# rounds. On top-j each round takes about 35 minutes at 14 threads, and this
-# pass stops after rounds 0 and 1 to count what is left (25,902).
-export DETAILED_ROUTE_ROUNDS = 1
-export OVERFLOW_LIMIT = 40000
-# detailed route rounds of the ECO on the routed database
-export ECO_ROUTE_ROUNDS = 1
+export ROUTE_REPAIR = 1
+export DETAILED_ROUTE_ROUNDS = 20
+export OVERFLOW_LIMIT = 2000
+export ECO_ROUTE_ROUNDS = 20
 # The router's default of 50 rip-up rounds ran over 15 minutes on top-h
 # without a word. Ten rounds on the far more crowded top-d took about an
 # hour.
