@@ -1,7 +1,12 @@
 # clock tree
-# Clock buffers take the flops' flavour, the first in ASAP7_USE_VT.
-export CTS_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFER = BUFx12_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
+# Clock wire for the tree stage in kohm and fF per um, fitted to the extracted
+# latency of the routed tile-h tree (M5 read it 17 ps high).
+export CLOCK_WIRE_RC = 0.012 0.13
+# late arrival at the slow corner, in ps, to which every leaf is tuned
+export CLOCK_TARGET_LATENCY = 196
 export MIN_CLOCK_ROUTING_LAYER = M4
 # in ps, the SDC's unit
 export HOLD_MARGIN = 10
