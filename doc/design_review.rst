@@ -76,7 +76,7 @@ First review
      - Spine of about 95 um, outline about 470 x 235 um, still 2:1.
      - Global route congestion map of the top.
 
-The covering run of R12 still fails. The first placed top overflowed by 217,304 in global route, because the window was assembled in window order and sent out in two copies, and because the resizer split each broadcast net into one tree for each tile row. The window now goes out in map order from one register, and each broadcast net has a buffer for each tile column. The overflow of the latest placement is 143,348 after three rip-up rounds, concentrated in the band of the spine between the macro row and the south tiles.
+R12's fix did not hold. The first placed top overflowed by 217,304 in global route, because the window was assembled in window order and sent out in two copies, and because the resizer split each broadcast net into one tree for each tile row. Once the window went out in map order from one register with a buffer for each tile column, the overflow still followed the row of map macros in the spine, not the spine's height: 15,560 at placement with a 95 um spine (top-h), 3,797 with 105.84 um (top-j), and 2,039 after ten rounds in the route stage of top-k. The macro row blocked M1 to M4 over 80% of the tile span. The floorplan and clock revision below moved the macros out of the spine, and the placement of top-l overflowed by 48 after three rounds, none of it in the spine.
 
 Second review
 -------------
@@ -120,3 +120,43 @@ Second review
      - medium
      - After a core reset both producers restart at beat 0 of a map and group 0 of a screen tile, as the Interface chapter requires.
      - ``core_reset`` with a reset in mid-fill.
+
+Floorplan and clock revision
+----------------------------
+
+The first routed top (top-k) overflowed in the spine, so the floorplan, the clock plan and the sizes were read again against the requirements and the measured figures, and the plan was changed. The map macros left the spine for the west end, the clock got a budget for each level, and the outline at RTL freeze became the die-area goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - F1
+     - A clock trunk fed from the west end cannot match the tile ``clk`` pins. 247 um of shared trunk between the first and last tile column cost about 37 ps (80 ps with a repeater), and with the tile's own 194 to 262 ps the registers spread 105 ps. The sample and retire port registers came about 60 ps apart against the 47 ps that sign-off allows.
+     - high
+     - The tiles hang on an H from the middle of the tile span, with an arm to each tile pair, a buffer for each column and equal drops to the north and south ``clk`` pins (Specification, Clock).
+     - Tree stage of top-l: the eight tile ``clk`` pins within 0.8 ps of each other (404.9 to 405.7 ps at SS). The flat clock tree report and sign-off's port register check on a routed top with this tree have not run yet.
+   * - F2
+     - The tile's own tree breaks the clock budget. Its 194 to 262 ps (68 ps of spread) leave 32 ps of the 100 ps skew for the whole top.
+     - high
+     - The tile's tree is rebuilt to 165 to 200 ps with a spread of at most 35 ps, the tile ``clk`` pins land at 280 to 300 ps matched within 20 ps, and every register is planned at 445 to 500 ps.
+     - The tile's clock report after its tree and after routing. The rebuilt tile tree has not yet reached a routed tile that the top uses (runs/top-floorplan.rst).
+   * - F3
+     - The macro blocks do not fit in the spine's band at the west end. A facing pair is 66.5 um plus its gap wide and 46.8 um tall, so two pairs side by side exceed the 98.8 um end zone and two stacked (93.6 um) exceed the room beside the band.
+     - medium
+     - Blocks of two stacked pairs at the north and south edges of the west end, which is open over the full core height, with a band of 72.5 um between them for the sample input, the feeder and the broadcast register. The fill register stands beside the north block, and the strip beside the south block has no rows.
+     - Floorplan check (map blocks, band, clear spine, register files, pins on tracks, pin sides): 12 of 12 pass on top-l's placement and the check fails on top-k's databases. Congestion map of top-l (``runs/top_congestion_l.png``).
+   * - F4
+     - The size figure mixed synthesized and placed counts. 8 x 20,500 + 45,000 synthesized is 209,000 cells, but the routed figures give 8 x 22,489 + 63,128, about 243,000.
+     - low
+     - Both figures are given.
+     - Cell counts per level in the runs table (top-l placed: 57,616 own cells).
+   * - F5
+     - The latency split was justified by the old macro distance. The macros now stand about 130 um from the feeder, not 240 um.
+     - low
+     - The split is kept for the grouping logic alone, and the 13 cycles are met exactly.
+     - Sustained workload latency figure (13 cycles, ``make bench-top``).

@@ -312,6 +312,42 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      -
      - repair, then incremental global route of the changed nets; worse than before it, detailed route stopped (runs/top-route.rst)
+   * - tile-i
+     - shr_tile
+     - detailed route, extracted, GDS, in a build folder of its own
+     - +0.0285
+     - 0
+     - +0.0075
+     -
+     - 0
+     - tile-h's placement with the rebuilt tree: clk 164.1 to 214.8 ps at SS routed (tile-h 189.9 to 252.7), 411 hold buffers at the tree; not signed off (runs/tile-clock.rst)
+   * - top-l
+     - shr_top
+     - placement, congestion check
+     - +0.0007
+     - 0
+     - -0.0158
+     - 48
+     -
+     - map macros at the west end; 57,616 own cells, 8,953.2 um2; overflow none in the spine (runs/top-floorplan.rst)
+   * - top-l
+     - shr_top
+     - clock tree
+     - -0.0953
+     - -2.221
+     - -0.0101
+     -
+     -
+     - every register 566.6 to 668.8 ps at SS in the stage's two-corner session, 498.1 to 609.5 ps in a slow-only session; tile clk pins 404.9 to 405.7 ps; against tile-h's views
+   * - top-l
+     - shr_top
+     - global route in the route stage, ten rounds
+     -
+     -
+     -
+     - 1
+     -
+     - repair after global route (ROUTE_REPAIR = 1)
 
 The records below give the cause and the fix of each.
 
@@ -325,4 +361,6 @@ The records below give the cause and the fix of each.
    top-spine
    top-clock
    top-route
+   top-floorplan
+   tile-clock
    bench
