@@ -348,6 +348,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 1
      -
      - repair after global route (ROUTE_REPAIR = 1)
+   * - top-l
+     - shr_top
+     - detailed route, twenty rounds, without repair
+     -
+     -
+     -
+     - 1
+     - 76
+     - 32,860 violations after round 0; 0 antenna violations (check_antennas); the first route with repair crashed in pin access (signal 11); extraction, ECO, GDS and sign-off not run
 
 The records below give the cause and the fix of each.
 

@@ -58,3 +58,8 @@ Results
 The tree stage's figures come from its own session with both corners loaded. Read in a session with only the slow corner, as sign-off reads it, the top's registers of top-l's tree sit at 498.1 to 609.5 ps (median 535.1) and the tile clk pins at 347.6 ps, and before padding the registers ranged from 346.3 to 540.2 ps. The padding therefore measures in the two-corner session and overshoots: the stall and tile reset copies started at 346.3 ps and were padded to 609.5 ps. Measuring the padding with the slow corner alone is the next step for the tree.
 
 Top-l was built against tile-h's views, not the rebuilt tile tree of tile-i.
+
+Route
+-----
+
+The route stage with repair after global route (``ROUTE_REPAIR = 1``) left setup at -133.1 ps (``scan_out[87]``) and hold at +2.5 ps after 1,448 hold buffers, then crashed in the router's pin access during its third incremental global route (signal 11 in ``drt::FlexGCWorker::Impl::initDesign``). Run again without repair, global route left 1 of overflow after ten rounds, and detailed routing went from 32,860 violations after round 0 to 1,179 after round 3, 140 after round 10 and 76 after round 20, with no antenna violation (``reports/5_route_summary.txt``). The ECO stage, the final stage, the GDS and ``signoff run`` have not run on top-l.

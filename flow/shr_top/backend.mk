@@ -36,13 +36,15 @@ export HOLD_BUFFER_PERCENT = 2
 export SETUP_REPAIR_ITERATIONS = 2000
 
 # routing
-# With the map macros at the west end the spine no longer overflows (170
-# after three rip-up rounds at placement on top-l, against 3,797 on top-j),
-# so the route stage repairs after global route and routes in detail until
-# the router's violations are gone or the rounds run out. The ECO stage on
-# the routed database takes what is left.
+# With the map macros at the west end the spine no longer overflows (48
+# after three rip-up rounds at placement on top-l, 1 after ten in the route
+# stage, against 3,797 and 2,039 on top-j and top-k), so the route stage
+# routes in detail until the router's violations are gone or the rounds run
+# out. Its repair after global route crashed on top-l in the router's pin
+# access during the third incremental global route (signal 11), so repair
+# is left to the ECO stage on the routed database.
 export ROUTING_ADJUSTMENT = 0.15
-export ROUTE_REPAIR = 1
+export ROUTE_REPAIR = 0
 export DETAILED_ROUTE_ROUNDS = 20
 export OVERFLOW_LIMIT = 2000
 export ECO_ROUTE_ROUNDS = 20

@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Routed top (top-k), 523.8 x 261.9 um: eight tiles in two rows around the spine of map macros, after two rounds of detailed routing](runs/top_route_k.png)
 
-**Status: not signed off.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-h, and again after the rebuild on a new machine). The top is not. Its latest pass, top-k, is top-j's flow run again from the checkout: the taller spine (105.84 um; die 523.8 x 261.9 um), the project's own clock trunk and a dirty detailed route (2,039 of global route overflow, 26,750 router violations after two rounds), with no timing repair after global route. It is the ECO-free baseline of the top's first full `signoff run` (runs/signoff.rst), which the open items below follow. Figures below come from the runs named in the table and recorded in `runs/`, made with the flow of commit `26b5502` for top-k (the flow of this commit adds the scan-enable fix to the tree stage, obstructions over the whole tile outline in its views and the ECO stage, none of them yet in a routed top) and the RTL of commit `08cd071`. CI (`make test`) passed after the landings of `6db7528` (15 minutes) and `bcd2f7d` (13 minutes).
+**Status: not signed off, not released.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-h). The top is not. The floorplan of the top was revised in run top-l (flow of commit `c80f793`, RTL of commit `08cd071`, against tile-h's views): the eight map macros moved from the spine to two blocks at the west end, so the spine between the tile rows holds no macro. Global route overflow fell from 2,039 (top-k) to 1 in the route stage, and the detailed router's violations from 26,750 after two rounds to 76 after twenty (runs/top-floorplan.rst). Top-l's route, its ECO stage, GDS and `signoff run` were not finished in this session, so the top's sign-off figures below are still top-k's. Release 1.0 has not been made (see Release 1.0). CI (`make test`) passed after the landing of `374f41b` (18 minutes).
 
 ## RTL freeze
 
@@ -33,8 +33,11 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Scan chains | at most 300 flops | tile 16 of 166 to 167, top 48 of 82 to 275 | tile-h, top-h |
 | Top's own size | plan 34,000, bar 51,000 synthesized | 45,285 synthesized | top-h |
 | Top setup at SS, after placement, ideal clocks | no negative slack | WNS +1.0 ps | top-j |
-| Top outline and floorplan | 2:1, channels at most 10 um, pin sides, R0/MX rows | 523.8 x 261.9 um, channels 5.4 um, spine 105.84 um | top-j |
-| Top global route | no overflow | 3,797 after three rounds at placement, 2,039 after ten in the route stage, FAILS | top-k |
+| Top outline and floorplan | 2:1, at most 137,200 um2, channels at most 10 um, pin sides, R0/MX rows, map macros west of the tile span | 523.8 x 261.9 um (137,180 um2), channels 5.4 um, spine 105.84 um; floorplan check 12 of 12 on the placement | top-l |
+| Top global route | no overflow | 48 after three rounds at placement (none in the spine), 1 after ten in the route stage; FAILS by 1 | top-l |
+| Top detailed route | no violation | 76 router violations after twenty rounds (32,860 after the first), FAILS | top-l, route stage without repair |
+| Clock insertion and skew, tree stage estimate | at most 595 ps and 100 ps | every register 566.6 to 668.8 ps at SS in the stage's two-corner session (498.1 to 609.5 ps read with the slow corner alone), tile clk pins 404.9 to 405.7 ps, FAILS | top-l |
+| Tile clock tree | 165 to 200 ps at SS, spread at most 35 ps | 164.1 to 214.8 ps routed, spread 50.8 ps, FAILS (tile-h 189.9 to 252.7) | tile-i |
 | Clock insertion and skew from the top's clk port | at most 595 ps and 100 ps | after the tree 538.5 to 715.7 ps at SS (tiles 625.7 to 667.9); routed and flat, every register 550.8 to 984.9 ps, skew 359.4 ps, the north tiles' clk pins 140 to 190 ps after the south tiles', FAILS | top-k |
 | Top setup and hold, routed and extracted, no repair after global route | no negative slack | SS WNS -897.9 ps (2,348 endpoints), hold -144.0 ps (SS) and -142.7 ps (FF), FAILS | top-k sign-off |
 | Top routing | no violation | 26,750 router violations after two rounds, FAILS; no antenna violation (check_antennas) | top-k |
@@ -71,8 +74,9 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 | `make -f flow/common.mk DESIGN=shr_tile cts route final views` | the tile from its clock tree to GDS and its views for the top |
 | `make -f flow/top.mk congestion cts route final picture` | the top's global route check, clock tree, routing, GDS and a picture of the routed top |
 | `make -f flow/top.mk detail-route-again` | the top's detailed route again from the database saved after global route |
-| `make -f flow/top.mk eco` | repair on the routed top with an incremental route, written as `5_eco.odb`, outside the chain to the GDS |
-| `make signoff` | both levels to GDS, `signoff run` of each, the floorplan check on the final databases, the scan shift and flat timing; about seven hours on 15 cores, judged from the parts of top-k, and the top's part is not yet clean (see the open items) |
+| `make -f flow/top.mk eco` | repair on the routed top with an incremental route, written as `5_eco.odb`, from which the final stage and the GDS start |
+| `make signoff` | both levels to GDS, `signoff run` of each, the floorplan checks on the final databases, the scan shift and flat timing, with independent steps side by side at fixed thread counts (at most 14 threads); about five hours on 15 cores by the stage times of top-k and top-l, not yet measured in one run |
+| `make handoff`, `make handoff-selftest` | the views of both levels for chip integration in `build/handoff/` (GDS, databases, netlists, SPEF by corner, SDC by mode, LEF and Liberty at three corners), each read back by the tool that consumes it, about six minutes; and the read-backs on nine bad inputs |
 | `make scan-shift`, `make scan-shift-selftest` | scan shift through every chain of the routed levels, and its failing inputs |
 | `make flat-timing` | flat timing and clock insertion and skew across the hierarchy, from the sign-off runs' netlists and parasitics |
 | `make bench-top` | `signoff run` of the testbench, coverage and mutants |
@@ -80,11 +84,14 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 ## Open items
 
-- The top's routing (top-k, runs/top-route.rst): 26,750 router violations after two rounds of detailed routing, from 2,039 of global route overflow, nearly all in the spine. Sign-off finds 4,285 DRC markers and 1,039 shorts there. The spine's congestion is the first item: it also detours the tile clock branches and the repaired nets.
-- Static IR drop of the top: 1.46% on VDD and 1.53% on VSS at 241.5 mW, against the top's 1.0%, worst at a clock trunk buffer in the spine.
-- The ECO stage (`make -f flow/top.mk eco`) made timing worse in its first trial on top-k, because the incremental global route sent the repaired nets around the crowded spine; it is not in the chain to the GDS.
-- The top's clock: routed and flat, every register lies between 550.8 and 984.9 ps at SS, against 595 and 100 ps, because the tile clock branches came out 120 to 300 ps slower than the tree stage's estimate. The copied clock gates' scan-enable pins hang on one net that spans the die (3.6 ns of slew at sign-off); the tree stage and the ECO stage now move them onto the scan-enable tree, which no routed top has yet.
-- Timing of the routed top: SS setup -897.9 ps and FF hold -142.7 ps at sign-off, with no repair after global route. Port paths from the scan_in ports into the north tiles miss setup by about 100 ps after the tree: their budget counts from the registers' mean arrival while the tile clock pins are 200 ps earlier, and the paths cross a south tile.
-- Sign-off's macros check found the tile's obstructions in the top's database different from the routed view's. Both tile views now obstruct the whole outline, which no routed top has yet.
-- The route stage moves the memories (12 nm) and tiles (36 to 72 nm) onto the tracks; the floorplan should place them there.
+- Top-l's route stage ran without repair after global route. The first run with repair (`ROUTE_REPAIR = 1`) crashed in the router's pin access (signal 11 in `FlexGCWorker::initDesign`) during the third incremental global route, after setup repair (-133.1 ps left, on `scan_out[87]`) and capped hold repair (1,448 buffers, +2.5 ps left). Repair is left to the ECO stage, which has not run on top-l.
+- The router left 76 violations after twenty rounds on top-l. The ECO stage, the final stage, the GDS and `signoff run` of top-l have not run, so DRC, LVS, IR drop, timing and the clock of the routed top are still known only from top-k (below).
+- The top's clock misses its budget at the tree stage (latest 668.8 ps in the stage's session). The padding measures in a session with both corners loaded, where arrivals read up to 60 ps later than with the slow corner alone, and it overshoots (the stall copies were padded from 346.3 to 609.5 ps). Top-l used tile-h's tree. The rebuilt tile tree (tile-i, 164.1 to 214.8 ps, spread 50.8 ps) is committed but not signed off and not yet under a top; its 35 ps spread is hard to meet, since the early arrival at SS is 1.16 to 1.23 times below the late one.
+- `scan_out` ports of the tile chains miss their output budget (-133.1 ps at top-l's global route, -228 ps on top-k), and `scan_in` paths into the north tiles miss setup by about 100 ps. A retiming scan flop at the top next to each tile chain's port is the planned fix.
+- The tile's DEF marks its pin-edge blockage both soft and partial, which `read_def` refuses (DEFPARS-6543); the hand-off copy keeps only the partial density.
+- From top-k, not yet repeated on a routed top-l: static IR drop 1.46% VDD and 1.53% VSS against 1.0% (the clock buffers are now centred on the M5 straps); DRC 4,285 markers; LVS 1,039 shorts; SS setup -897.9 ps and FF hold -142.7 ps; every register 550.8 to 984.9 ps.
 - One mutant survives at each level, in control logic, where no test can show it (Verification chapter).
+
+## Release 1.0
+
+Release 1.0 has not been made. It needs `make signoff` from a clean checkout with SIGNOFF PASS at both levels, then `make handoff`. `make handoff` has run only on copies of top-k's and tile-h's databases (22 read-backs pass), so no hand-off view of a signed-off top exists.
