@@ -94,7 +94,7 @@ $(BUILD_DIR)/sig/route: FORCE
 	  $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/top_detail_route.tcl
 $(BUILD_DIR)/sig/eco: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_eco.tcl \
-	  $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl
+	  $(FLOW_DIR)/scripts/top_clock_trim.tcl $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl
 $(BUILD_DIR)/sig/final: FORCE
 	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/final.tcl
 $(BUILD_DIR)/sig/gds: FORCE
@@ -183,10 +183,14 @@ detail-route-again: $(TILE_VIEWS)
 	  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_droute.tcl > $(BUILD_DIR)/logs/5_droute.log 2>&1
 
 # repair on the routed database
-# Timing and slews are repaired against the route stage's parasitics, and
-# only the nets of new and resized cells are routed again. The final stage
-# and the GDS start from its database.
+# A session with the slow corner alone first takes the tree stage's excess
+# delay buffers out of the clock branches. Timing and slews are then
+# repaired against the route stage's parasitics, and only the nets of new,
+# resized and trimmed cells are routed again. The final stage and the GDS
+# start from its database.
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/eco
+	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/top_clock_trim.tcl > $(BUILD_DIR)/logs/5_clock_trim.log 2>&1
 	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
 	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
 	  $(OPENROAD_WIDE) $(FLOW_DIR)/scripts/top_eco.tcl > $(BUILD_DIR)/logs/5_eco.log 2>&1

@@ -40,11 +40,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Scan data moves only in shift, at 200 MHz (Requirements, Targets); in func
+# scan_en is held low and the ports take one full period (the func
+# constraints give the reason).
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 0]
+output_pct = [0, 0]
 
 [[timing.port]]
 name = "smp_*"

@@ -1,4 +1,5 @@
-set database 5_route.odb
+# the routed top with its clock branches trimmed (top_clock_trim.tcl)
+set database 5_trim.odb
 source $::env(FLOW_DIR)/scripts/top_open.tcl
 
 set block [ord::get_db_block]
@@ -48,6 +49,14 @@ check_placement -verbose
 # wires of the nets whose pins changed
 set torn 0
 set nets $::scan_enable_nets
+# the clock nets that took the loads of a trimmed delay buffer
+set channel [open $::env(BUILD_DIR)/reports/5_clock_trim_nets.txt]
+foreach name [split [string trim [read $channel]] \n] {
+    if {$name ne ""} {
+        dict set nets $name [$block findNet $name]
+    }
+}
+close $channel
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -20,6 +20,13 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_CELL = ICGx4
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_LEAF_TOLERANCE = 10
+# The ECO stage takes delay buffers out of a clock branch while its latest
+# register stays within this many ps of the tiles' latest register, read with
+# the slow corner alone on the routed top (top_clock_trim.tcl), and none of
+# its registers falls more than CLOCK_TRIM_RANGE ps below that register plus
+# the tolerance (sign-off's skew limit is 100 ps).
+export CLOCK_TRIM_TOLERANCE = 10
+export CLOCK_TRIM_RANGE = 85
 # in ps, how far a tile's clk pin may stay ahead of its target on the trunk
 export TILE_CLOCK_TOLERANCE = 10
 # in ps, the SDC's unit
