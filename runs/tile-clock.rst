@@ -81,3 +81,13 @@ The budget is not met. After the tree the arrivals span 154.9 to 201.8 ps, and r
 The routed tile passes its own checks: 0 detailed-route and antenna violations, setup +28.5 ps at SS, hold +7.5 ps at FF, and an empty electrical report. The tree stage now places 411 hold buffers, where tile-h placed 3. Clock slew at TT and the SLVT share as signoff counts it were not checked. signoff was not run for this folder, because signoff/shr_tile.toml names build/shr_tile and has no variable for its files. The detailed route ran with 4 threads, and it took 74 minutes with the final stage.
 
 Run tile-i was made in a build folder of its own, from tile-h's placement, and is not the tile of ``build/shr_tile``. The top's run top-l was built against tile-h's views, so none of its figures include this tree.
+
+Sign-off of tile-i
+------------------
+
+tile-i's folder was then made the tile's ``build/shr_tile`` (tile-h's was kept aside), its views were written again from its routed database, one session a corner, and ``signoff run -j 6 signoff/shr_tile.toml`` was run on it. The first run failed only ``record``, since ``runs/signoff.csv`` still held tile-h's power (11.768 mW against 11.419). The tile's row now holds this run's figures, copied from the run's report, and the second run gives::
+
+    SIGNOFF PASS shr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+in 18 minutes (wall time of each run). Its figures: setup +28.5 ps at SS, hold +7.5 ps at FF, clock latency 189.1 ps at SS, clock skew 18.8 ps, port register skew 12.4 ps, clock slew 32.0 ps at TT, static IR drop 0.39%, 11.42 mW on the workload at TT, 0 DRC violations and LVS clean. The clock tree path arcs of the slow view, which the top adds to each tile's clk pin arrival, are 153.1 ps (earliest register) and 183.5 ps (latest): a spread of 30.4 ps, inside the plan's 35 ps, with the early end 11.9 ps below the plan's 165 ps. The 164.1 to 214.8 ps above are the flow's own figures, early arrivals against late ones with the derates.
+

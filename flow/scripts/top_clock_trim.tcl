@@ -207,12 +207,19 @@ foreach sink [lrange [lsort -real -decreasing -index 2 $trimmed] 0 9] {
     set left [lmap buffer $above {expr {$buffer in $removed ? [continue] : $buffer}}]
     puts $report [format "  %7.1f ps  %s  (%d left: %s)" $arrival $name [llength $left] [join $left " "]]
 }
-puts $report "[llength $removed] delay buffers out, on [dict size $nets] nets, estimated from each buffer's own delay"
-close $report
 
 set channel [open $::env(BUILD_DIR)/reports/5_clock_trim_nets.txt w]
+set listed 0
+# A net listed here may have gone with a later buffer of the same chain,
+# whose input net then took its loads and is listed too.
 foreach name [dict keys $nets] {
-    puts $channel $name
+    if {[$block findNet $name] ne "NULL"} {
+        puts $channel $name
+        incr listed
+    }
 }
 close $channel
+puts $report "[llength $removed] delay buffers out, their loads on $listed nets; arrivals after the trim\
+    estimated from each buffer's own delay"
+close $report
 write_db $::env(BUILD_DIR)/5_trim.odb

@@ -53,7 +53,11 @@ set nets $::scan_enable_nets
 set channel [open $::env(BUILD_DIR)/reports/5_clock_trim_nets.txt]
 foreach name [split [string trim [read $channel]] \n] {
     if {$name ne ""} {
-        dict set nets $name [$block findNet $name]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 252 "trimmed clock net $name is not in the database"
+        }
+        dict set nets $name $net
     }
 }
 close $channel
