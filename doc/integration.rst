@@ -139,7 +139,7 @@ The budgets below are the external delays that the block's constraints assume, c
      - 1.6 ns on ``cfg_clk``
    * - Scan data
      - ``scan_in``, ``scan_out``
-     - half the shift period, 2.5 ns, in the shift mode. In the func mode ``scan_en`` is held low and nothing reads the chains, so the ports are held only to one period of the chain's clock with no external delay (943 ps on ``clk``, 4.0 ns on ``cfg_clk`` for chain 47)
+     - half the shift period, 2.5 ns, in the shift mode. In the func mode ``scan_en`` is held low and nothing reads the chains, so the ports keep a tenth of the period of the chain's clock outside (94.3 ps on ``clk``, 400 ps on ``cfg_clk`` for chain 47)
    * - Resets
      - ``rst_n``, ``cfg_rst_n``
      - none, since they are asynchronous, but the route from the port to the first synchronizer flop is held to 943 ps

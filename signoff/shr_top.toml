@@ -41,8 +41,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Scan data moves only in shift, at 200 MHz (Requirements, Targets); in func
-# scan_en is held low and the ports take one full period (the func
-# constraints give the reason).
+# scan_en is held low and the ports keep a tenth of the period outside (the
+# func constraints give the reason).
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -52,8 +52,8 @@ output_pct = [0, 50]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0, 0]
-output_pct = [0, 0]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 [[timing.port]]
 name = "smp_*"

@@ -76,11 +76,12 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
 # Chain data moves only in the shift mode, where both clocks run at 200 MHz
 # (Requirements, Targets) and the shift constraints give the scan ports half
 # of that period. Here scan_en is held low, so no flop takes scan_in and the
-# chip samples nothing on scan_out. The ports stay constrained, to one period
-# of the clock whose chains they serve with nothing outside: half the period,
-# as before, left the tiles' scan_out paths 133 to 228 ps short across the
-# spine (top-k, top-l), for data that no one reads in this mode. Top chain 47
-# holds the cfg_clk flops, every other chain is on clk.
+# chip samples nothing on scan_out. The ports stay timed, with a tenth of the
+# period of the clock whose chains they serve outside, since sign-off wants a
+# positive external delay on a timed port: half the period, as before, left
+# the tiles' scan_out paths 133 to 228 ps short across the spine (top-k,
+# top-l), for data that no one reads in this mode. Top chain 47 holds the
+# cfg_clk flops, every other chain is on clk.
 set cfg_scan_in [get_ports {scan_in[47]}]
 set cfg_scan_out [get_ports {scan_out[47]}]
 set clk_scan_in {}
@@ -95,8 +96,8 @@ foreach port [get_ports scan_out*] {
         lappend clk_scan_out $port
     }
 }
-set scan_budget 0
-set cfg_scan_budget 0
+set scan_budget [expr {0.1 * $period}]
+set cfg_scan_budget [expr {0.1 * $cfg_period}]
 set_input_delay {*}$outside -max $scan_budget $clk_scan_in
 set_input_delay {*}$outside -min 0 $clk_scan_in
 set_output_delay {*}$outside -max $scan_budget $clk_scan_out
