@@ -94,7 +94,8 @@ $(BUILD_DIR)/sig/route: FORCE
 	  $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/top_detail_route.tcl
 $(BUILD_DIR)/sig/eco: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_eco.tcl \
-	  $(FLOW_DIR)/scripts/top_clock_trim.tcl $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl
+	  $(FLOW_DIR)/scripts/top_clock_trim.tcl $(FLOW_DIR)/scripts/top_eco_route.tcl \
+	  $(FLOW_DIR)/$(DESIGN)/eco_access_pins.txt $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl
 $(BUILD_DIR)/sig/final: FORCE
 	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/final.tcl
 $(BUILD_DIR)/sig/gds: FORCE
@@ -187,13 +188,24 @@ detail-route-again: $(TILE_VIEWS)
 # delay buffers out of the clock branches. Timing and slews are then
 # repaired against the route stage's parasitics, and only the nets of new,
 # resized and trimmed cells are routed again. The final stage and the GDS
-# start from its database.
+# start from its database. Its detailed route reroutes the whole die in its
+# first rounds (about 40 minutes a round with eight threads on top-l), so it
+# takes the router's thread count.
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/eco
 	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/top_clock_trim.tcl > $(BUILD_DIR)/logs/5_clock_trim.log 2>&1
 	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
 	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
-	  $(OPENROAD_WIDE) $(FLOW_DIR)/scripts/top_eco.tcl > $(BUILD_DIR)/logs/5_eco.log 2>&1
+	  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_eco.tcl > $(BUILD_DIR)/logs/5_eco.log 2>&1
+
+# the ECO's detailed route again from its database saved after global route,
+# for a pass whose detailed route stopped (a pin without access point goes
+# into flow/shr_top/eco_access_pins.txt first)
+.PHONY: eco-route-again
+eco-route-again: $(TILE_VIEWS)
+	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
+	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
+	  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_eco_droute.tcl > $(BUILD_DIR)/logs/5_eco_droute.log 2>&1
 
 # fill, netlist and parasitics
 # The filler placer matches each gap to its neighbours' implant, so every

@@ -86,22 +86,4 @@ set report_name 5_eco_grt
 source $::env(FLOW_DIR)/scripts/report.tcl
 write_db $::env(BUILD_DIR)/5_eco_grt.odb
 
-# detailed route
-detailed_route -output_drc $::env(BUILD_DIR)/reports/5_eco_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(ECO_ROUTE_ROUNDS)
-write_db $::env(BUILD_DIR)/5_eco.odb
-puts $summary "detailed route violations [drt::detailed_route_num_drvs]"
-puts $summary "antenna violations after detailed route \
-    [check_antennas -report_file $::env(BUILD_DIR)/reports/5_eco_antenna.txt]"
-close $summary
-
-# extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/5_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/5_eco.spef
-}
-set report_name 5_eco
-source $::env(FLOW_DIR)/scripts/report.tcl
-source $::env(FLOW_DIR)/scripts/clock_report.tcl
+source $::env(FLOW_DIR)/scripts/top_eco_route.tcl

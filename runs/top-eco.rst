@@ -1,0 +1,29 @@
+ECO of the routed top (top-l)
+=============================
+
+Run top-l's routed database (``5_route.odb``, 76 router violations after twenty rounds, runs/top-floorplan.rst) went through the ECO stage against the signed-off tile-i's views. It was run outside make (``make`` would have rebuilt the tile from its tree stage, since ``build/shr_tile`` then held tile-h), with the committed scripts of commit ``ff69bec`` and the environment that ``flow/top.mk`` exports. The functional constraints of that commit gave the scan ports no external delay in func; commit ``5200dc8`` then gave them a tenth of the period, since sign-off refuses a zero external delay on a timed port. No scan path came within 100 ps of either bound in the run.
+
+Clock trim
+----------
+
+The tree stage pads each branch to its latest sink in a session with both corners loaded, and the arrivals that it reads there are not the slow corner's alone: read with the slow corner alone, top-l's stall and tile reset copies had gone from 346.3 to 609.5 ps. The ECO stage's first session (``flow/scripts/top_clock_trim.tcl``) now loads only the slow corner and the route stage's parasitics, measures every clock pin below clk's port buffer, and takes tree-stage delay buffers (``clock_delay_*``) out from the root down, while a branch's latest register stays within 10 ps of the tiles' latest register (``CLOCK_TRIM_TOLERANCE``) and none of its registers falls more than 85 ps below the end of the tree (``CLOCK_TRIM_RANGE``). Its report (``reports/5_clock_trim.txt``)::
+
+    tile clk pins + view insertion 153.1 to 183.5 ps: tile registers 513.3 to 550.9 ps at SS
+    latest sink without its delay buffers 589.7 ps, end of the tree 589.7 ps
+    before   register   12884 pins    515.8 to   634.3 ps, median   574.0
+    before   memory        18 pins    541.6 to   604.8 ps, median   551.1
+    after    register   12884 pins    505.5 to   589.7 ps, median   540.3
+    after    memory        18 pins    510.6 to   566.2 ps, median   538.0
+    50 delay buffers out, their loads on 39 nets; arrivals after the trim estimated from each buffer's own delay
+
+The end of the tree is set by the fill slots' registers (``u_fill.g_slot[2]``), which have no delay buffer above them: their branch is the latest of the tree without padding, so the trim cannot bring it earlier. The first start of the ECO session stopped on a net name that the trim had listed and then destroyed (two buffers of one chain, the later one taking the earlier one's output net); the list now holds only the nets that remain, and the ECO session stops with its own message on a listed net that is not in the database.
+
+Repair
+------
+
+Read with the route stage's parasitics, the trimmed top had setup -130.0 ps at SS (TNS -6.1 ns) and hold -35.4 ps (``reports/5_eco_before.txt``). Repair after electrical repair (309 buffers on 270 nets) took setup from -125.8 ps on 225 endpoints, the worst on the sample input register, to +0.6 ps with 156 resized cells, and hold from -35.4 ps on 2,983 endpoints to +2.5 ps with 1,451 hold buffers, where it reached its cap (RSZ-0060). Estimated again after the incremental global route, setup read -22.7 ps and hold -73.4 ps at SS and -48.1 ps at FF (``reports/5_eco_grt.txt``); those figures come from global-route wires and are superseded by the extracted ones below.
+
+Detailed route
+--------------
+
+The ECO's detailed route rerouted the die in its first rounds: 11,100 violations after round 0, each of rounds 0 and 1 about 40 minutes at eight threads.
