@@ -357,6 +357,33 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 1
      - 76
      - 32,860 violations after round 0; 0 antenna violations (check_antennas); the first route with repair crashed in pin access (signal 11); extraction, ECO, GDS and sign-off not run
+   * - tile-i
+     - shr_tile
+     - sign-off (``signoff run``), as ``build/shr_tile``
+     - +0.0285
+     - 0
+     - +0.0075
+     -
+     - 0
+     - SIGNOFF PASS, 28 checks; clock latency 189.1 ps and skew 18.8 ps at SS, IR drop 0.39%, 11.42 mW; scan shift 16 of 16 (runs/tile-clock.rst)
+   * - top-l ECO
+     - shr_top
+     - ECO: clock trim, repair, incremental global route
+     - -0.0227
+     - -0.0227
+     - -0.0481
+     -
+     -
+     - against tile-i's views; 50 clock delay buffers out, 1,451 hold buffers; before repair -0.1300 setup and -0.0354 hold with the route stage's parasitics (runs/top-eco.rst)
+   * - top-l ECO
+     - shr_top
+     - ECO detailed route, eight threads
+     -
+     -
+     -
+     -
+     - 997
+     - 11,100 violations after round 0 and 997 after round 1; stopped in round 2 on a pin without access point (DRT-1231)
 
 The records below give the cause and the fix of each.
 
@@ -372,4 +399,5 @@ The records below give the cause and the fix of each.
    top-route
    top-floorplan
    tile-clock
+   top-eco
    bench

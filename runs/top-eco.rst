@@ -26,4 +26,9 @@ Read with the route stage's parasitics, the trimmed top had setup -130.0 ps at S
 Detailed route
 --------------
 
-The ECO's detailed route rerouted the die in its first rounds: 11,100 violations after round 0, each of rounds 0 and 1 about 40 minutes at eight threads.
+The ECO's detailed route reroutes the whole die in its first rounds: with eight threads it left 11,100 violations after round 0 and 997 after round 1, each round about 40 minutes. In round 2 it stopped::
+
+    [ERROR DRT-1231] Pin u_broadcast.g_copy\[0\].window\[710\]$_DFF_P_/SI does not have access point
+    Error: top_eco.tcl, 91 DRT-1231
+
+The pin is a scan input of a broadcast register that the ECO did not touch. The router's detailed route now stands in a file of its own (``flow/scripts/top_eco_route.tcl``), which first takes up the wires of every net on the cells listed in ``flow/shr_top/eco_access_pins.txt`` (this pin's cell), and ``make -f flow/top.mk eco-route-again`` runs it again from the ECO's global route (``5_eco_grt.odb``). The ECO stage now takes the router's fourteen threads. The second detailed route, with fourteen threads, took about 30 minutes for round 0.
