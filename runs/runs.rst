@@ -384,6 +384,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      - 997
      - 11,100 violations after round 0 and 997 after round 1; stopped in round 2 on a pin without access point (DRT-1231)
+   * - top-l ECO
+     - shr_top
+     - ECO detailed route again, fourteen threads, from the ECO's global route
+     -
+     -
+     -
+     -
+     - 80
+     - after round 6 of 20, still routing when recorded; the access pin's cell had its nets' wires taken up; 11,112 after round 0; the route stage's 76 were 69 M5 Rect Only on the double-width trunk nets and 7 spacing
 
 The records below give the cause and the fix of each.
 

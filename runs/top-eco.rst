@@ -31,4 +31,9 @@ The ECO's detailed route reroutes the whole die in its first rounds: with eight 
     [ERROR DRT-1231] Pin u_broadcast.g_copy\[0\].window\[710\]$_DFF_P_/SI does not have access point
     Error: top_eco.tcl, 91 DRT-1231
 
-The pin is a scan input of a broadcast register that the ECO did not touch. The router's detailed route now stands in a file of its own (``flow/scripts/top_eco_route.tcl``), which first takes up the wires of every net on the cells listed in ``flow/shr_top/eco_access_pins.txt`` (this pin's cell), and ``make -f flow/top.mk eco-route-again`` runs it again from the ECO's global route (``5_eco_grt.odb``). The ECO stage now takes the router's fourteen threads. The second detailed route, with fourteen threads, took about 30 minutes for round 0.
+The pin is a scan input of a broadcast register that the ECO did not touch. The router's detailed route now stands in a file of its own (``flow/scripts/top_eco_route.tcl``), which first takes up the wires of every net on the cells listed in ``flow/shr_top/eco_access_pins.txt`` (this pin's cell), and ``make -f flow/top.mk eco-route-again`` runs it again from the ECO's global route (``5_eco_grt.odb``). The ECO stage now takes the router's fourteen threads. The second detailed route, with fourteen threads, passed round 2 without the stop: 11,112 violations after round 0 (33 minutes), 83 after round 5, 80 after round 6, with rounds 6 and 7 taking about 15 minutes each. It was still routing when this record was written.
+
+What the router leaves
+----------------------
+
+The route stage's last 76 violations (``reports/5_route_drc.rpt``) are 69 of the kind "Rect Only" on M5 and 7 of metal spacing. Every "Rect Only" marker lies on a trunk or tile H net (``clock_port_net``, ``clock_repeater_*``, ``clock_node_*``, ``tile_clock_*``), which the tree stage gives the double-width, double-spacing rule ``clock_trunk``; M5 takes rectangles only, and the wide wire's joints at its vias are not rectangles. The spacing markers are two between VDD and a trunk net and four at the map macros' pins. The ECO's route stands at about the same count (80 after round 6). Keeping the trunk rule's double width off M5 (double spacing alone there, or the trunks on M6 and M7) is the fix for the next tree stage; it needs a new tree and route of the top, which did not fit in this session.
