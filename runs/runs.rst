@@ -391,8 +391,8 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      -
      -
-     - 80
-     - after round 6 of 20, still routing when recorded; the access pin's cell had its nets' wires taken up; 11,112 after round 0; the route stage's 76 were 69 M5 Rect Only on the double-width trunk nets and 7 spacing
+     - 77
+     - 77 after round 8 of 20, stopped there; the access pin's cell had its nets' wires taken up; 11,112 after round 0, 83 after round 5; the route stage's 76 were 69 M5 Rect Only on the double-width trunk nets and 7 spacing
 
 The records below give the cause and the fix of each.
 

@@ -31,7 +31,7 @@ The ECO's detailed route reroutes the whole die in its first rounds: with eight 
     [ERROR DRT-1231] Pin u_broadcast.g_copy\[0\].window\[710\]$_DFF_P_/SI does not have access point
     Error: top_eco.tcl, 91 DRT-1231
 
-The pin is a scan input of a broadcast register that the ECO did not touch. The router's detailed route now stands in a file of its own (``flow/scripts/top_eco_route.tcl``), which first takes up the wires of every net on the cells listed in ``flow/shr_top/eco_access_pins.txt`` (this pin's cell), and ``make -f flow/top.mk eco-route-again`` runs it again from the ECO's global route (``5_eco_grt.odb``). The ECO stage now takes the router's fourteen threads. The second detailed route, with fourteen threads, passed round 2 without the stop: 11,112 violations after round 0 (33 minutes), 83 after round 5, 80 after round 6, with rounds 6 and 7 taking about 15 minutes each. It was still routing when this record was written.
+The pin is a scan input of a broadcast register that the ECO did not touch. The router's detailed route now stands in a file of its own (``flow/scripts/top_eco_route.tcl``), which first takes up the wires of every net on the cells listed in ``flow/shr_top/eco_access_pins.txt`` (this pin's cell), and ``make -f flow/top.mk eco-route-again`` runs it again from the ECO's global route (``5_eco_grt.odb``). The ECO stage now takes the router's fourteen threads. The second detailed route, with fourteen threads, passed round 2 without the stop: 11,112 violations after round 0 (33 minutes), 83 after round 5, 80 after round 6 and 77 after round 8, rounds 6 to 8 taking 15 to 20 minutes each. With eleven rounds to go and a residue that more rounds do not mend (below), it was stopped after round 8, the ECO's rounds were cut to six (``ECO_ROUTE_ROUNDS``), and the detailed route was started a third time from the ECO's global route.
 
 What the router leaves
 ----------------------

@@ -87,7 +87,7 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 ## Open items
 
-- Top-l's ECO stage (clock trim, repair, incremental route) has run to its global route; its first detailed route stopped in round 2 on a pin without access point (DRT-1231), and the second one stood at 80 violations after round 6 when this was written (runs/top-eco.rst). The final stage, the GDS, `signoff run`, the scan shift and flat timing of top-l have not run, so DRC, LVS, IR drop, routed timing and the routed clock of the revised floorplan are not yet measured.
+- Top-l's ECO stage (clock trim, repair, incremental route) has run to its global route; its first detailed route stopped in round 2 on a pin without access point (DRT-1231), and the second one, stopped after round 8 at 77 violations, showed that more rounds do not mend what is left; the ECO's route now runs six rounds (runs/top-eco.rst). The final stage, the GDS, `signoff run`, the scan shift and flat timing of top-l have not run, so DRC, LVS, IR drop, routed timing and the routed clock of the revised floorplan are not yet measured.
 - From top-k, not yet repeated on a routed top-l: static IR drop 1.46% VDD and 1.53% VSS against 1.0% (the clock buffers are now centred on the M5 straps); DRC 4,285 markers; LVS 1,039 shorts; SS setup -897.9 ps and FF hold -142.7 ps; every register 550.8 to 984.9 ps; port registers spread 156.5 ps against 47.2 ps.
 - The top's clock: the tree stage's padding measures with both corners loaded and overshoots; the ECO stage's trim corrects it on the routed top, and the tree stage itself still pads to the two-corner arrivals. The fill slots' branch, which has no padding, ends the tree at 589.7 ps (estimate), 6 ps inside the 595 ps limit.
 - The route stage runs without repair after global route: the run with repair (`ROUTE_REPAIR = 1`) crashed in the router's pin access (signal 11) during the third incremental global route. The ECO stage repairs instead, and its detailed route reroutes the whole die in its first rounds (about 30 minutes a round with 14 threads), so `make signoff` from a clean checkout is estimated at more than the five hours asked for; it has not been measured in one run.
