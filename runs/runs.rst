@@ -393,6 +393,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      - 77
      - 77 after round 8 of 20, stopped there; the access pin's cell had its nets' wires taken up; 11,112 after round 0, 83 after round 5; the route stage's 76 were 69 M5 Rect Only on the double-width trunk nets and 7 spacing
+   * - top-l ECO
+     - shr_top
+     - ECO detailed route, seven rounds, extracted
+     - -0.1006
+     - -0.988
+     - -0.0268 (FF), -0.0169 (SS)
+     -
+     - 80
+     - 88 minutes at fourteen threads; no antenna violation; worst setup from ``smp_data`` to the sample input registers; final stage and sign-off not run
 
 The records below give the cause and the fix of each.
 

@@ -33,6 +33,13 @@ The ECO's detailed route reroutes the whole die in its first rounds: with eight 
 
 The pin is a scan input of a broadcast register that the ECO did not touch. The router's detailed route now stands in a file of its own (``flow/scripts/top_eco_route.tcl``), which first takes up the wires of every net on the cells listed in ``flow/shr_top/eco_access_pins.txt`` (this pin's cell), and ``make -f flow/top.mk eco-route-again`` runs it again from the ECO's global route (``5_eco_grt.odb``). The ECO stage now takes the router's fourteen threads. The second detailed route, with fourteen threads, passed round 2 without the stop: 11,112 violations after round 0 (33 minutes), 83 after round 5, 80 after round 6 and 77 after round 8, rounds 6 to 8 taking 15 to 20 minutes each. With eleven rounds to go and a residue that more rounds do not mend (below), it was stopped after round 8, the ECO's rounds were cut to six (``ECO_ROUTE_ROUNDS``), and the detailed route was started a third time from the ECO's global route.
 
+The third pass ran seven rounds (iterations 0 to 6; the router counts ``-droute_end_iter`` inclusively) in 88 minutes at fourteen threads and left 80 violations and no antenna violation (``reports/5_eco_summary.txt``; the access pin's cell lost the wires of 5 nets). Extracted, the ECO's database reads (``reports/5_eco.txt``)::
+
+    slow  setup WNS  -0.1006 ns  TNS    -0.9883 ns  hold WNS  -0.0169 ns
+    fast  setup WNS   0.1486 ns  TNS     0.0000 ns  hold WNS  -0.0268 ns
+
+The worst setup paths run from the sample input ports to the sample input registers (``smp_data[88]`` to ``u_sample_in.g_entry[1].value[88]``, -100.6 ps, three levels): the input budget of 425 ps leaves them about 470 ps, and the trim brought these registers' clock earlier. Hold is -16.9 ps at SS and -26.8 ps at FF, where the ECO's hold repair had reached its buffer cap. These are the flow's figures in one two-corner session; the final stage, the GDS and ``signoff run`` of this database did not run in this session.
+
 What the router leaves
 ----------------------
 

@@ -57,7 +57,8 @@ export OVERFLOW_LIMIT = 2000
 # The ECO's detailed route on top-l stood at 83 violations after round 5
 # and 77 after round 8, each later round taking 15 to 20 minutes: what is
 # left is the M5 rectangle rule on the double-width trunk nets, which more
-# rounds do not mend (runs/top-eco.rst).
+# rounds do not mend (runs/top-eco.rst). The router counts the last
+# iteration inclusively, so this runs seven rounds.
 export ECO_ROUTE_ROUNDS = 6
 # The router's default of 50 rip-up rounds ran over 15 minutes on top-h
 # without a word. Ten rounds on the far more crowded top-d took about an

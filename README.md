@@ -40,6 +40,7 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Tile clock tree | 165 to 200 ps at SS, spread at most 35 ps | the view's clock tree paths 153.1 to 183.5 ps (spread 30.4 ps, early end 11.9 ps under the plan); sign-off's latency 189.1 ps, skew 18.8 ps; the flow's early-against-late figure 164.1 to 214.8 ps | tile-i |
 | Clock insertion and skew, routed top-l after the ECO's trim, estimate | at most 595 ps and 100 ps | top registers 505.5 to 589.7 ps, memories 510.6 to 566.2, tiles' registers 513.3 to 550.9 at SS, from each removed buffer's routed delay (before the trim 515.8 to 634.3) | top-l ECO |
 | Clock insertion and skew from the top's clk port | at most 595 ps and 100 ps | after the tree 538.5 to 715.7 ps at SS (tiles 625.7 to 667.9); routed and flat, every register 550.8 to 984.9 ps, skew 359.4 ps, the north tiles' clk pins 140 to 190 ps after the south tiles', FAILS | top-k |
+| Top setup and hold after the ECO, routed and extracted (flow's report) | no negative slack | SS setup -100.6 ps (TNS -0.99 ns, sample input ports), hold -16.9 ps (SS) and -26.8 ps (FF); 80 router violations, no antenna violation; FAILS | top-l ECO |
 | Top setup and hold after the ECO's repair, global route estimate | no negative slack | SS setup -22.7 ps (one endpoint), hold -73.4 ps (SS) and -48.1 ps (FF); -130.0 ps and -35.4 ps before repair with the route stage's parasitics | top-l ECO |
 | Top setup and hold, routed and extracted, no repair after global route | no negative slack | SS WNS -897.9 ps (2,348 endpoints), hold -144.0 ps (SS) and -142.7 ps (FF), FAILS | top-k sign-off |
 | Top routing | no violation | 26,750 router violations after two rounds, FAILS; no antenna violation (check_antennas) | top-k |
@@ -87,7 +88,7 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 ## Open items
 
-- Top-l's ECO stage (clock trim, repair, incremental route) has run to its global route; its first detailed route stopped in round 2 on a pin without access point (DRT-1231), and the second one, stopped after round 8 at 77 violations, showed that more rounds do not mend what is left; the ECO's route now runs six rounds (runs/top-eco.rst). The final stage, the GDS, `signoff run`, the scan shift and flat timing of top-l have not run, so DRC, LVS, IR drop, routed timing and the routed clock of the revised floorplan are not yet measured.
+- Top-l's ECO stage (clock trim, repair, incremental route) has run to its global route; its first detailed route stopped in round 2 on a pin without access point (DRT-1231), and the second one, stopped after round 8 at 77 violations, showed that more rounds do not mend what is left; the ECO's route now runs seven rounds (iterations 0 to 6), and its third pass left 80 violations, setup -100.6 ps at SS (sample input ports) and hold -26.8 ps at FF, extracted (runs/top-eco.rst). The final stage, the GDS, `signoff run`, the scan shift and flat timing of top-l have not run, so DRC, LVS, IR drop, routed timing and the routed clock of the revised floorplan are not yet measured.
 - From top-k, not yet repeated on a routed top-l: static IR drop 1.46% VDD and 1.53% VSS against 1.0% (the clock buffers are now centred on the M5 straps); DRC 4,285 markers; LVS 1,039 shorts; SS setup -897.9 ps and FF hold -142.7 ps; every register 550.8 to 984.9 ps; port registers spread 156.5 ps against 47.2 ps.
 - The top's clock: the tree stage's padding measures with both corners loaded and overshoots; the ECO stage's trim corrects it on the routed top, and the tree stage itself still pads to the two-corner arrivals. The fill slots' branch, which has no padding, ends the tree at 589.7 ps (estimate), 6 ps inside the 595 ps limit.
 - The route stage runs without repair after global route: the run with repair (`ROUTE_REPAIR = 1`) crashed in the router's pin access (signal 11) during the third incremental global route. The ECO stage repairs instead, and its detailed route reroutes the whole die in its first rounds (about 30 minutes a round with 14 threads), so `make signoff` from a clean checkout is estimated at more than the five hours asked for; it has not been measured in one run.
