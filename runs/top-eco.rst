@@ -38,7 +38,7 @@ The third pass ran seven rounds (iterations 0 to 6; the router counts ``-droute_
     slow  setup WNS  -0.1006 ns  TNS    -0.9883 ns  hold WNS  -0.0169 ns
     fast  setup WNS   0.1486 ns  TNS     0.0000 ns  hold WNS  -0.0268 ns
 
-The worst setup paths run from the sample input ports to the sample input registers (``smp_data[88]`` to ``u_sample_in.g_entry[1].value[88]``, -100.6 ps, three levels): the input budget of 425 ps leaves them about 470 ps, and the trim brought these registers' clock earlier. Hold is -16.9 ps at SS and -26.8 ps at FF, where the ECO's hold repair had reached its buffer cap. These are the flow's figures in one two-corner session; the final stage, the GDS and ``signoff run`` of this database did not run in this session.
+The worst setup paths run from the sample input ports to the sample input registers (``smp_data[88]`` to ``u_sample_in.g_entry[1].value[88]``, -100.6 ps, three levels); their cause was not read in this session. Hold is -16.9 ps at SS and -26.8 ps at FF, where the ECO's hold repair had reached its buffer cap. These are the flow's figures in one two-corner session; the final stage, the GDS and ``signoff run`` of this database did not run in this session.
 
 What the router leaves
 ----------------------
