@@ -24,5 +24,20 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_per
     utl::warn FLW 238 "hold repair stopped: $message"
 }
 set_dont_use $::env(HOLD_BUFFERS)
+
+# slews of the hold buffers' nets
+# Hold repair on top-l's ECO put a delay cell (HB4xp67) in front of three
+# sample input registers far apart: 390 ps of slew on its net against the
+# 320 ps limit, 236 ps of delay, and the sample input paths missed setup at
+# SS by 100.6 ps once routed (runs/top-eco.rst). The hold buffers are held
+# as they are, and their nets get buffers where the slew breaks the limit.
+set hold_cells [get_cells -quiet hold*]
+if {[llength $hold_cells]} {
+    set_dont_touch $hold_cells
+}
+repair_design
+if {[llength $hold_cells]} {
+    unset_dont_touch $hold_cells
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -32,11 +32,14 @@ export TILE_CLOCK_TOLERANCE = 10
 # in ps, the SDC's unit
 export HOLD_MARGIN = 5
 export HOLD_BUFFERS = HB*xp67_ASAP7_75t_*
-# The register tree clocks gated groups up to 270 ps apart (runs/top-clock.rst),
-# and hold repair on the 8,800 shift paths between them ran over 20 minutes
-# without a result. Until the tree is rebuilt, each repair may add at most
-# this share of the cells, and what is left is counted.
-export HOLD_BUFFER_PERCENT = 2
+# The register tree clocked gated groups up to 270 ps apart on its first
+# builds (runs/top-clock.rst), and hold repair on the 8,800 shift paths
+# between them ran over 20 minutes without a result, so each repair may add
+# at most this share of the cells, and what is left is counted. With the
+# rebuilt tree, top-l's ECO reached the cap of 2% (1,417 hold buffers,
+# RSZ-0060) and left the shift paths between registers 76 ps apart at FF
+# 26.8 ps short (runs/top-eco.rst).
+export HOLD_BUFFER_PERCENT = 4
 # Setup repair after the tree runs about 4 iterations a second and keeps
 # working on scan port paths into the tiles that it cannot mend, so it stops
 # after 2,000.
