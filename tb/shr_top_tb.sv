@@ -667,8 +667,10 @@ module shr_top_tb;
       if (reset_low_edges > RESET_GRACE && (smp_ready || fill_ready || ray_req_valid || ret_valid))
         fail($sformatf("in reset: smp_ready %b fill_ready %b ray_req_valid %b ret_valid %b",
                        smp_ready, fill_ready, ray_req_valid, ret_valid));
-      // the ray unit still takes what the block offered before its reset acted
-      if (ray_req_valid && ray_req_ready)
+      // the ray unit still takes what the block offered before its reset acted,
+      // but not in shift, where the port carries scan data. on a stitched netlist
+      // the probe's toggles drew return latencies that the rtl run never drew.
+      if (ray_req_valid && ray_req_ready && !scan_en)
         schedule_return(ray_req_data, -1);
     end else begin
       reset_low_edges = 0;
