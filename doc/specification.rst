@@ -166,7 +166,7 @@ The static IR-drop limit of 2% per rail is shared between the levels, 1.0% in th
 Clock
 -----
 
-The clock enters at the south-west corner. The top's own trunk of SLVT BUFx16f stages carries it from a buffer at the port to one tap for each 60 um square region that holds registers or clock gates, through four-way nodes with a repeater every 180 um. The tree builder draws only the trees below the taps and below the clock gates, and every memory clock pin gets a buffer of its own from the nearest tap. The branches are then padded with delay buffers to within 10 ps of the latest. The tiles hang on an H of their own: a root in the middle of the tile span on the spine's centre line, fed from the net that feeds the trunk's root, an arm to the middle of each tile pair, a buffer for each column and one beside it for each tile, whose drop to the tile's ``clk`` pin (the middle of its pin edge) is half the spine. The H is aimed so that the tile registers land at the median of the top's registers. The trunk and the H run at double width on M6 and M7, where their long runs lie, and at double spacing from M4 up; the width tables of M2 to M5 hold no double width.
+The clock enters at the south-west corner. The top's own trunk of SLVT BUFx16f stages carries it from a buffer at the port to one tap for each 60 um square region that holds registers or clock gates, through four-way nodes with a repeater every 180 um. The tree builder draws only the trees below the taps and below the clock gates, and every memory clock pin gets a buffer of its own from the nearest tap. The branches are then padded with delay buffers to within 10 ps of the latest. The tiles hang on an H of their own: a root in the middle of the tile span on the spine's centre line, fed from the net that feeds the trunk's root, an arm to the middle of each tile pair, a buffer for each column and one beside it for each tile, whose drop to the tile's ``clk`` pin (the middle of its pin edge) is half the spine. The H is aimed so that the tile registers land at the median of the top's registers. The trunk and the H keep double spacing from M4 up, at the layers' own width, since the rules take no even multiple of a layer's minimum width.
 
 The insertion delay from the top's ``clk`` port to every register of the hierarchy must be at most 595 ps at SS, with a skew of at most 100 ps. The budget is:
 

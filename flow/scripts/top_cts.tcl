@@ -744,14 +744,14 @@ close $report
 
 # trunk rule
 # The trunk from the port and the tile H carry the clock over hundreds of
-# microns on M6 and M7, so their nets take double width there, and double
-# spacing from M4 up, which the route stage keeps. The width tables of M2 to
-# M5 hold no double width: at double width on every layer, 71 of top-l's 76
-# router violations after the route stage (M5 rectangle rule most) and 72 of
-# 80 after its ECO lay on these nets, at their vias and pins
-# (runs/top-eco.rst). M1 to M3 carry the pin access beside other cells'
-# pins, where double spacing cannot be kept.
-create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2} -spacing {M1:M3 *1 M4:M7 *2}
+# microns, so their nets keep double spacing from M4 up, which the route
+# stage keeps. Their width stays the layers' own: the rules take no even
+# multiple of a layer's minimum width (M4.W.3 to M7.W.3), and at double width
+# 71 of top-l's 76 router violations and 72 of its 74 sign-off DRC width
+# and bend markers lay on these nets (runs/top-signoff.rst). M1 to M3 carry
+# the pin access beside other cells' pins, where double spacing cannot be
+# kept.
+create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach inst [$block getInsts] {
