@@ -402,6 +402,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      - 80
      - 88 minutes at fourteen threads; no antenna violation; worst setup from ``smp_data`` to the sample input registers; final stage and sign-off not run
+   * - top-l
+     - shr_top
+     - final stage, GDS and sign-off (``signoff run``, 1 hour 22 minutes)
+     - -0.0884
+     - -0.888
+     - -0.0268 (FF), -0.0285 (SS)
+     -
+     - 200
+     - SIGNOFF FAIL, 18 checks pass; 9 trunk and tile H nets open, 192 of the 200 routing markers and 72 of the 74 DRC markers on the double-width trunk rule; 2 LVS shorts; flat at SS every register 406.9 to 564.4 ps, skew 101.2 ps; the workload read 998 on the final netlist, a testbench fault (runs/top-signoff.rst)
 
 The records below give the cause and the fix of each.
 
@@ -418,4 +427,5 @@ The records below give the cause and the fix of each.
    top-floorplan
    tile-clock
    top-eco
+   top-signoff
    bench

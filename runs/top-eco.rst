@@ -38,9 +38,9 @@ The third pass ran seven rounds (iterations 0 to 6; the router counts ``-droute_
     slow  setup WNS  -0.1006 ns  TNS    -0.9883 ns  hold WNS  -0.0169 ns
     fast  setup WNS   0.1486 ns  TNS     0.0000 ns  hold WNS  -0.0268 ns
 
-The worst setup paths run from the sample input ports to the sample input registers (``smp_data[88]`` to ``u_sample_in.g_entry[1].value[88]``, -100.6 ps, three levels); their cause was not read in this session. Hold is -16.9 ps at SS and -26.8 ps at FF, where the ECO's hold repair had reached its buffer cap. These are the flow's figures in one two-corner session; the final stage, the GDS and ``signoff run`` of this database did not run in this session.
+The worst setup paths run from the sample input ports to the sample input registers (``smp_data[88]`` to ``u_sample_in.g_entry[1].value[88]``, -100.6 ps, three levels); each passes two of the ECO's hold buffers, the second at 391 ps of slew (runs/top-signoff.rst). Hold is -16.9 ps at SS and -26.8 ps at FF, where the ECO's hold repair had reached its buffer cap. These are the flow's figures in one two-corner session; the final stage, the GDS and ``signoff run`` of this database are recorded in runs/top-signoff.rst.
 
 What the router leaves
 ----------------------
 
-The route stage's last 76 violations (``reports/5_route_drc.rpt``) are 69 of the kind "Rect Only" on M5 and 7 of metal spacing. Every "Rect Only" marker lies on a trunk or tile H net (``clock_port_net``, ``clock_repeater_*``, ``clock_node_*``, ``tile_clock_*``), which the tree stage gives the double-width, double-spacing rule ``clock_trunk``; M5 takes rectangles only, and the wide wire's joints at its vias are not rectangles. The spacing markers are two between VDD and a trunk net and four at the map macros' pins. The ECO's route stands at about the same count (80 after round 6). Keeping the trunk rule's double width off M5 (double spacing alone there, or the trunks on M6 and M7) is the fix for the next tree stage; it needs a new tree and route of the top, which did not fit in this session.
+The route stage's last 76 violations (``reports/5_route_drc.rpt``) are 69 of the kind "Rect Only" on M5 and 7 of metal spacing. Every "Rect Only" marker lies on a trunk or tile H net (``clock_port_net``, ``clock_repeater_*``, ``clock_node_*``, ``tile_clock_*``), which the tree stage gives the double-width, double-spacing rule ``clock_trunk``; M5 takes rectangles only, and the wide wire's joints at its vias are not rectangles. The spacing markers are two between VDD and a trunk net and four at the map macros' pins. The ECO's route stands at about the same count (80 after round 6). The sign-off DRC of this database showed that the deck takes no even multiple of the minimum width on M4 to M7 either, so the rule now keeps the layers' own width with double spacing (runs/top-signoff.rst).

@@ -1,0 +1,112 @@
+Sign-off of the routed top (top-l)
+==================================
+
+Top-l's ECO database (``5_eco.odb``, 80 router violations, runs/top-eco.rst) went through the final stage and the GDS outside make, with the committed ``flow/scripts/final.tcl`` of commit ``56d9c11`` and the environment that ``flow/top.mk`` exports (``FINAL_SOURCE = 5_eco.odb``). The final stage took 3.5 minutes, and the GDS holds all 856,396 signal vias of the database (``reports/6_gds_vias.txt``). The floorplan check passed 12 of 12 on the final database, and the scan shift passed 176 of 176 chains through the routed tiles of tile-i.
+
+``signoff run -j 12 signoff/shr_top.toml`` then ran on it in 1 hour 22 minutes. The verdict is SIGNOFF FAIL: 18 checks pass, and gatesim, macros, power, parasitics, routing, IR, DRC, LVS, slack, clocks, electrical and record do not.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top-k
+     - Top-l
+   * - slack, setup at SS
+     - -897.9 ps, 2,348 endpoints
+     - -88.4 ps, 55 endpoints, TNS -0.89 ns
+   * - slack, hold at SS and FF
+     - -144.0 ps and -142.7 ps
+     - -28.5 ps (14 endpoints) and -26.8 ps (246 endpoints)
+   * - electrical
+     - 709 pins over the slew limit
+     - 72 pins over at SS, one over the capacitance limit
+   * - clocks
+     - port registers spread 156.5 ps, 104 clock pins over 60 ps of slew
+     - one port register 53.6 ps from the mean (limit 47.2), 12 clock pins over 60 ps of slew at TT
+   * - routing
+     - 31,168 markers in 37 rule items
+     - 200 markers in 12 rule items, 9 open nets, 2 shorts
+   * - DRC, 287 of 1,431 windows
+     - 4,285 markers in 16 rules
+     - 74 markers in 7 rules
+   * - LVS
+     - 1,039 shorts
+     - 2 shorts, 9 open nets
+   * - parasitics
+     - pass
+     - 9 nets with partial parasitics
+   * - gatesim
+     - pass
+     - the workload reads 998 groups per 1,000 cycles on the final netlist
+   * - power and IR drop
+     - 241.5 mW, 1.46% VDD and 1.53% VSS
+     - not run, since the workload failed on the final netlist
+
+The routing, DRC, LVS and parasitics misses share one cause. The nine open nets are the clock trunk and the tile H (``tile_clock_0_0_1_net`` to ``g_tile[0].u_tile/clk``, ``tile_clock_root_net``, ``clock_repeater_1_net`` and six more), and they are the same nine nets that have partial parasitics. 192 of the 200 routing markers name one of these nets: "Rect Only" on M2, M4 and M5, minimum area, shorts on M5 and spacing to VDD. The other eight lie at the map macros: four M4 spacings between a macro and the facing bank's ``read_data[0]`` pin, one M2 spacing, and ``net30073`` and ``net23952`` against VDD, VSS and a read data pin, which give the two shorts. The tree stage gave these nets the rule ``clock_trunk`` at double width and double spacing. The DRC deck takes no even multiple of a layer's minimum width::
+
+    M4.W.3  33 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    M5.W.3   8 of 'M5 horizontal width may not be an even integer multiple of its minimum width'
+    M6.W.3   2 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+    M7.W.3   1 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+
+72 of the 74 DRC markers (width and bend rules) lie within 0.3 um of a trunk or tile H wire in the DEF. The width tables of the technology LEF list no double width either. The rule now keeps the layers' own width, with double spacing from M4 up (``flow/scripts/top_cts.tcl``); a first correction that kept double width on M6 and M7 was withdrawn when the M6.W.3 and M7.W.3 markers were read.
+
+Slack and slews
+---------------
+
+The worst setup paths run from ``smp_data[88]`` and ``smp_data[95]`` into the sample input registers. Each passes two delay cells from the ECO's hold repair, and the second one (``hold28956``, HB4xp67) drives three registers far apart at 391 ps of slew, against the 320 ps limit::
+
+     1    2.05   62.93  108.08 1086.04 ^ hold28955/Y (HB4xp67_ASAP7_75t_R)
+     1    1.72   17.44   34.07 1120.11 ^ input26368/Y (BUFx2_ASAP7_75t_L)
+     3   16.42  390.93  235.73 1355.83 ^ hold28956/Y (HB4xp67_ASAP7_75t_R)
+
+The ECO's repair ran ``repair_design`` before the hold repair, so the hold buffers' nets were never repaired for slew. The repair now holds the hold buffers as they are and runs ``repair_design`` again after them (``flow/scripts/top_repair.tcl``). The same hold buffers give the electrical check's worst pins (``hold31031/Y`` at 594 ps and 25.3 fF). The hold misses at FF are shift paths from one register's QN to the next register's SI, between registers clocked up to 76 ps apart, left once the ECO's hold repair reached its cap of 2% (RSZ-0060); the cap is now 4%. The hold misses at SS and TT start at ``scan_in[34]``.
+
+The 12 clock pins over 60 ps of slew (up to 213.6 ps) are the broadcast register's copies of the shadow threshold, whose branch hangs on the open trunk. The port register over the skew limit is the register port's request synchronizer (``u_cfg.request_sync.first``, 435.1 ps against a mean of 488.7 ps).
+
+Gate-level workload
+-------------------
+
+The workload passed on the synthesized netlist (1,000 groups per 1,000 cycles) and read 998 on the final netlist, for every seed. ``signoff run --only gatesim`` on top-l's routed, clock tree and placed databases read 998 as well, so the cause lies before the clock tree. A copy of the testbench with a line for each transfer showed equal ray requests in the RTL and the placed netlist, and different retire cycles from the sixth group on. In the netlist run the scan probe at power-up shifts through the ray request register, and the bench's ray unit model took 55 of those toggles, in reset, as requests made before the reset. Each drew a return latency from the latency stream, so every later ray returned at another time than in the RTL run. The ray unit model now takes no request while ``scan_en`` is high. With that change the placed netlist's retire sequence equals the RTL's, and the run passes at 1,000.
+
+The latencies that the netlist run drew are legal (60 to 110 cycles), and with them the design retired 768 groups in 770 cycles. The sustained figure of 1,000 therefore holds for the latencies that the seeds draw, not for every legal sequence; this stays an open item.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the sign-off run's netlists and parasitics, with tile-i's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - all
+     - -94.4 (57 endpoints)
+     - -27.6 (334 endpoints)
+   * - into the tiles
+     - -72.1
+     - +12.8
+   * - from the tiles
+     - +73.9
+     - -26.5
+   * - stall
+     - +412.1
+     - +114.7
+   * - tile reset
+     - +444.0
+     - +33.3
+   * - broadcast
+     - -72.1 (5 endpoints)
+     - +12.8
+
+The broadcast misses start at the shadow threshold copies, whose clock arrives through the open trunk. The hold misses from the tiles run from tile 4's result registers into the collector lanes.
+
+Not run
+-------
+
+Power and IR drop did not run in the sign-off run, since the workload failed on the final netlist. The release record (``--record``) was not made, since the run fails.
