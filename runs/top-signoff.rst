@@ -3,7 +3,7 @@ Sign-off of the routed top (top-l)
 
 Top-l's ECO database (``5_eco.odb``, 80 router violations, runs/top-eco.rst) went through the final stage and the GDS outside make, with the committed ``flow/scripts/final.tcl`` of commit ``56d9c11`` and the environment that ``flow/top.mk`` exports (``FINAL_SOURCE = 5_eco.odb``). The final stage took 3.5 minutes, and the GDS holds all 856,396 signal vias of the database (``reports/6_gds_vias.txt``). The floorplan check passed 12 of 12 on the final database, and the scan shift passed 176 of 176 chains through the routed tiles of tile-i.
 
-``signoff run -j 12 signoff/shr_top.toml`` then ran on it in 1 hour 22 minutes. The verdict is SIGNOFF FAIL: 18 checks pass, and gatesim, macros, power, parasitics, routing, IR, DRC, LVS, slack, clocks, electrical and record do not.
+``signoff run -j 12 signoff/shr_top.toml`` then ran on it in 1 hour 22 minutes. The verdict is SIGNOFF FAIL: 18 checks pass, and gatesim, macros, power, parasitics, routing, IR, DRC, LVS, slack, clocks, electrical and record do not. The macros check failed only on a pending row that no longer had a miss, which is removed.
 
 Results
 -------
@@ -40,10 +40,10 @@ Results
      - 9 nets with partial parasitics
    * - gatesim
      - pass
-     - the workload reads 998 groups per 1,000 cycles on the final netlist
+     - the workload reads 998 groups per 1,000 cycles on the final netlist, a testbench fault; 20 of 20 after its fix
    * - power and IR drop
      - 241.5 mW, 1.46% VDD and 1.53% VSS
-     - not run, since the workload failed on the final netlist
+     - 234.7 mW, 1.11% VDD and 1.05% VSS, in a second run
 
 The routing, DRC, LVS and parasitics misses share one cause. The nine open nets are the clock trunk and the tile H (``tile_clock_0_0_1_net`` to ``g_tile[0].u_tile/clk``, ``tile_clock_root_net``, ``clock_repeater_1_net`` and six more), and they are the same nine nets that have partial parasitics. 192 of the 200 routing markers name one of these nets: "Rect Only" on M2, M4 and M5, minimum area, shorts on M5 and spacing to VDD. The other eight lie at the map macros: four M4 spacings between a macro and the facing bank's ``read_data[0]`` pin, one M2 spacing, and ``net30073`` and ``net23952`` against VDD, VSS and a read data pin, which give the two shorts. The tree stage gave these nets the rule ``clock_trunk`` at double width and double spacing. The DRC deck takes no even multiple of a layer's minimum width::
 
@@ -70,7 +70,7 @@ The 12 clock pins over 60 ps of slew (up to 213.6 ps) are the broadcast register
 Gate-level workload
 -------------------
 
-The workload passed on the synthesized netlist (1,000 groups per 1,000 cycles) and read 998 on the final netlist, for every seed. ``signoff run --only gatesim`` on top-l's routed, clock tree and placed databases read 998 as well, so the cause lies before the clock tree. A copy of the testbench with a line for each transfer showed equal ray requests in the RTL and the placed netlist, and different retire cycles from the sixth group on. In the netlist run the scan probe at power-up shifts through the ray request register, and the bench's ray unit model took 55 of those toggles, in reset, as requests made before the reset. Each drew a return latency from the latency stream, so every later ray returned at another time than in the RTL run. The ray unit model now takes no request while ``scan_en`` is high. With that change the placed netlist's retire sequence equals the RTL's, and the run passes at 1,000.
+The workload passed on the synthesized netlist (1,000 groups per 1,000 cycles) and read 998 on the final netlist, for every seed. ``signoff run --only gatesim`` on top-l's routed, clock tree and placed databases read 998 as well, so the cause lies before the clock tree. A copy of the testbench with a line for each transfer showed equal ray requests in the RTL and the placed netlist, and different retire cycles from the sixth group on. In the netlist run the scan probe at power-up shifts through the ray request register, and the bench's ray unit model took 55 of those toggles, in reset, as requests made before the reset. Each drew a return latency from the latency stream, so every later ray returned at another time than in the RTL run. The ray unit model now takes no request while ``scan_en`` is high. With that change the placed netlist's retire sequence equals the RTL's, and the run passes at 1,000. ``signoff run --only gatesim,power,ir`` on top-l's final database then passed gatesim (20 of 20) and power.
 
 The latencies that the netlist run drew are legal (60 to 110 cycles), and with them the design retired 768 groups in 770 cycles. The sustained figure of 1,000 therefore holds for the latencies that the seeds draw, not for every legal sequence; this stays an open item.
 
@@ -106,7 +106,14 @@ Flat timing
 
 The broadcast misses start at the shadow threshold copies, whose clock arrives through the open trunk. The hold misses from the tiles run from tile 4's result registers into the collector lanes.
 
+Power and IR drop
+-----------------
+
+The second run (``--only gatesim,power,ir``, 25 minutes) reads 234.7 mW on the workload at TT, an estimate since the memories have only their stated powers. The static drop is 1.11% on VDD, worst at a reorder record file (``u_rob.g_record[2]``, 507.7, 130.9 um), and 1.05% on VSS, worst at a memory clock buffer (``memory_clock_17``, 501.9, 217.1 um), against the top's 1.0%. Top-k's worst drop sat at a clock trunk buffer in the spine. With the clock buffers now centred on the straps the spine is below the limit, and the worst spots have moved to the register files at the east end.
+
+The flat clock tree at FF reads every register 281.8 to 398.5 ps after the clk port, skew 77.5 ps, which passes; at SS it reads 406.9 to 564.4 ps, skew 101.2 ps, over the limit by 1.2 ps. Both were read with the nine trunk and tile H nets open, so the tiles' figures lack part of those nets' wire.
+
 Not run
 -------
 
-Power and IR drop did not run in the sign-off run, since the workload failed on the final netlist. The release record (``--record``) was not made, since the run fails.
+The release record (``--record``) was not made, since the run fails.

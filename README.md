@@ -2,9 +2,9 @@
 
 Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight screen samples per clock against a double-buffered shadow map with a percentage-closer filter, sends an occlusion ray for every sample whose class is enabled for rays, merges the returned visibilities in a 128-group reorder buffer and retires the groups in order. It is written in SystemVerilog and hardened on ASAP7 at 1.06 GHz in two levels: the filter tile `shr_tile`, placed eight times, and the top `shr_top` with the feeders, the reorder buffer and 13 SRAM macros.
 
-![Routed top (top-k), 523.8 x 261.9 um: eight tiles in two rows around the spine of map macros, after two rounds of detailed routing](runs/top_route_k.png)
+![Routed top (top-l), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_l.png)
 
-**Status: not signed off, not released.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-i, the rebuilt clock tree, 28 checks). The top is not. Its floorplan was revised in run top-l (map macros at the west end, runs/top-floorplan.rst): global route overflow fell from 2,039 (top-k) to 1, and the router's violations from 26,750 to 76 after twenty rounds. Top-l's ECO stage, against tile-i's views, trims the tree stage's excess clock padding with the slow corner alone (registers estimated at 505.5 to 589.7 ps at SS, from 515.8 to 634.3) and repairs setup and hold; its detailed route stopped once on a pin without access point and was started again (runs/top-eco.rst). Top-l's final stage, GDS and `signoff run` have not run, so the top's sign-off figures below are still top-k's. Figures are from the runs named in the table, with the flow of commit `8d723d1`. Release 1.0 has not been made (see Release 1.0). CI (`make test`) passed after the landing of `3279e90` (20 minutes).
+**Status: not signed off, not released.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-i, 28 checks). The top is not. Run top-l, with the map macros at the west end, went through its ECO stage, the final stage and `signoff run` (runs/top-signoff.rst): 18 checks pass, and setup misses by 88.4 ps at SS and hold by 26.8 ps at FF. Nine clock trunk and tile H nets are open, and nearly all routing, DRC, LVS and parasitics markers lie on them, because their rule doubled the wire width, which the deck does not allow. The tree stage now keeps the layers' own width, and the ECO repairs the slews of its hold buffers; a top built with these changes has not yet been routed. Figures are from the runs named in the table, with the flow of commit `56d9c11` for top-l. Release 1.0 has not been made (see Release 1.0). CI (`make test`) passed after the landing of `56d9c11` (19 minutes).
 
 ## RTL freeze
 
@@ -17,7 +17,7 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Throughput, coherent footprints, one ray per group | 1,000 groups per 1,000 cycles | 1,000 | `signoff run` of the tile and top, bench |
 | Sample to ray request, no contention | at most 13 cycles | 13 | same |
 | Bit-exact against the model | all runs | 10 of 10 top runs, tile bench at F = 3, 4 and 5 | same, `make tile-bench` |
-| Gate-level runs | all runs | tile final netlist 10 of 10; top final netlist 10 of 10, after the testbench's core-reset check on `cfg_ack` was made to wait for the scan probe's end (the first run stopped all ten there, runs/signoff.rst) | tile-i, top-k |
+| Gate-level runs | all runs | tile final netlist 10 of 10; top final netlist 20 of 20 (top-l), after the testbench's ray unit model stopped taking the scan probe's toggles as requests (the first run read 998 groups per 1,000 cycles on the workload, runs/top-signoff.rst) | tile-i, top-l |
 | Line and branch coverage | 90% | 99.3% and 99.0% | top, commit `08cd071` |
 | Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 19 of 20 | same, tile-i |
 | Tile size | about 24,000 cells | 20,541 synthesized, 22,603 after routing | tile-i |
@@ -27,26 +27,25 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Tile routing | no violation | 0 router violations, 0 DRC violations, LVS clean | tile-i sign-off |
 | Tile static IR drop | 1% (the tile's share) | 0.39%, 11.42 mW at TT on the workload | tile-i sign-off |
 | Tile `signoff run`, func and shift, SS and FF, with SPEF | SIGNOFF PASS | PASS, 28 checks, 18 minutes (tile-h passed before with the first tree) | tile-i |
-| Top `signoff run` | SIGNOFF PASS | FAIL on the routed top-k, an ECO-free baseline (runs/signoff.rst). Lock, size, design, bench, coverage and mutants pass; placement, antenna, equivalence, RTL against netlist, grid, corners, parasitics, exceptions, constraints, SDC and levels failed only on pending rows that no longer had a miss, since removed; structure, crossings, gate-level runs and power pass in a second run after the fixes it called for | top-k |
-| Scan shift, every chain | pass | tile routed 16 of 16; top routed 176 of 176, through the routed tiles | tile-i, top-k |
-| SLVT share | at most 32% | tile 10.9%, top's own cells 10.7% | tile-i, top-k |
+| Top `signoff run` | SIGNOFF PASS | FAIL, 18 checks pass; gatesim and power pass in a second run after the testbench's fix; routing, DRC, LVS, parasitics, IR, slack, clocks, electrical and record miss (runs/top-signoff.rst) | top-l sign-off |
+| Scan shift, every chain | pass | tile routed 16 of 16; top routed 176 of 176, through the routed tiles | tile-i, top-l |
+| SLVT share | at most 32% | tile 10.9%, top's own cells 10.4% | tile-i, top-l |
 | Scan chains | at most 300 flops | tile 16 of 166 to 167, top 48 of 82 to 275 | tile-h, top-h |
 | Top's own size | plan 34,000, bar 51,000 synthesized | 45,285 synthesized | top-h |
 | Top setup at SS, after placement, ideal clocks | no negative slack | WNS +1.0 ps | top-j |
-| Top outline and floorplan | 2:1, at most 137,200 um2, channels at most 10 um, pin sides, R0/MX rows, map macros west of the tile span | 523.8 x 261.9 um (137,180 um2), channels 5.4 um, spine 105.84 um; floorplan check 12 of 12 on the placement | top-l |
+| Top outline and floorplan | 2:1, at most 137,200 um2, channels at most 10 um, pin sides, R0/MX rows, map macros west of the tile span | 523.8 x 261.9 um (137,180 um2), channels 5.4 um, spine 105.84 um; floorplan check 12 of 12 on the final database | top-l |
 | Top global route | no overflow | 48 after three rounds at placement (none in the spine), 1 after ten in the route stage; FAILS by 1 | top-l |
 | Top detailed route | no violation | 76 router violations after twenty rounds (32,860 after the first), FAILS | top-l, route stage without repair |
 | Clock insertion and skew, tree stage estimate | at most 595 ps and 100 ps | every register 566.6 to 668.8 ps at SS in the stage's two-corner session (498.1 to 609.5 ps read with the slow corner alone), tile clk pins 404.9 to 405.7 ps, FAILS | top-l |
 | Tile clock tree | 165 to 200 ps at SS, spread at most 35 ps | the view's clock tree paths 153.1 to 183.5 ps (spread 30.4 ps, early end 11.9 ps under the plan); sign-off's latency 189.1 ps, skew 18.8 ps; the flow's early-against-late figure 164.1 to 214.8 ps | tile-i |
 | Clock insertion and skew, routed top-l after the ECO's trim, estimate | at most 595 ps and 100 ps | top registers 505.5 to 589.7 ps, memories 510.6 to 566.2, tiles' registers 513.3 to 550.9 at SS, from each removed buffer's routed delay (before the trim 515.8 to 634.3) | top-l ECO |
-| Clock insertion and skew from the top's clk port | at most 595 ps and 100 ps | after the tree 538.5 to 715.7 ps at SS (tiles 625.7 to 667.9); routed and flat, every register 550.8 to 984.9 ps, skew 359.4 ps, the north tiles' clk pins 140 to 190 ps after the south tiles', FAILS | top-k |
-| Top setup and hold after the ECO, routed and extracted (flow's report) | no negative slack | SS setup -100.6 ps (TNS -0.99 ns, sample input ports), hold -16.9 ps (SS) and -26.8 ps (FF); 80 router violations, no antenna violation; FAILS | top-l ECO |
+| Clock insertion and skew from the top's clk port, routed and flat | at most 595 ps and 100 ps | every register 406.9 to 564.4 ps at SS, skew 101.2 ps, FAILS by 1.2 ps; 281.8 to 398.5 ps at FF, skew 77.5 ps; read with nine trunk and tile H nets open (top-k: 550.8 to 984.9 ps, skew 359.4 ps) | top-l sign-off |
+| Top setup and hold, routed and extracted | no negative slack | SS setup -88.4 ps (55 endpoints, TNS -0.89 ns, sample input ports behind two hold buffers), hold -28.5 ps (SS) and -26.8 ps (FF, 246 shift paths); FAILS (top-k: -897.9 ps and -142.7 ps) | top-l sign-off |
 | Top setup and hold after the ECO's repair, global route estimate | no negative slack | SS setup -22.7 ps (one endpoint), hold -73.4 ps (SS) and -48.1 ps (FF); -130.0 ps and -35.4 ps before repair with the route stage's parasitics | top-l ECO |
-| Top setup and hold, routed and extracted, no repair after global route | no negative slack | SS WNS -897.9 ps (2,348 endpoints), hold -144.0 ps (SS) and -142.7 ps (FF), FAILS | top-k sign-off |
-| Top routing | no violation | 26,750 router violations after two rounds, FAILS; no antenna violation (check_antennas) | top-k |
-| Top GDS | written | written, all 1,084,667 signal vias of the database in it | top-k |
-| Top IR drop, DRC, LVS | 1.0% per rail (the top's share), no marker, no short | IR 1.46% VDD and 1.53% VSS at 241.5 mW (TT, estimate); DRC 4,285 markers in 16 rules on 287 of 1,431 windows; LVS 1,039 shorts; FAILS | top-k sign-off |
-| Flat timing across the hierarchy | no negative slack | stall +359.3 ps and tile reset +379.5 ps at SS; broadcast into the tiles -691.2 ps at SS; hold at FF -150.1 ps on the stall, -131.1 ps on the broadcast, FAILS | top-k |
+| Top routing | no violation | 80 router violations after the ECO's route; sign-off finds 9 trunk and tile H nets open and 200 markers, 192 of them on those nets; FAILS (top-k: 26,750 router violations) | top-l sign-off |
+| Top GDS | written | written, all 856,396 signal vias of the database in it | top-l |
+| Top IR drop, DRC, LVS | 1.0% per rail (the top's share), no marker, no short | IR 1.11% VDD and 1.05% VSS at 234.7 mW (TT, estimate), worst at the east end's register files; DRC 74 markers in 7 rules on 287 of 1,431 windows, 72 at the double-width trunk; LVS 2 shorts and 9 opens; FAILS (top-k: 1.53%, 4,285 markers, 1,039 shorts) | top-l sign-off |
+| Flat timing across the hierarchy | no negative slack | setup at SS: stall +412.1 ps, tile reset +444.0 ps, broadcast -72.1 ps (5 endpoints behind the open trunk), all -94.4 ps; hold at FF: stall +114.7 ps, tile reset +33.3 ps, broadcast +12.8 ps, from the tiles -26.5 ps; FAILS (top-k: broadcast -691.2 ps) | top-l sign-off |
 
 ## Layout of the repository
 
@@ -88,12 +87,12 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 ## Open items
 
-- Top-l's ECO stage (clock trim, repair, incremental route) has run to its global route; its first detailed route stopped in round 2 on a pin without access point (DRT-1231), and the second one, stopped after round 8 at 77 violations, showed that more rounds do not mend what is left; the ECO's route now runs seven rounds (iterations 0 to 6), and its third pass left 80 violations, setup -100.6 ps at SS (sample input ports) and hold -26.8 ps at FF, extracted (runs/top-eco.rst). The final stage, the GDS, `signoff run`, the scan shift and flat timing of top-l have not run, so DRC, LVS, IR drop, routed timing and the routed clock of the revised floorplan are not yet measured.
-- From top-k, not yet repeated on a routed top-l: static IR drop 1.46% VDD and 1.53% VSS against 1.0% (the clock buffers are now centred on the M5 straps); DRC 4,285 markers; LVS 1,039 shorts; SS setup -897.9 ps and FF hold -142.7 ps; every register 550.8 to 984.9 ps; port registers spread 156.5 ps against 47.2 ps.
-- The top's clock: the tree stage's padding measures with both corners loaded and overshoots; the ECO stage's trim corrects it on the routed top, and the tree stage itself still pads to the two-corner arrivals. The fill slots' branch, which has no padding, ends the tree at 589.7 ps (estimate), 6 ps inside the 595 ps limit.
-- The route stage runs without repair after global route: the run with repair (`ROUTE_REPAIR = 1`) crashed in the router's pin access (signal 11) during the third incremental global route. The ECO stage repairs instead, and its detailed route reroutes the whole die in its first rounds (about 30 minutes a round with 14 threads), so `make signoff` from a clean checkout is estimated at more than the five hours asked for; it has not been measured in one run.
-- Scan ports in func now keep a tenth of the period outside (the shift mode keeps half of its 5 ns period): half the period left the tiles' `scan_out` paths 133 to 228 ps short across the spine, for data that nothing reads with `scan_en` low. The change follows the requirements' scan shift rate and is recorded in the func constraints.
-- The router's last violations on the top are M5 "Rect Only" markers on the clock trunk and tile H nets (69 of the route stage's 76), whose rule doubles the wire width: the wide wire's joints at its vias are not rectangles, which M5 requires. The fix, the double width kept off M5, needs a new tree and route of the top.
+- The top is not signed off. Its misses stand in `signoff/pending` with top-l's figures (runs/top-signoff.rst). Nine clock trunk and tile H nets were left open by the router, and they carry nearly all routing, DRC, LVS and parasitics markers: their rule doubled the wire width, which the technology's width tables and the DRC deck do not allow on M2 to M7. The tree stage now keeps the layers' own width with double spacing from M4 up. A top built with this rule has not yet been routed.
+- Setup at SS misses by 88.4 ps on the sample input ports, behind hold buffers of the ECO whose nets were never repaired for slew (391 ps against 320). The ECO now repairs those nets after hold repair, with the hold buffers held. Hold at FF misses by 26.8 ps on 246 shift paths, where the ECO's hold repair reached its cap of 2%; the cap is now 4%.
+- Static IR drop reads 1.11% on VDD and 1.05% on VSS against the top's 1.0%, worst at the register files at the east end. The grid there has not been changed.
+- The workload's figure of 1,000 groups per 1,000 cycles holds for the ray latencies that the seeds draw. With the latencies that the stitched netlist's run drew before the testbench's fix, all legal (60 to 110 cycles), the design retired 768 groups in 770 cycles. No test holds the design to every legal latency sequence.
+- The route stage runs without repair after global route: the run with repair (`ROUTE_REPAIR = 1`) crashed in the router's pin access (signal 11) during the third incremental global route. The ECO stage repairs instead, and its detailed route reroutes the whole die in its first rounds (about 30 minutes a round with 14 threads). `make signoff` from a clean checkout has not been measured in one run; by top-l's stage times (route 3 hours 50 minutes, ECO about two hours, top sign-off 1 hour 22 minutes) it takes more than the five hours asked for.
+- Scan ports in func keep a tenth of the period outside (the shift mode keeps half of its 5 ns period): half the period left the tiles' `scan_out` paths 133 to 228 ps short across the spine, for data that nothing reads with `scan_en` low. The change follows the requirements' scan shift rate and is recorded in the func constraints.
 - The tile's DEF marks its pin-edge blockage both soft and partial, which `read_def` refuses (DEFPARS-6543); the hand-off copy keeps only the partial density.
 - One mutant survives at each level, in control logic, where no test can show it (Verification chapter).
 
