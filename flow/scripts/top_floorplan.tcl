@@ -325,10 +325,20 @@ define_pdn_grid -name tile -macro -cells shr_tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # memories, whose supply pins are M4 stripes
-define_pdn_grid -name memory -macro -cells {fakeram7_64x256 fakeregfile_128x64} -voltage_domains CORE
+define_pdn_grid -name memory -macro -cells fakeram7_64x256 -voltage_domains CORE
 add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
+
+# register files
+# Their M4 stripes are 8.3 um long, so a 5.4 um strap pitch met each with one
+# or two vias, and on top-l their supply pins had the top's worst static drop
+# (1.11% on VDD against 0.6% at the tiles, runs/top-signoff.rst). Straps at
+# a third of the pitch meet each stripe four or five times.
+define_pdn_grid -name register_file -macro -cells fakeregfile_128x64 -voltage_domains CORE
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.300
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M6}
 
 pdngen
 
