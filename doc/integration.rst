@@ -3,7 +3,7 @@ Integration notes
 
 Adamello-SHR is placed once in each of the 32 shader cores, between the G-buffer resolve stage (samples), the shadow-map producer (fill), the core's ray unit (ray requests and returns) and the shading stage that consumes the retired groups. It is delivered as the hard macro ``shr_top``, 523.8 x 261.9 um, which contains the eight filter tiles ``shr_tile`` and the 13 memories. Every port, record and rule that a neighbour must follow is in the Interface chapter. This chapter gives what chip integration needs beyond it.
 
-Figures name the run that made them, as recorded in ``runs/``. The tile's latest run, tile-h, is signed off. The top's latest routed run, top-k, is not, and its figures stand until the release run replaces them.
+Figures name the run that made them, as recorded in ``runs/``. The tile's latest run, tile-i, is signed off. The top's latest routed run, top-l, is not, and its figures stand until the release run replaces them.
 
 Views
 -----
@@ -48,7 +48,7 @@ The constraint files source the sign-off environment's ``/opt/signoff/sdc.tcl`` 
 Pins
 ----
 
-Every signal pin lies on the die edge of its interface, centred on a track of its layer, as wide as a wire of that layer and four track pitches deep. Along a run of pins the layers alternate, M3 and M5 on the north and south edges and M4 and M6 on the west and east edges. The table gives the pin plan of the coming release, read from its floorplan database (``2_floorplan.odb``). No routed database has this plan yet.
+Every signal pin lies on the die edge of its interface, centred on a track of its layer, as wide as a wire of that layer and four track pitches deep. Along a run of pins the layers alternate, M3 and M5 on the north and south edges and M4 and M6 on the west and east edges. The table gives the pin plan, read from top-l's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +109,6 @@ Every signal pin lies on the die edge of its interface, centred on a track of it
      - M3, M5
      - x 492.0 to 522.0
 
-In top-k's routed database the samples spread over the whole west edge (y 1.0 to 260.0 um), the fill pins stood at x 1.0 to 99.0 um on the north edge, and ``clk`` was on M3 at x 1.0 um.
-
 Port timing
 -----------
 
@@ -146,14 +144,14 @@ The budgets below are the external delays that the block's constraints assume, c
 
 The constraints drive every input with a BUFx4 of the kit (``BUFx4_ASAP7_75t_R``) and load every port with 4 fF. ``scan_en`` is a static mode signal and is not timed against ``clk``.
 
-The floorplan keeps the paths behind the ports short. The input and output registers stand at their pins: the sample input register in a column 2.7 um inside the core's west edge, the fill input register under the fill pins, the retire output register in the 10.8 um strip between the register files and the east edge, and the ray link's registers in the east zone. The sign-off run of top-k found the ``scan_out`` paths from the tiles 228 ps short of their output budget. It gives no figure for the functional ports apart from the whole design's (setup -897.9 ps at SS, hold -144.0 ps at SS and -142.7 ps at FF).
+The floorplan keeps the paths behind the ports short. The input and output registers stand at their pins: the sample input register in a column 2.7 um inside the core's west edge, the fill input register under the fill pins, the retire output register in the 10.8 um strip between the register files and the east edge, and the ray link's registers in the east zone. In the sign-off run of top-l the worst setup path of the design starts at the sample ports (-88.4 ps at SS, ``smp_data[88]`` through two hold buffers of the ECO into the sample input register), and the worst hold path at SS at a scan input (-28.5 ps, ``scan_in[34]``).
 
 Clocks
 ------
 
 ``clk`` is the shader core clock, 0.943 ns (1.06 GHz). It enters at the south-west corner of the block, which is the core's clock drop. Inside, a trunk of SLVT BUFx16f buffers runs from the port to one tap for each 60 um square that holds registers, the clock tree builder's trees hang below the taps and the clock gates, and the eight tiles hang on a trunk of their own that ends at each tile's ``clk`` pin in the middle of its pin edge. Counted from the top's ``clk`` port to every register of the hierarchy, tiles included, the insertion delay must be at most 595 ps and the skew at most 100 ps.
 
-.. list-table:: Clock at the registers, top-k, flat across the hierarchy (``make flat-timing``)
+.. list-table:: Clock at the registers, top-l, flat across the hierarchy (``make flat-timing``)
    :header-rows: 1
 
    * - Corner
@@ -162,19 +160,19 @@ Clocks
      - South tiles' ``clk`` pins
      - Skew
    * - SS
-     - 550.8 to 984.9 ps
-     - 747 to 761 ps
-     - 573 to 608 ps
-     - 359.4 ps
+     - 406.9 to 564.4 ps
+     - 323.5 to 355.8 ps
+     - 332.9 to 357.9 ps
+     - 101.2 ps
    * - FF
-     - 418.0 to 734.4 ps
-     - 586 to 599 ps
-     - 432 to 463 ps
-     - 260.0 ps
+     - 281.8 to 398.5 ps
+     - 228.5 to 256.0 ps
+     - 236.6 to 258.2 ps
+     - 77.5 ps
 
-Top-k misses both limits. The tile branches came out 120 to 300 ps slower after routing than the clock tree stage's estimate, the north ones most, since they cross the congested spine. The top's timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``.
+Top-l meets the insertion limit and misses the skew limit at SS by 1.2 ps. The figures were read with nine nets of the clock trunk and the tiles' H open in the layout, so their wires are partly missing from the parasitics and the tiles' figures come out early. Top-k, before the floorplan revision, read 550.8 to 984.9 ps and 359.4 ps of skew at SS. The top's timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``.
 
-``cfg_clk`` is the register bus clock, 4.0 ns, asynchronous to ``clk``. It enters on the south edge at the register port and clocks 82 registers (top-k). In scan shift both clocks run at 5.0 ns with ``scan_en`` high. In the func mode ``scan_en`` is held low.
+``cfg_clk`` is the register bus clock, 4.0 ns, asynchronous to ``clk``. It enters on the south edge at the register port and clocks 82 registers (top-l). In scan shift both clocks run at 5.0 ns with ``scan_en`` high. In the func mode ``scan_en`` is held low.
 
 Resets
 ------
@@ -209,17 +207,17 @@ The block has 176 scan chains on ``scan_in[175:0]`` and ``scan_out[175:0]``, whi
    * - 0 to 46
      - the top's own registers
      - ``clk``
-     - 274 or 275 (top-k)
+     - 82 to 275 (top-l)
    * - 47
      - the top's ``cfg_clk`` registers
      - ``cfg_clk``
-     - 82 (top-k)
+     - 82 (top-l)
    * - 48 + 16t + k
      - chain k of tile t
      - ``clk``
-     - 166 or 167 (tile-h)
+     - 166 or 167 (tile-i)
 
-No chain holds more than 300 flops, and every chain stays in one clock domain. The scan flops of ASAP7 have only an inverted output, so a chain may invert its data from input to output. The chain reports (``reports/scan_chains.txt`` in the build folder of each level) give the length of each chain, and the tile's also its inversion. A simulation of the routed top shifts through all 176 chains (top-k, ``make scan-shift``).
+No chain holds more than 300 flops, and every chain stays in one clock domain. The scan flops of ASAP7 have only an inverted output, so a chain may invert its data from input to output. The chain reports (``reports/scan_chains.txt`` in the build folder of each level) give the length of each chain, and the tile's also its inversion. A simulation of the routed top shifts through all 176 chains (top-l, ``make scan-shift``).
 
 Power
 -----
@@ -240,7 +238,7 @@ The block has one supply, ``VDD`` and ``VSS``. Its grid has rails on M1 and M2 a
    * - Left edges
      - ``VSS`` at x = 2.808 + 10.8n um, ``VDD`` at x = 3.896 + 10.8n um
 
-The chip's grid must feed every M7 strap from above, with M8 straps across the whole block. Besides the 49 pairs, the databases hold short M7 supply straps over the tile rows alone: a VSS strap at x = 179.5 um in the floorplan database of the release, and a pair at x = 343.4 um in top-k's.
+The chip's grid must feed every M7 strap from above, with M8 straps across the whole block. Besides the 49 pairs, top-l's database holds short VSS straps on M7 at x = 179.5 um over the tile rows alone. Over the register files the M5 straps stand every 1.8 um in the flow from commit ``99c48c5`` on; no routed top has them yet.
 
 The static IR-drop limit of 2% per rail is shared between the levels, 1.0% in a tile and 1.0% in the top, since their drops add. The chip's grid down to the top's M7 straps is therefore not part of the block's budget. For the analysis each 64x256 memory takes 3.0 mW and each 128x64 memory 1.5 mW.
 
@@ -254,19 +252,19 @@ The static IR-drop limit of 2% per rail is shared between the levels, 1.0% in a 
      - IR drop, VSS
      - Limit
    * - ``shr_tile``
-     - tile-h
-     - 11.77 mW
-     - 0.35%
-     - 0.40%
+     - tile-i
+     - 11.42 mW
+     - 0.36%
+     - 0.39%
      - 1.0%
    * - ``shr_top``
-     - top-k
-     - 241.5 mW, an estimate
-     - 1.46%
-     - 1.53%
+     - top-l
+     - 234.7 mW, an estimate
+     - 1.11%
+     - 1.05%
      - 1.0%, missed
 
-Power is that of the bench's workload on the final netlist at TT. The top's figure is an estimate, because the memories have only a typical model and each counts with the power given above, and each tile counts with the 11.77 mW of its own run. The top's worst drop lies at a clock trunk buffer in the spine (307, 148 um).
+Power is that of the bench's workload on the final netlist at TT. The top's figure is an estimate, because the memories have only a typical model and each counts with the power given above, and each tile counts with the 11.42 mW of its own run. The top's worst drop on VDD lies at the supply pins of a reorder record file (507.7, 130.9 um), and on VSS at a memory clock buffer beside the register files (501.9, 217.1 um).
 
 Abstract
 --------
@@ -278,8 +276,8 @@ The timing views model the block as one cell, with setup and hold arcs on the in
 What was not checked
 --------------------
 
-* The top is not signed off. Top-k has 26,750 router violations after two rounds of detailed routing, 4,285 DRC markers and 1,039 LVS shorts, and misses timing, clock and IR drop as given above. Its views describe that layout.
-* ``make handoff`` has run on copies of top-k's and tile-h's databases, and not yet on the release run's.
+* The top is not signed off. Top-l has nine open nets on the clock trunk and the tiles' H, 200 routing markers, 74 DRC markers and two LVS shorts, and misses timing, clock skew and IR drop as given above (runs/top-signoff.rst). Its views describe that layout.
+* ``make handoff`` has run on top-l's and tile-i's databases: 19 of its 22 read-backs pass, and the three timing read-backs of the top's func views fail, because the nine open nets have only part of their parasitics. It has not run on a release.
 * The read-back shows that each view is read without error and that the views agree on the ports and on the instances. It does not compare the timing of the views with the flat timing of the netlists.
 * The memories' layout is not in the GDS, and their timing and power rest on the kit's typical view alone, read at every corner with a derate of 10% against the cells' 5%.
 * The block's ports carry no antenna data in the LEF, and no antenna check was made at the chip level.
