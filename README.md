@@ -79,7 +79,7 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 | `make -f flow/top.mk eco` | the ECO stage on the routed top: clock trim with the slow corner alone, repair, incremental route, written as `5_eco.odb`, from which the final stage and the GDS start |
 | `make -f flow/top.mk eco-route-again` | the ECO's detailed route again from its global route, after a stop |
 | `make signoff` | both levels to GDS, `signoff run` of each, the floorplan checks on the final databases, the scan shift and flat timing, with independent steps side by side at fixed thread counts (at most 14 threads); not yet measured in one run; by the stage times of top-l more than five hours on 15 cores |
-| `make handoff`, `make handoff-selftest` | the views of both levels for chip integration in `build/handoff/` (GDS, databases, netlists, SPEF by corner, SDC by mode, LEF and Liberty at three corners), each read back by the tool that consumes it, about three minutes; and the read-backs on nine bad inputs |
+| `make handoff`, `make handoff-selftest` | the views of both levels for chip integration in `build/handoff/` (GDS, databases, netlists, SPEF by corner, SDC by mode, LEF and Liberty at three corners), each read back by the tool that consumes it, about seven minutes on top-l; and the read-backs on nine bad inputs |
 | `make scan-shift`, `make scan-shift-selftest` | scan shift through every chain of the routed levels, and its failing inputs |
 | `make flat-timing` | flat timing and clock insertion and skew across the hierarchy, from the sign-off runs' netlists and parasitics |
 | `make bench-top` | `signoff run` of the testbench, coverage and mutants |
