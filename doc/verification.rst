@@ -45,7 +45,7 @@ Top-level testbench
      - random
      - stray and duplicate ray returns
 
-Every run starts with a scan probe. During the first 304 cycles of the power-up reset ``scan_en`` is high and a single one is shifted into every ``scan_in``. A chain stitched in a netlist then shows both levels on its ``scan_out`` bit, while the RTL ties every bit low. From then on every bit that did not toggle must stay low, so the RTL keeps the full check. A bit tied high in a scratch copy of the tile failed at edge 307. The bench reports a run as passed only when its last line is ``BENCH PASS``. The two-cycle reset at the end of ``core_reset`` failed on the RTL of commit e6cce87: the ready and valid registers of the four ports cleared only at the end of the synchronized reset's first cycle, so a fill beat offered in the first cycle after ``rst_n`` rose was taken and then lost, and a stale ray request was offered inside the hold-off. The ports are now closed by the synchronized reset itself (commit 08cd071), and the run passes. While the design was written, 21 faults planted in a behavioural stand-in of the top were each reported by the bench.
+Every run starts with a scan probe. During the first 304 cycles of the power-up reset ``scan_en`` is high and a single one is shifted into every ``scan_in``. A chain stitched in a netlist then shows both levels on its ``scan_out`` bit, while the RTL ties every bit low. From then on every bit that did not toggle must stay low, so the RTL keeps the full check. The ray unit model takes no request while ``scan_en`` is high, because the probe shifts through the ray request register of a netlist: on top-l's netlists it took 55 such toggles as requests made before the reset, drew a return latency for each, and every later ray then returned at another time than in the RTL run (runs/top-signoff.rst). A bit tied high in a scratch copy of the tile failed at edge 307. The bench reports a run as passed only when its last line is ``BENCH PASS``. The two-cycle reset at the end of ``core_reset`` failed on the RTL of commit e6cce87: the ready and valid registers of the four ports cleared only at the end of the synchronized reset's first cycle, so a fill beat offered in the first cycle after ``rst_n`` rose was taken and then lost, and a stale ray request was offered inside the hold-off. The ports are now closed by the synchronized reset itself (commit 08cd071), and the run passes. While the design was written, 21 faults planted in a behavioural stand-in of the top were each reported by the bench.
 
 Other checks
 ------------
@@ -97,4 +97,5 @@ Known weaknesses
 * Configuration writes during traffic are specified as free in order and are not checked against the model.
 * The scan probe flushes a chain of up to 300 flops only in the ``clk`` domain. The top's ``cfg_clk`` chain sees about 76 of its cycles, so in a top netlist it is found by its contents toggling, not by a full flush.
 * The probe adds 304 cycles of reset to every run, which lengthens the workload run from 1,977 ns to 2,265 ns and lowers the average power taken over the whole run.
-* The scan shift simulation has run on the routed tile (16 of 16 chains) and on the top after its clock tree, through the routed tiles (176 of 176, top-h). Flat timing has not run, since the top is not routed.
+* The scan shift simulation has run on the routed tile (16 of 16 chains, tile-i) and on the routed top, through the routed tiles (176 of 176, top-l).
+* The workload's figure of 1,000 groups per 1,000 cycles holds for the ray latencies that its seeds draw. Retirement is in order, so a ray whose latency exceeds every earlier one inside the measured window delays the output stream for good. With the latencies that top-l's netlist runs drew before the ray unit model ignored the scan probe, all between 60 and 110 cycles, the design retired 768 groups in 770 cycles (998 per 1,000). No run holds the design to every legal latency sequence.
