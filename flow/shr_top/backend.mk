@@ -50,13 +50,13 @@ export SETUP_REPAIR_ITERATIONS = 2000
 # after three rip-up rounds at placement on top-l, 1 after ten in the route
 # stage, against 3,797 and 2,039 on top-j and top-k), so the route stage
 # routes in detail until the router's violations are gone or the rounds run
-# out, after repairing slews and timing at global route. That repair crashed
-# on top-l in the router's pin access during the third incremental global
-# route (signal 11, in the design rule engine's setup), with the trunk nets
-# then at double width, which the rules do not allow. Top-l was routed without
-# it; the trunk rule now keeps the layers' width.
+# out. Its repair after global route crashed on top-l in the router's pin
+# access during the third incremental global route (signal 11, in the design
+# rule engine's setup), with the trunk nets then at double width, which the
+# rules do not allow. Until a route with the new trunk rule has shown that
+# repair runs through, it is left to the ECO stage on the routed database.
 export ROUTING_ADJUSTMENT = 0.15
-export ROUTE_REPAIR = 1
+export ROUTE_REPAIR = 0
 export DETAILED_ROUTE_ROUNDS = 20
 export OVERFLOW_LIMIT = 2000
 # The ECO's detailed route on top-l stood at 83 violations after round 5
