@@ -91,7 +91,7 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 - Setup at SS misses by 88.4 ps on the sample input ports, behind hold buffers of the ECO whose nets were never repaired for slew (391 ps against 320). The ECO now repairs those nets after hold repair, with the hold buffers held. Hold at FF misses by 26.8 ps on 246 shift paths, where the ECO's hold repair reached its cap of 2%; the cap is now 4%.
 - Static IR drop reads 1.11% on VDD and 1.05% on VSS against the top's 1.0%, worst at the register files at the east end. The grid there has not been changed.
 - The workload's figure of 1,000 groups per 1,000 cycles holds for the ray latencies that the seeds draw. With the latencies that the stitched netlist's run drew before the testbench's fix, all legal (60 to 110 cycles), the design retired 768 groups in 770 cycles. No test holds the design to every legal latency sequence.
-- Top-l's route stage ran without repair after global route: the run with repair (`ROUTE_REPAIR = 1`) crashed in the router's pin access (signal 11) during the third incremental global route, on a database whose trunk nets had the double width that the rules do not allow. The repair is on again, with the trunk rule at the layers' width; no route stage with it has finished yet. The ECO stage's detailed route rerouted the whole die in its first rounds (about 30 minutes a round with 14 threads). `make signoff` from a clean checkout has not been measured in one run; by top-l's stage times (route 3 hours 50 minutes, ECO about two hours, top sign-off 1 hour 22 minutes) it takes more than the five hours asked for.
+- Top-l's route stage ran without repair after global route: the run with repair (`ROUTE_REPAIR = 1`) crashed in the router's pin access (signal 11) during the third incremental global route, on a database whose trunk nets had the double width that the rules do not allow. It stays off until a route with the new trunk rule (at the layers' width) shows that the repair runs through; the ECO stage repairs instead. The ECO stage's detailed route rerouted the whole die in its first rounds (about 30 minutes a round with 14 threads). `make signoff` from a clean checkout has not been measured in one run; by top-l's stage times (route 3 hours 50 minutes, ECO about two hours, top sign-off 1 hour 22 minutes) it takes more than the five hours asked for.
 - Scan ports in func keep a tenth of the period outside (the shift mode keeps half of its 5 ns period): half the period left the tiles' `scan_out` paths 133 to 228 ps short across the spine, for data that nothing reads with `scan_en` low. The change follows the requirements' scan shift rate and is recorded in the func constraints.
 - The tile's DEF marks its pin-edge blockage both soft and partial, which `read_def` refuses (DEFPARS-6543); the hand-off copy keeps only the partial density.
 - One mutant survives at each level, in control logic, where no test can show it (Verification chapter).
