@@ -108,9 +108,10 @@ foreach inst $tiles {
 # its pins, on the west edge of the master, face those of buffer 1 across
 # the pin gap.
 set gap $::env(MEMORY_PIN_GAP)
+set stack_gap $::env(MEMORY_STACK_GAP)
 set core_top [expr {$die_height - $margin}]
-set pair_slots [dict create 0 [expr {$core_top - $ram_height}] 1 [expr {$core_top - 2 * $ram_height}] \
-    2 $margin 3 [expr {$margin + $ram_height}]]
+set pair_slots [dict create 0 [expr {$core_top - $ram_height}] 1 [expr {$core_top - 2 * $ram_height - $stack_gap}] \
+    2 $margin 3 [expr {$margin + $ram_height + $stack_gap}]]
 set pair_left $margin
 set pin_gaps {}
 foreach inst $rams {
@@ -125,8 +126,8 @@ foreach inst $rams {
     }
 }
 set block_right [on_sites [expr {$pair_left + 2 * $ram_width + $gap}]]
-set band_bottom [expr {$margin + 2 * $ram_height}]
-set band_top [expr {$core_top - 2 * $ram_height}]
+set band_bottom [expr {$margin + 2 * $ram_height + $stack_gap}]
+set band_top [expr {$core_top - 2 * $ram_height - $stack_gap}]
 utl::info FLW 204 [format "map macro blocks %.3f um wide, band between them %.3f to %.3f um" \
     [expr {$block_right - $pair_left}] $band_bottom $band_top]
 

@@ -27,6 +27,13 @@ export TAP_DISTANCE = 25
 # and the rest of the 12.42 um (230 sites) lets the 512 read nets turn out.
 export MEMORY_PIN_GAP = 12.42
 
+# The first read data pin of a map macro lies 48 nm from its edge, so with
+# the banks of a block abutting, its M4 access came 48 nm from the next
+# bank's obstruction, where M4 wants 72 nm (4 of top-m's 8 router
+# violations after its route stage, runs/top-signoff.rst). The banks of a
+# block stand one row apart.
+export MEMORY_STACK_GAP = 0.27
+
 # scan
 export SCAN_CHAINS = 48
 export SCAN_MAX_LENGTH = 300
