@@ -411,6 +411,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      - 200
      - SIGNOFF FAIL, 18 checks pass; 9 trunk and tile H nets open, 192 of the 200 routing markers and 72 of the 74 DRC markers on the double-width trunk rule; 2 LVS shorts; flat at SS every register 406.9 to 564.4 ps, skew 101.2 ps; the workload read 998 on the final netlist, a testbench fault (runs/top-signoff.rst)
+   * - top-m
+     - shr_top
+     - route stage (twenty rounds, without repair at global route), extracted
+     - -0.1135
+     - -10.21
+     - -0.0395 (FF), -0.0112 (SS)
+     - 0
+     - 8
+     - trunk rule at the layers' width with double spacing; register files' straps at 1.8 um; 2 hours 15 minutes; the 8 violations at the map macros' pin edges, 4 of them at abutting banks (runs/top-signoff.rst)
 
 The records below give the cause and the fix of each.
 

@@ -113,6 +113,38 @@ The second run (``--only gatesim,power,ir``, 25 minutes) reads 234.7 mW on the w
 
 The flat clock tree at FF reads every register 281.8 to 398.5 ps after the clk port, skew 77.5 ps, which passes; at SS it reads 406.9 to 564.4 ps, skew 101.2 ps, over the limit by 1.2 ps. Both were read with the nine trunk and tile H nets open, so the tiles' figures lack part of those nets' wire.
 
+Top-m: the fixes routed
+-----------------------
+
+Run top-m was built by ``make -f flow/top.mk eco`` in a build folder of its own, from synthesis, with the trunk rule at the layers' width and double spacing from M4 up, the register files' M5 straps at 1.8 um (commit ``99c48c5``), the hold buffers' nets repaired for slew and a hold cap of 4%. A first start with double width kept on M6 and M7 was stopped at its global route when top-l's DRC showed M6.W.3 and M7.W.3, and a second one was stopped after its floorplan to take the register files' grid in. The route stage ran without repair at global route (``ROUTE_REPAIR = 0``): that setting was changed to 1 while the build ran, but make had read the settings at its start, so the setting was put back to what the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage
+     - Top-l
+     - Top-m
+   * - global route overflow
+     - 1
+     - 0
+   * - router violations after each round
+     - 32,860 after the first, 76 after twenty
+     - 34,338, 7,935, 1,382, 502, 370, 148, 47, 24, then 8 from round 15 on
+   * - violations left
+     - 76, 71 on the trunk and tile H nets
+     - 8, all at the map macros
+   * - stage time, 14 threads
+     - 3 hours 51 minutes
+     - 2 hours 15 minutes
+   * - setup at SS, extracted (flow's report)
+     - -125.4 ps, TNS -10.3 ns
+     - -113.5 ps, TNS -10.2 ns
+   * - hold at FF, extracted (flow's report)
+     - -35.1 ps
+     - -39.5 ps
+
+The 8 violations lie at the map macros' pin edges. Four are M4 spacings at the first read data pin (``read_data[0]``), which lies 48 nm from the macro's edge: with the banks of a block abutting, its access wire came 48 nm from the next bank's obstruction, where M4 wants 72 nm. The banks of a block now stand one row (0.27 um) apart (commit ``211ac82``), which the floorplan check passes with a sample band of 72.0 um. The other four are M2 spacings 13 nm from the west edge of buffer 1's macros, in the pin gap; their cause has not been read. Top-m's floorplan predates the banks' gap, so it is not the release's database. Its ECO stage was started on the routed database.
+
 Not run
 -------
 

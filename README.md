@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Routed top (top-l), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_l.png)
 
-**Status: not signed off, not released.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-i, 28 checks). The top is not. Run top-l, with the map macros at the west end, went through its ECO stage, the final stage and `signoff run` (runs/top-signoff.rst): 18 checks pass, and setup misses by 88.4 ps at SS and hold by 26.8 ps at FF. Nine clock trunk and tile H nets are open, and nearly all routing, DRC, LVS and parasitics markers lie on them, because their rule doubled the wire width, which the deck does not allow. The tree stage now keeps the layers' own width, and the ECO repairs the slews of its hold buffers; a top built with these changes has not yet been routed. Figures are from the runs named in the table, with the flow of commit `56d9c11` for top-l. Release 1.0 has not been made (see Release 1.0). CI (`make test`) passed after the landing of `56d9c11` (19 minutes).
+**Status: not signed off, not released.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-i, 28 checks). The top is not. Run top-l, with the map macros at the west end, went through its ECO stage, the final stage and `signoff run` (runs/top-signoff.rst): 18 checks pass, and setup misses by 88.4 ps at SS and hold by 26.8 ps at FF. Nine clock trunk and tile H nets are open, and nearly all routing, DRC, LVS and parasitics markers lie on them, because their rule doubled the wire width, which the deck does not allow. The tree stage now keeps the layers' own width, and the ECO repairs the slews of its hold buffers. Run top-m, built with these changes, routed with no overflow and 8 router violations, all at the map macros' pin edges (runs/top-signoff.rst); its ECO, final stage and sign-off had not finished at this commit, and its floorplan predates the last fix (the map macro banks one row apart). Figures are from the runs named in the table, with the flow of commit `56d9c11` for top-l. Release 1.0 has not been made (see Release 1.0). CI (`make test`) passed after the landing of `56d9c11` (19 minutes).
 
 ## RTL freeze
 
@@ -34,8 +34,8 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Top's own size | plan 34,000, bar 51,000 synthesized | 45,285 synthesized | top-h |
 | Top setup at SS, after placement, ideal clocks | no negative slack | WNS +1.0 ps | top-j |
 | Top outline and floorplan | 2:1, at most 137,200 um2, channels at most 10 um, pin sides, R0/MX rows, map macros west of the tile span | 523.8 x 261.9 um (137,180 um2), channels 5.4 um, spine 105.84 um; floorplan check 12 of 12 on the final database | top-l |
-| Top global route | no overflow | 48 after three rounds at placement (none in the spine), 1 after ten in the route stage; FAILS by 1 | top-l |
-| Top detailed route | no violation | 76 router violations after twenty rounds (32,860 after the first), FAILS | top-l, route stage without repair |
+| Top global route | no overflow | 0 in the route stage (top-m; top-l 1 after ten rounds) | top-m |
+| Top detailed route | no violation | 8 router violations after twenty rounds, all at the map macros' pin edges, FAILS; 4 at abutting banks, now one row apart (top-l: 76, 71 on the double-width trunk) | top-m, route stage without repair |
 | Clock insertion and skew, tree stage estimate | at most 595 ps and 100 ps | every register 566.6 to 668.8 ps at SS in the stage's two-corner session (498.1 to 609.5 ps read with the slow corner alone), tile clk pins 404.9 to 405.7 ps, FAILS | top-l |
 | Tile clock tree | 165 to 200 ps at SS, spread at most 35 ps | the view's clock tree paths 153.1 to 183.5 ps (spread 30.4 ps, early end 11.9 ps under the plan); sign-off's latency 189.1 ps, skew 18.8 ps; the flow's early-against-late figure 164.1 to 214.8 ps | tile-i |
 | Clock insertion and skew, routed top-l after the ECO's trim, estimate | at most 595 ps and 100 ps | top registers 505.5 to 589.7 ps, memories 510.6 to 566.2, tiles' registers 513.3 to 550.9 at SS, from each removed buffer's routed delay (before the trim 515.8 to 634.3) | top-l ECO |
@@ -87,7 +87,7 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 ## Open items
 
-- The top is not signed off. Its misses stand in `signoff/pending` with top-l's figures (runs/top-signoff.rst). Nine clock trunk and tile H nets were left open by the router, and they carry nearly all routing, DRC, LVS and parasitics markers: their rule doubled the wire width, which the technology's width tables and the DRC deck do not allow on M2 to M7. The tree stage now keeps the layers' own width with double spacing from M4 up. A top built with this rule has not yet been routed.
+- The top is not signed off. Its misses stand in `signoff/pending` with top-l's figures (runs/top-signoff.rst). Nine clock trunk and tile H nets were left open by the router, and they carry nearly all routing, DRC, LVS and parasitics markers: their rule doubled the wire width, which the technology's width tables and the DRC deck do not allow on M2 to M7. The tree stage now keeps the layers' own width with double spacing from M4 up. Top-m, routed with this rule, has no violation on those nets; 8 remain at the map macros' pin edges, 4 of them where the banks of a block abutted, which now stand one row apart.
 - Setup at SS misses by 88.4 ps on the sample input ports, behind hold buffers of the ECO whose nets were never repaired for slew (391 ps against 320). The ECO now repairs those nets after hold repair, with the hold buffers held. Hold at FF misses by 26.8 ps on 246 shift paths, where the ECO's hold repair reached its cap of 2%; the cap is now 4%.
 - Static IR drop reads 1.11% on VDD and 1.05% on VSS against the top's 1.0%, worst at the register files at the east end. The grid there has not been changed.
 - The workload's figure of 1,000 groups per 1,000 cycles holds for the ray latencies that the seeds draw. With the latencies that the stitched netlist's run drew before the testbench's fix, all legal (60 to 110 cycles), the design retired 768 groups in 770 cycles. No test holds the design to every legal latency sequence.
