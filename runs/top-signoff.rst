@@ -143,7 +143,10 @@ Run top-m was built by ``make -f flow/top.mk eco`` in a build folder of its own,
      - -35.1 ps
      - -39.5 ps
 
-The 8 violations lie at the map macros' pin edges. Four are M4 spacings at the first read data pin (``read_data[0]``), which lies 48 nm from the macro's edge: with the banks of a block abutting, its access wire came 48 nm from the next bank's obstruction, where M4 wants 72 nm. The banks of a block now stand one row (0.27 um) apart (commit ``211ac82``), which the floorplan check passes with a sample band of 72.0 um. The other four are M2 spacings 13 nm from the west edge of buffer 1's macros, in the pin gap; their cause has not been read. Top-m's floorplan predates the banks' gap, so it is not the release's database. Its ECO stage was started on the routed database.
+The 8 violations lie at the map macros' pin edges. Four are M4 spacings at the first read data pin (``read_data[0]``), which lies 48 nm from the macro's edge: with the banks of a block abutting, its access wire came 48 nm from the next bank's obstruction, where M4 wants 72 nm. The banks of a block now stand one row (0.27 um) apart (commit ``211ac82``), which the floorplan check passes with a sample band of 72.0 um. The other four are M2 spacings 13 nm from the west edge of buffer 1's macros, in the pin gap; their cause has not been read. Top-m's floorplan predates the banks' gap, so it is not the release's database.
+
+Its ECO stage was started on the routed database. The clock trim, with the slow corner alone and the route stage's parasitics, read every register 492.3 to 580.2 ps after the clk port at SS and the memories 503.9 to 597.9 ps, and took out only the memories' excess (to 571.1 ps): the trunk without its double width leaves the whole tree inside 595 ps and 100 ps of skew by this estimate. Repair then took setup to +46.9 ps at SS after the ECO's incremental global route (TNS 0, top-l -22.7 ps), with 2,224 hold buffers, under the cap of 4%. Hold read -65.4 ps at SS and -45.6 ps at FF by the global route estimate (top-l -73.4 ps and -48.1 ps, which its detailed route took to -16.9 ps and -26.8 ps). The estimate still finds 38 pins over the slew limit (top-l 83), among them one hold buffer at 500 ps: the second slew repair runs on placement estimates before the incremental global route, where that net was still within the limit. A slew repair on the global route's parasitics, with another incremental global route, is the next step. The ECO's detailed route, final stage and sign-off had not finished at this commit.
+
 
 Not run
 -------

@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Routed top (top-l), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_l.png)
 
-**Status: not signed off, not released.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-i, 28 checks). The top is not. Run top-l, with the map macros at the west end, went through its ECO stage, the final stage and `signoff run` (runs/top-signoff.rst): 18 checks pass, and setup misses by 88.4 ps at SS and hold by 26.8 ps at FF. Nine clock trunk and tile H nets are open, and nearly all routing, DRC, LVS and parasitics markers lie on them, because their rule doubled the wire width, which the deck does not allow. The tree stage now keeps the layers' own width, and the ECO repairs the slews of its hold buffers. Run top-m, built with these changes, routed with no overflow and 8 router violations, all at the map macros' pin edges (runs/top-signoff.rst); its ECO, final stage and sign-off had not finished at this commit, and its floorplan predates the last fix (the map macro banks one row apart). Figures are from the runs named in the table, with the flow of commit `56d9c11` for top-l. Release 1.0 has not been made (see Release 1.0). CI (`make test`) passed after the landing of `56d9c11` (19 minutes).
+**Status: not signed off, not released.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-i, 28 checks). The top is not. Run top-l, with the map macros at the west end, went through its ECO stage, the final stage and `signoff run` (runs/top-signoff.rst): 18 checks pass, and setup misses by 88.4 ps at SS and hold by 26.8 ps at FF. Nine clock trunk and tile H nets are open, and nearly all routing, DRC, LVS and parasitics markers lie on them, because their rule doubled the wire width, which the deck does not allow. The tree stage now keeps the layers' own width, and the ECO repairs the slews of its hold buffers. Run top-m, built with these changes, routed with no overflow and 8 router violations, all at the map macros' pin edges (runs/top-signoff.rst); its ECO, final stage and sign-off had not finished at this commit, and its floorplan predates the last fix (the map macro banks one row apart). Figures are from the runs named in the table, with the flow of commit `56d9c11` for top-l and of commit `99c48c5` for top-m. Release 1.0 has not been made (see Release 1.0). CI (`make test`) passed after the landing of `56d9c11` (19 minutes).
 
 ## RTL freeze
 
