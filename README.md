@@ -89,9 +89,9 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 - The top is not signed off. Its misses stand in `signoff/pending` with top-l's figures (runs/top-signoff.rst). Nine clock trunk and tile H nets were left open by the router, and they carry nearly all routing, DRC, LVS and parasitics markers: their rule doubled the wire width, which the technology's width tables and the DRC deck do not allow on M2 to M7. The tree stage now keeps the layers' own width with double spacing from M4 up. Top-m, routed with this rule, has no violation on those nets; 8 remain at the map macros' pin edges, 4 of them where the banks of a block abutted, which now stand one row apart.
 - Setup at SS misses by 88.4 ps on the sample input ports, behind hold buffers of the ECO whose nets were never repaired for slew (391 ps against 320). The ECO now repairs those nets after hold repair, with the hold buffers held, but on placement estimates: top-m's ECO still showed one hold buffer at 500 ps of slew once globally routed (38 slew misses in all, top-l 83), so a slew repair on the global route's parasitics is still to be added. Hold at FF misses by 26.8 ps on 246 shift paths, where the ECO's hold repair reached its cap of 2%; the cap is now 4%.
-- Static IR drop reads 1.11% on VDD and 1.05% on VSS against the top's 1.0%, worst at the register files at the east end. The grid there has not been changed.
+- Static IR drop reads 1.11% on VDD and 1.05% on VSS against the top's 1.0%, worst at the register files at the east end (top-l). Their supply pins now meet M5 straps every 1.8 um instead of 5.4 um (2.5 times the vias in the floorplan database); no IR analysis has run on a top with them.
 - The workload's figure of 1,000 groups per 1,000 cycles holds for the ray latencies that the seeds draw. With the latencies that the stitched netlist's run drew before the testbench's fix, all legal (60 to 110 cycles), the design retired 768 groups in 770 cycles. No test holds the design to every legal latency sequence.
-- Top-l's route stage ran without repair after global route: the run with repair (`ROUTE_REPAIR = 1`) crashed in the router's pin access (signal 11) during the third incremental global route, on a database whose trunk nets had the double width that the rules do not allow. It stays off until a route with the new trunk rule (at the layers' width) shows that the repair runs through; the ECO stage repairs instead. The ECO stage's detailed route rerouted the whole die in its first rounds (about 30 minutes a round with 14 threads). `make signoff` from a clean checkout has not been measured in one run; by top-l's stage times (route 3 hours 50 minutes, ECO about two hours, top sign-off 1 hour 22 minutes) it takes more than the five hours asked for.
+- Top-l's route stage ran without repair after global route: the run with repair (`ROUTE_REPAIR = 1`) crashed in the router's pin access (signal 11) during the third incremental global route, on a database whose trunk nets had the double width that the rules do not allow. It stays off until a route with the new trunk rule (at the layers' width) shows that the repair runs through; the ECO stage repairs instead. The ECO stage's detailed route rerouted the whole die in its first rounds (about 30 minutes a round with 14 threads). `make signoff` from a clean checkout has not been measured in one run; by the stage times (route 2 hours 15 minutes on top-m against 3 hours 51 minutes on top-l, ECO about two hours, top sign-off 1 hour 22 minutes, besides synthesis, placement and the tile) it takes more than the five hours asked for.
 - Scan ports in func keep a tenth of the period outside (the shift mode keeps half of its 5 ns period): half the period left the tiles' `scan_out` paths 133 to 228 ps short across the spine, for data that nothing reads with `scan_en` low. The change follows the requirements' scan shift rate and is recorded in the func constraints.
 - The tile's DEF marks its pin-edge blockage both soft and partial, which `read_def` refuses (DEFPARS-6543); the hand-off copy keeps only the partial density.
 - One mutant survives at each level, in control logic, where no test can show it (Verification chapter).
