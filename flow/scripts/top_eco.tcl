@@ -12,44 +12,69 @@ foreach corner {slow fast} {
 set report_name 5_eco_before
 source $::env(FLOW_DIR)/scripts/report.tcl
 
-# masters as routed
-set routed [dict create]
-foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [[$inst getMaster] getName]
+# Masters of the cells by name, so that a round can tell its new and resized
+# cells from the rest.
+proc masters {block} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
 
-# repair
+# Legalizes the cells that are new or resized against $before and takes up
+# the wires of their nets and of the nets in $nets (a dict of name to net),
+# so that the detailed route reaches them afresh. Cells that kept their
+# master are locked, so that only the changed ones move and the rest keep
+# their wires. Returns the count of changed cells and of nets taken up.
+proc legalize_and_tear {block before nets} {
+    set locked {}
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement -max_displacement {150 150}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set torn 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr torn
+        }
+    }
+    return [list [llength $changed] $torn]
+}
+
+# first round: repair against the route's parasitics
+set routed [masters $block]
 global_route -start_incremental
 source $::env(FLOW_DIR)/scripts/gate_scan_enable.tcl
 
 source $::env(FLOW_DIR)/scripts/top_repair.tcl
 
-# legalization of new and resized cells
-# Cells that kept their master are locked, so that only the new and resized
-# ones move and the rest keep their wires.
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement -max_displacement {150 150}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of the nets whose pins changed
-set torn 0
+# wires of the nets whose pins changed, and of the clock nets that took the
+# loads of a trimmed delay buffer
 set nets $::scan_enable_nets
-# the clock nets that took the loads of a trimmed delay buffer
 set channel [open $::env(BUILD_DIR)/reports/5_clock_trim_nets.txt]
 foreach name [split [string trim [read $channel]] \n] {
     if {$name ne ""} {
@@ -61,23 +86,60 @@ foreach name [split [string trim [read $channel]] \n] {
     }
 }
 close $channel
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
+lassign [legalize_and_tear $block $routed $nets] changed torn
+puts $summary "eco: $changed new or resized cells, wires of $torn nets taken up"
+# The routed top still overflows, so the incremental route is allowed to.
+global_route -end_incremental -allow_congestion \
+    -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+
+# second round: slews against global route parasitics
+# The first round's electrical repair reads a new or torn net by its
+# placement estimate, since the route's parasitics do not hold it: on top-m
+# it left 38 slew misses at global route, one a hold buffer's net at 500 ps
+# against the 320 ps limit (runs/top-eco.rst). This round repairs slews
+# against the global route. The resizer cannot take its parasitics from the
+# global route itself here: on top-m it stopped on a net whose global route
+# reached one of its two pins (RSZ-0074). So they are written out and read
+# back over placement estimates, as the route's were for the first round.
+set grt_spef $::env(BUILD_DIR)/5_eco_grt1.spef
+file delete {*}[glob -nocomplain [file rootname $grt_spef]*.spef]
+estimate_parasitics -global_routing -spef_file $grt_spef
+set report_name 5_eco_grt1
+source $::env(FLOW_DIR)/scripts/report.tcl
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    set file [lindex [glob -nocomplain [file rootname $grt_spef]*$corner*.spef] 0]
+    if {$file eq ""} {
+        set file $grt_spef
+    }
+    if {![file exists $file]} {
+        utl::error FLW 254 "no parasitics written for the $corner corner at global route"
+    }
+    read_spef -corner $corner $file
+}
+# The hold buffers are not held here: with them held, the first round's
+# pass over their nets found 28 slew misses on top-m and mended none. A
+# hold buffer that the resizer sizes to another cell gets its own master
+# back, so that its delay stays, and buffers behind it stay too.
+set repaired [masters $block]
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name] && [dict exists $repaired $name]} {
+        set master [dict get $repaired $name]
+        if {$master ne [[$inst getMaster] getName]} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
         }
     }
 }
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr torn
-    }
-}
-puts $summary "eco: [llength $changed] new or resized cells, wires of $torn nets taken up"
-# The routed top still overflows, so the incremental route is allowed to.
+puts $summary "eco slews at global route: $restored hold buffers given back their master"
+lassign [legalize_and_tear $block $repaired [dict create]] changed torn
+puts $summary "eco slews at global route: $changed new or resized cells, wires of $torn nets taken up"
 global_route -end_incremental -allow_congestion \
     -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
 
