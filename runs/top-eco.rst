@@ -44,3 +44,15 @@ What the router leaves
 ----------------------
 
 The route stage's last 76 violations (``reports/5_route_drc.rpt``) are 69 of the kind "Rect Only" on M5 and 7 of metal spacing. Every "Rect Only" marker lies on a trunk or tile H net (``clock_port_net``, ``clock_repeater_*``, ``clock_node_*``, ``tile_clock_*``), which the tree stage gives the double-width, double-spacing rule ``clock_trunk``; M5 takes rectangles only, and the wide wire's joints at its vias are not rectangles. The spacing markers are two between VDD and a trunk net and four at the map macros' pins. The ECO's route stands at about the same count (80 after round 6). The sign-off DRC of this database showed that the deck takes no even multiple of the minimum width on M4 to M7 either, so the rule now keeps the layers' own width with double spacing (runs/top-signoff.rst).
+
+Slews against the global route (top-m, tried)
+---------------------------------------------
+
+Top-m's ECO to its global route left 38 pins over the slew limit (``reports/5_eco_grt_electrical.txt``): a hold buffer's net at 500.5 ps (``hold33289``), three output port buffers' inputs up to 407.0 ps, and the scan enable pins of the sample input registers at 330 to 354 ps. The first round's electrical repair after hold repair (``flow/scripts/top_repair.tcl``, with the hold buffers held by ``set_dont_touch``) had found 28 slew misses and mended none; why was not read. Its parasitics are the route stage's extraction, so a net that the round tears up or creates is read by its placement estimate.
+
+The ECO now runs a second round after its incremental global route (commit ``fc92dbd``). Two ways failed first, on a copy of top-m's trimmed database, each a ten-minute session with four threads up to the ECO's global route:
+
+- ``estimate_parasitics -global_routing`` and ``repair_design``: the resizer stopped on a net whose global route reached one of its two pins (``RSZ-0074``, net ``_30251_``; why its route was short was not read).
+- the same with the parasitics written out (``-spef_file``) and read back: the resizer still took its trees from the global route and stopped on the same net, since the parasitics source stays global routing once set.
+
+What runs: the global route's parasitics written to ``5_eco_grt1_slow.spef`` and ``5_eco_grt1_fast.spef``, ``estimate_parasitics -placement``, the two files read back per corner, and ``repair_design`` inside an incremental global route, with the hold buffers free; a hold buffer that the resizer sizes to another cell gets its own master back. On top-m's database it found 16 nets over the limit and mended them with 12 buffers and one resized cell. Estimated again after the second incremental global route, no pin was over the slew limit, and setup (+46.9 ps at SS) and hold (-65.4 ps at SS, -45.6 ps at FF) read as before it. The detailed route of that trial was not run.

@@ -148,6 +148,35 @@ The 8 violations lie at the map macros' pin edges. Four are M4 spacings at the f
 Its ECO stage was started on the routed database. The clock trim, with the slow corner alone and the route stage's parasitics, read every register 492.3 to 580.2 ps after the clk port at SS and the memories 503.9 to 597.9 ps, and took out only the memories' excess (to 571.1 ps): the trunk without its double width leaves the whole tree inside 595 ps and 100 ps of skew by this estimate. Repair then took setup to +46.9 ps at SS after the ECO's incremental global route (TNS 0, top-l -22.7 ps), with 2,224 hold buffers, under the cap of 4%. Hold read -65.4 ps at SS and -45.6 ps at FF by the global route estimate (top-l -73.4 ps and -48.1 ps, which its detailed route took to -16.9 ps and -26.8 ps). The estimate still finds 38 pins over the slew limit (top-l 83), among them one hold buffer at 500 ps: the second slew repair runs on placement estimates before the incremental global route, where that net was still within the limit. A slew repair on the global route's parasitics, with another incremental global route, is the next step. The ECO's detailed route, final stage and sign-off had not finished at this commit.
 
 
+Repair at global route on top-m's tree (tried)
+----------------------------------------------
+
+The route stage's repair after global route (``ROUTE_REPAIR = 1``) had crashed on top-l in the router's pin access during its third incremental global route, with the trunk nets at double width. It was tried again on a copy of top-m's tree database (``4_cts.odb``, trunk at the layers' width), with the route stage's script up to the database it saves before detailed routing, eight threads at the lowest priority beside top-n's route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - global route
+     - no overflow, 6 minutes
+   * - electrical repair
+     - 94 nets over the slew limit, 140 buffers, 2 resized cells
+   * - setup repair
+     - -105.0 ps on 273 endpoints to -1.5 ps on one (the ray link's output gate enable)
+   * - hold repair
+     - 2,308 endpoints, 2,265 hold buffers, every endpoint at its 5 ps margin; 46 minutes
+   * - second setup repair
+     - 4 endpoints to +0.3 ps (3 buffers, 10 cells to a faster flavour)
+   * - third incremental global route, antenna repair
+     - ran through, 0 antenna violations
+   * - after it, global route estimate
+     - setup +0.3 ps at SS, hold +1.2 ps at SS and -1.4 ps at FF, 34 pins over the slew limit (without repair: -130.4 ps, hold -36.9 ps at FF)
+   * - session
+     - 1 hour 10 minutes, 4.0 GB
+
+So the repair runs through with the trunk at the layers' width, and the route stage now repairs (``ROUTE_REPAIR = 1``, commit after ``fc92dbd``). Top-n was routed before that change, without repair.
+
 Not run
 -------
 

@@ -31,6 +31,9 @@ set_dont_use $::env(HOLD_BUFFERS)
 # 320 ps limit, 236 ps of delay, and the sample input paths missed setup at
 # SS by 100.6 ps once routed (runs/top-eco.rst). The hold buffers are held
 # as they are, and their nets get buffers where the slew breaks the limit.
+# On top-m's ECO this pass found 28 slew misses and mended none (why was not
+# read); the ECO's second round, on global route parasitics and with the hold
+# buffers free, mended them (top_eco.tcl).
 set hold_cells [get_cells -quiet hold*]
 if {[llength $hold_cells]} {
     set_dont_touch $hold_cells

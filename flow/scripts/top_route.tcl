@@ -41,9 +41,9 @@ if {$overflow > $::env(OVERFLOW_LIMIT)} {
 }
 
 # Repair at global route, of timing and antennas, costs three incremental
-# global routes and more in the antenna rounds. At the overflow that top-i
-# left, the first of them ran over half an hour, so a pass can leave repair
-# to the ECO stage (ROUTE_REPAIR = 0).
+# global routes and more in the antenna rounds: 1 hour 10 minutes on top-m's
+# tree, 46 minutes of it in hold repair. A pass can leave it to the ECO
+# stage (ROUTE_REPAIR = 0).
 if {$::env(ROUTE_REPAIR)} {
     # repair at global route
     # Repair buffers on nets that cross a tile land over it, up to 38 um from

@@ -47,16 +47,16 @@ export SETUP_REPAIR_ITERATIONS = 2000
 
 # routing
 # With the map macros at the west end the spine no longer overflows (48
-# after three rip-up rounds at placement on top-l, 1 after ten in the route
-# stage, against 3,797 and 2,039 on top-j and top-k), so the route stage
-# routes in detail until the router's violations are gone or the rounds run
-# out. Its repair after global route crashed on top-l in the router's pin
-# access during the third incremental global route (signal 11, in the design
-# rule engine's setup), with the trunk nets then at double width, which the
-# rules do not allow. Until a route with the new trunk rule has shown that
-# repair runs through, it is left to the ECO stage on the routed database.
-export ROUTING_ADJUSTMENT = 0.15
-export ROUTE_REPAIR = 0
+# after three rip-up rounds at placement on top-l, 0 in the route stage of
+# top-m and top-n, against 3,797 and 2,039 on top-j and top-k), so the route
+# stage repairs after global route and routes in detail until the router's
+# violations are gone or the rounds run out. That repair crashed on top-l in
+# the router's pin access during the third incremental global route (signal
+# 11), with the trunk nets then at double width, which the rules do not
+# allow; on top-m's tree, with the trunk at the layers' width, it ran
+# through in 1 hour 10 minutes and left setup +0.3 ps and hold -1.4 ps at FF
+# by the global route estimate (runs/top-signoff.rst).
+export ROUTE_REPAIR = 1
 export DETAILED_ROUTE_ROUNDS = 20
 export OVERFLOW_LIMIT = 2000
 # The ECO's detailed route on top-l stood at 83 violations after round 5
