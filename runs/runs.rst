@@ -420,6 +420,33 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 0
      - 8
      - trunk rule at the layers' width with double spacing; register files' straps at 1.8 um; 2 hours 15 minutes; the 8 violations at the map macros' pin edges, 4 of them at abutting banks (runs/top-signoff.rst)
+   * - top-m ECO
+     - shr_top
+     - ECO to its global route (trial of a slew round on global route parasitics, in a copy)
+     - +0.0469
+     - 0
+     - -0.0456 (FF), -0.0654 (SS)
+     -
+     -
+     - second round: 16 nets over the slew limit mended with 12 buffers and 1 resized cell, 38 pins over the limit before it and none after it by the global route estimate; two earlier forms stopped on RSZ-0074 (runs/top-eco.rst)
+   * - top-m GRT repair
+     - shr_top
+     - route stage's repair after global route, in a copy of top-m's tree database, up to detailed routing
+     - +0.0003
+     - 0
+     - -0.0014 (FF), +0.0012 (SS)
+     - 0
+     -
+     - ran through with the trunk at the layers' width (top-l crashed with it at double width); 140 slew buffers, 2,265 hold buffers, 1 hour 10 minutes at the lowest priority (runs/top-signoff.rst)
+   * - top-n
+     - shr_top
+     - route stage (without repair at global route), extracted
+     - -0.1379
+     - -11.28
+     - -0.0173 (FF), -0.0244 (SS)
+     - 0
+     - 0
+     - flow of commit ``fc92dbd``: map macro banks one row apart, register files' straps at 1.8 um, trunk at the layers' width; floorplan check 12 of 12 at placement; 0 router violations after round 17, 0 antenna violations; 2 hours 38 minutes (runs/top-signoff.rst)
 
 The records below give the cause and the fix of each.
 

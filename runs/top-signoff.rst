@@ -177,6 +177,44 @@ The route stage's repair after global route (``ROUTE_REPAIR = 1``) had crashed o
 
 So the repair runs through with the trunk at the layers' width, and the route stage now repairs (``ROUTE_REPAIR = 1``, commit after ``fc92dbd``). Top-n was routed before that change, without repair.
 
+Top-n: the flow from the floorplan
+----------------------------------
+
+Run top-n is the committed flow of commit ``fc92dbd`` from the floorplan (``make -f flow/top.mk cts``, then ``eco``), with synthesis taken over from top-m, whose inputs are the same: the map macro banks of a block one row apart, the register files' M5 straps at 1.8 um, the trunk at the layers' width with double spacing, the ECO's second slew round, and no repair at global route (``ROUTE_REPAIR`` was set to 1 only after its route had started).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top-n
+     - Top-m
+   * - floorplan and placement
+     - 16 minutes by the logs' times; floorplan check 12 of 12 on the placed database, sample band 72.0 um
+     - about 28 minutes by the logs' times
+   * - tree stage
+     - 8 minutes; setup -28.6 ps at SS, hold -7.4 ps at FF; hold repair reached its cap with 2,835 buffers
+     - 11 minutes; setup -84.7 ps, hold -2.3 ps at FF; hold repair at its cap with 2,834 buffers
+   * - global route
+     - no overflow, 6 minutes
+     - no overflow
+   * - router violations after each round
+     - 33,965, 7,369, 6,841, 1,719, 1,157, 766, 560, 532, 370, 302, 161, 139, 69, 14, 1, 1, then 0 after round 17
+     - 34,338, 7,935, 6,962, 1,382, then 8 from round 15 on
+   * - antenna violations
+     - 0
+     - 0
+   * - route stage, 14 threads
+     - 2 hours 38 minutes (the first two rounds beside the repair trial above)
+     - 2 hours 15 minutes
+   * - setup at SS, extracted (flow's report)
+     - -137.9 ps, TNS -11.3 ns
+     - -113.5 ps, TNS -10.2 ns
+   * - hold, extracted (flow's report)
+     - -24.4 ps at SS, -17.3 ps at FF
+     - -11.2 ps at SS, -39.5 ps at FF
+
+With the banks one row apart, neither the four M4 spacings at the first read data pins nor the four M2 spacings at buffer 1's west edge came back.
+
 Not run
 -------
 
