@@ -56,6 +56,7 @@ export SETUP_REPAIR_ITERATIONS = 2000
 # allow; on top-m's tree, with the trunk at the layers' width, it ran
 # through in 1 hour 10 minutes and left setup +0.3 ps and hold -1.4 ps at FF
 # by the global route estimate (runs/top-signoff.rst).
+export ROUTING_ADJUSTMENT = 0.15
 export ROUTE_REPAIR = 1
 export DETAILED_ROUTE_ROUNDS = 20
 export OVERFLOW_LIMIT = 2000
