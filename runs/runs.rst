@@ -447,6 +447,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 0
      - 0
      - flow of commit ``fc92dbd``: map macro banks one row apart, register files' straps at 1.8 um, trunk at the layers' width; floorplan check 12 of 12 at placement; 0 router violations after round 17, 0 antenna violations; 2 hours 38 minutes (runs/top-signoff.rst)
+   * - top-n tree trial
+     - shr_top
+     - tree stage on top-n's placed database, with gate copies split to 40 um
+     - -0.0211
+     - -0.099
+     - -0.0039 (FF), +0.0041 (SS)
+     -
+     -
+     - 81 gate copies (top-n 41); spread 240.9 ps before padding and 95.1 ps after (289.7 and 132.8); latest sink 672.7 ps (719.5); tile clk pins 420.1 to 420.9 ps (481.4 to 482.1) (runs/top-signoff.rst)
 
 The records below give the cause and the fix of each.
 

@@ -215,6 +215,20 @@ Run top-n is the committed flow of commit ``fc92dbd`` from the floorplan (``make
 
 With the banks one row apart, neither the four M4 spacings at the first read data pins nor the four M2 spacings at buffer 1's west edge came back.
 
+Top-n's clock: a late branch sets the tree's end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top-n's tree stage aimed the tile clk pins at 484.5 ps (top-m 426.4) and padded every branch to a latest sink of 719.5 ps (top-m 632.0), with a spread of 289.7 ps before padding (top-m 179.5). The ECO's clock trim, with the slow corner alone and the route's parasitics, then read the tiles' registers at 585.9 to 625.6 ps and every top register at 507.8 to 684.2 ps before and 507.8 to 635.9 ps after the trim (``reports/5_clock_trim.txt``): over the insertion limit of 595 ps and the skew limit of 100 ps, where top-m's trim had read 492.3 to 580.2 ps.
+
+The latest sinks with no delay buffer above them are the broadcast register's shadow threshold copies (``u_broadcast.g_copy[0].copy_shadow_threshold``, 636.2 ps at the tree stage, 585.7 ps routed). Their clock gate is one of the copies that the tree stage makes of a wide gate by k-means (``copy_gate.icg_region_10``), and that group held registers at two places 70 um east and 79 um south of each other. The builder hung both on one leaf buffer: its wire cost 57.1 ps at the tree stage and 80.1 ps routed, with 242.2 ps of slew at the registers' clock pins at SS (the clock slew misses of the shadow threshold copies in top-l's sign-off have the same place). Every other branch was padded to that leaf.
+
+The tree stage now splits each group again while its registers span more than ``CLOCK_GROUP_SPAN`` (40 um) in either direction. A trial of the tree stage on top-n's placed database (own folder, three threads at the lowest priority) gave 81 gate copies (41 before), a spread of 240.9 ps before padding and 95.1 ps after it (top-n 289.7 and 132.8), the latest sink at 672.7 ps (719.5), and the tile clk pins at 420.1 to 420.9 ps (481.4 to 482.1). The latest sink without a delay buffer is then a ray queue slot's register at 610.6 ps by the tree stage's estimate; the padded stall and tile reset copies overshoot it up to 679.3 ps, which the ECO's trim takes out. Its setup and hold after the tree stage: -21.1 ps at SS, -3.9 ps at FF (top-n -28.6 ps and -7.4 ps). No route has been run from it.
+
+Top-n's ECO
+~~~~~~~~~~~
+
+The clock trim took out 8 delay buffers. Repair with the route's parasitics then added 1,288 hold buffers (1,463 endpoints, hold left at -5.4 ps, RSZ-0064). After the ECO's global route the estimate reads setup -123.7 ps at SS (TNS -0.24 ns) and hold -68.7 ps at SS and -44.1 ps at FF (``reports/5_eco_grt.txt``); the second slew round took the pins over the slew limit from 108 to 46. The worst setup path is again a sample input (``smp_data[18]`` to ``u_sample_in.g_entry[0].value[18]``) through three hold buffers that add 517 ps, the first driving 13.3 fF at 239.5 ps of slew: hold repair on these ports, with the sample registers' clock late against the ports' reference, takes more than the setup margin once the buffers' wires are routed.
+
 Not run
 -------
 

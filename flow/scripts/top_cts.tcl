@@ -103,7 +103,41 @@ proc sink_groups {points count} {
     return [lmap group $groups centre $centres {list $centre $group}]
 }
 
+# A group of k-means can still hold registers far apart: on top-n one copy
+# of the broadcast register's gate took shadow threshold registers 70 um
+# east and 79 um south of the others, and the tree builder hung them on one
+# leaf buffer, whose wire cost 80 ps and left 242 ps of slew at SS
+# (runs/top-signoff.rst). A group that spans more than CLOCK_GROUP_SPAN um
+# in either direction is split in two again, until none does.
+proc span_of {points} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc bounded_groups {points count limit} {
+    set done {}
+    set work [sink_groups $points $count]
+    while {[llength $work]} {
+        set group [lindex $work 0]
+        set work [lrange $work 1 end]
+        set members [lindex $group 1]
+        set halves {}
+        if {[llength $members] > 1 && [span_of $members] > $limit} {
+            set halves [sink_groups $members 2]
+        }
+        if {[llength $halves] > 1} {
+            lappend work {*}$halves
+        } else {
+            lappend done $group
+        }
+    }
+    return $done
+}
+
 set span_limit [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
+set group_limit [expr {$::env(CLOCK_GROUP_SPAN) * $dbu}]
 set clone_count 0
 set split_gates 0
 foreach inst [$block getInsts] {
@@ -132,7 +166,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set count [expr {max(2, int(ceil([llength $points] / double($::env(CLOCK_GATE_SINKS)))))}]
-    set groups [sink_groups $points $count]
+    set groups [bounded_groups $points $count $group_limit]
     # the first group stays on the gate, which moves to its centre
     set index 0
     foreach group $groups {

@@ -9,6 +9,9 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 # (runs/top-clock.rst).
 export CLOCK_GATE_SPAN = 100
 export CLOCK_GATE_SINKS = 100
+# Each such group is split again while its registers span more than
+# CLOCK_GROUP_SPAN um in either direction (top_cts.tcl).
+export CLOCK_GROUP_SPAN = 40
 # The top's own clock trunk ends in one tap for each region of this many um
 # square, with a repeater of CLOCK_TRUNK_BUFFER every CLOCK_REPEATER_DISTANCE
 # um. Branches are then padded with CLOCK_DELAY_BUFFER to within
