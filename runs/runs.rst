@@ -456,6 +456,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      -
      - 81 gate copies (top-n 41); spread 240.9 ps before padding and 95.1 ps after (289.7 and 132.8); latest sink 672.7 ps (719.5); tile clk pins 420.1 to 420.9 ps (481.4 to 482.1) (runs/top-signoff.rst)
+   * - top-n ECO
+     - shr_top
+     - ECO to its global route; detailed route stopped in round 0 (DRT-1231)
+     - -0.1237
+     - -0.236
+     - -0.0441 (FF), -0.0687 (SS)
+     -
+     -
+     - clock trim read the top registers 507.8 to 635.9 ps and the tiles' 585.9 to 625.6 ps at SS after taking out 8 delay buffers; 1,288 hold buffers; 46 pins over the slew limit after the second round (108 before it); a pin without access point on a broadcast lane register's scan enable (runs/top-signoff.rst)
 
 The records below give the cause and the fix of each.
 

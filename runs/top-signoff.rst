@@ -229,6 +229,13 @@ Top-n's ECO
 
 The clock trim took out 8 delay buffers. Repair with the route's parasitics then added 1,288 hold buffers (1,463 endpoints, hold left at -5.4 ps, RSZ-0064). After the ECO's global route the estimate reads setup -123.7 ps at SS (TNS -0.24 ns) and hold -68.7 ps at SS and -44.1 ps at FF (``reports/5_eco_grt.txt``); the second slew round took the pins over the slew limit from 108 to 46. The worst setup path is again a sample input (``smp_data[18]`` to ``u_sample_in.g_entry[0].value[18]``) through three hold buffers that add 517 ps, the first driving 13.3 fF at 239.5 ps of slew: hold repair on these ports, with the sample registers' clock late against the ports' reference, takes more than the setup margin once the buffers' wires are routed.
 
+The ECO's detailed route stopped 18 minutes into its first round, at 60% with 6,350 violations::
+
+    [ERROR DRT-1231] Pin u_broadcast.g_lane\[6\].sample\[17\]$_DFF_P_/SE does not have access point
+    Error: top_eco.tcl, 151 DRT-1231
+
+The pin is the scan enable of a broadcast lane register; its cell now stands in ``flow/shr_top/eco_access_pins.txt``, so that a detailed route again from the ECO's global route (``make -f flow/top.mk eco-route-again``) takes up its nets' wires first. The stop was seen 50 minutes late, and the ECO's detailed route and a sign-off after it would not have fitted in the session. The final stage, the GDS and ``signoff run`` were therefore run on top-n's route stage database (``FINAL_SOURCE = 5_route.odb``, the final stage's recipe run by hand, since make would first have rebuilt the tree with the settings committed since): no ECO, so its timing is the route stage's (setup -137.9 ps at SS), and its layout is the one that the route stage left with 0 router violations.
+
 Not run
 -------
 

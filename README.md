@@ -34,16 +34,16 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Top's own size | plan 34,000, bar 51,000 synthesized | 45,285 synthesized | top-h |
 | Top setup at SS, after placement, ideal clocks | no negative slack | WNS +1.0 ps | top-j |
 | Top outline and floorplan | 2:1, at most 137,200 um2, channels at most 10 um, pin sides, R0/MX rows, map macros west of the tile span | 523.8 x 261.9 um (137,180 um2), channels 5.4 um, spine 105.84 um; floorplan check 12 of 12 on the final database | top-l |
-| Top global route | no overflow | 0 in the route stage (top-m; top-l 1 after ten rounds) | top-m |
-| Top detailed route | no violation | 8 router violations after twenty rounds, all at the map macros' pin edges, FAILS; 4 at abutting banks, now one row apart (top-l: 76, 71 on the double-width trunk) | top-m, route stage without repair |
+| Top global route | no overflow | 0 in the route stage (top-n and top-m; top-l 1 after ten rounds) | top-n |
+| Top detailed route | no violation | 0 router violations after 17 of 20 rounds, 0 antenna violations (top-m: 8 at the map macros' pin edges, 4 of them at abutting banks, now one row apart; top-l: 76, 71 on the double-width trunk) | top-n, route stage without repair |
 | Clock insertion and skew, tree stage estimate | at most 595 ps and 100 ps | every register 566.6 to 668.8 ps at SS in the stage's two-corner session (498.1 to 609.5 ps read with the slow corner alone), tile clk pins 404.9 to 405.7 ps, FAILS | top-l |
 | Tile clock tree | 165 to 200 ps at SS, spread at most 35 ps | the view's clock tree paths 153.1 to 183.5 ps (spread 30.4 ps, early end 11.9 ps under the plan); sign-off's latency 189.1 ps, skew 18.8 ps; the flow's early-against-late figure 164.1 to 214.8 ps | tile-i |
-| Clock insertion and skew, routed top-l after the ECO's trim, estimate | at most 595 ps and 100 ps | top registers 505.5 to 589.7 ps, memories 510.6 to 566.2, tiles' registers 513.3 to 550.9 at SS, from each removed buffer's routed delay (before the trim 515.8 to 634.3) | top-l ECO |
+| Clock insertion and skew, routed top after the ECO's trim, estimate | at most 595 ps and 100 ps | top-n: top registers 507.8 to 635.9 ps, tiles' registers 585.9 to 625.6 ps at SS, FAILS: the tree stage padded every branch to one gate copy's leaf that reached registers 79 um apart, which the tree stage now splits (a trial of the tree stage moved the tile clk pins from 482 to 420 ps); top-m 492.3 to 580.2 ps; top-l 505.5 to 589.7 ps | top-n ECO |
 | Clock insertion and skew from the top's clk port, routed and flat | at most 595 ps and 100 ps | every register 406.9 to 564.4 ps at SS, skew 101.2 ps, FAILS by 1.2 ps; 281.8 to 398.5 ps at FF, skew 77.5 ps; read with nine trunk and tile H nets open (top-k: 550.8 to 984.9 ps, skew 359.4 ps) | top-l sign-off |
 | Top setup and hold, routed and extracted | no negative slack | SS setup -88.4 ps (55 endpoints, TNS -0.89 ns, sample input ports behind two hold buffers), hold -28.5 ps (SS) and -26.8 ps (FF, 246 shift paths); FAILS (top-k: -897.9 ps and -142.7 ps) | top-l sign-off |
-| Top setup and hold after the ECO's repair, global route estimate | no negative slack | SS setup -22.7 ps (one endpoint), hold -73.4 ps (SS) and -48.1 ps (FF); -130.0 ps and -35.4 ps before repair with the route stage's parasitics | top-l ECO |
+| Top setup and hold after the ECO's repair, global route estimate | no negative slack | top-n: SS setup -123.7 ps (a sample input through three hold buffers), hold -68.7 ps (SS) and -44.1 ps (FF); top-m +46.9 ps, -65.4 ps and -45.6 ps; top-l -22.7 ps, -73.4 ps and -48.1 ps | top-n ECO |
 | Top routing | no violation | 80 router violations after the ECO's route; sign-off finds 9 trunk and tile H nets open and 200 markers, 192 of them on those nets; FAILS (top-k: 26,750 router violations) | top-l sign-off |
-| Top GDS | written | written, all 856,396 signal vias of the database in it | top-l |
+| Top GDS | written | written, all 835,011 signal vias of the database in it | top-n (route stage database) |
 | Top IR drop, DRC, LVS | 1.0% per rail (the top's share), no marker, no short | IR 1.11% VDD and 1.05% VSS at 234.7 mW (TT, estimate), worst at the east end's register files; DRC 74 markers in 7 rules on 287 of 1,431 windows, 72 at the double-width trunk; LVS 2 shorts and 9 opens; FAILS (top-k: 1.53%, 4,285 markers, 1,039 shorts) | top-l sign-off |
 | Flat timing across the hierarchy | no negative slack | setup at SS: stall +412.1 ps, tile reset +444.0 ps, broadcast -72.1 ps (5 endpoints behind the open trunk), all -94.4 ps; hold at FF: stall +114.7 ps, tile reset +33.3 ps, broadcast +12.8 ps, from the tiles -26.5 ps; FAILS (top-k: broadcast -691.2 ps) | top-l sign-off |
 
