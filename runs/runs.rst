@@ -465,6 +465,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      -
      - clock trim read the top registers 507.8 to 635.9 ps and the tiles' 585.9 to 625.6 ps at SS after taking out 8 delay buffers; 1,288 hold buffers; 46 pins over the slew limit after the second round (108 before it); a pin without access point on a broadcast lane register's scan enable (runs/top-signoff.rst)
+   * - top-n
+     - shr_top
+     - final stage, GDS and sign-off of the route stage database, without ECO (``signoff run``, 59 minutes)
+     - -0.1379
+     - -11.34
+     - -0.0134 (FF), -0.0140 (SS)
+     - 0
+     - 0
+     - SIGNOFF FAIL, 21 checks pass; routing, DRC, LVS and parasitics clean; IR VSS 1.057% (VDD 0.666%); 7 clock pins over 60 ps of slew at TT; 333 slew misses at SS; flat clock at SS 507.8 to 684.2 ps, skew 176.4 ps, untrimmed (runs/top-signoff.rst)
 
 The records below give the cause and the fix of each.
 

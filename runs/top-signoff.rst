@@ -236,6 +236,51 @@ The ECO's detailed route stopped 18 minutes into its first round, at 60% with 6,
 
 The pin is the scan enable of a broadcast lane register; its cell now stands in ``flow/shr_top/eco_access_pins.txt``, so that a detailed route again from the ECO's global route (``make -f flow/top.mk eco-route-again``) takes up its nets' wires first. The stop was seen 50 minutes late, and the ECO's detailed route and a sign-off after it would not have fitted in the session. The final stage, the GDS and ``signoff run`` were therefore run on top-n's route stage database (``FINAL_SOURCE = 5_route.odb``, the final stage's recipe run by hand, since make would first have rebuilt the tree with the settings committed since): no ECO, so its timing is the route stage's (setup -137.9 ps at SS), and its layout is the one that the route stage left with 0 router violations.
 
+Top-n's sign-off (route stage database)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 12 signoff/shr_top.toml`` on top-n's final stage from its route stage database took 59 minutes: SIGNOFF FAIL, 21 checks pass. Routing, DRC, LVS and parasitics failed only because their pending rows, written for top-l, no longer matched a miss ("nothing fails under the pending row"); those rows were removed. Before (top-l, after its ECO) and after (top-n, route stage, no ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top-l
+     - Top-n
+   * - routing
+     - 9 trunk and tile H nets open, 200 markers
+     - clean
+   * - DRC
+     - 74 markers in 7 rules beyond a stock block's (287 of 1,431 windows)
+     - nothing beyond a stock block's
+   * - LVS
+     - 2 shorts, 9 opens
+     - clean (metal and vias traced to the cells' pins; no device extraction for ASAP7)
+   * - parasitics
+     - 9 nets partial
+     - complete
+   * - IR, static, 234.7 and 234.9 mW at TT
+     - VDD 1.11%, VSS 1.05%
+     - VDD 0.666% (worst at the same reorder record file), VSS 1.057% at a memory clock buffer (``memory_clock_9``, 501.9, 74.5 um)
+   * - clocks
+     - port register 53.6 ps off the mean (limit 47.2); 12 pins over 60 ps of slew at TT
+     - port registers pass; 7 pins over 60 ps at TT (238.9 ps), the shadow threshold copies on the one long leaf above
+   * - slack
+     - setup -88.4 ps at SS; hold -28.5 ps (SS), -26.8 ps (FF)
+     - setup -137.9 ps at SS (385 endpoints, map buffer bank select to the broadcast window), output setup -2.2 ps (``ray_req_valid``); hold -14.0 ps (SS, 4 sample inputs), -13.4 ps (FF, 141 endpoints)
+   * - electrical
+     - 72 slew misses at SS
+     - 333 at SS (453.2 ps worst), 6 at TT, 3 at FF; no repair after global route ran on this database
+   * - gatesim, power
+     - 20 of 20 (second run), 234.7 mW
+     - 20 of 20, 234.9 mW
+
+``make flat-timing`` on these sign-off outputs (4 minutes 37 seconds, four runs side by side): setup at SS -137.9 ps in all, broadcast into tiles 5 and 7 -36.2 ps, stall +435.2 ps, tile reset +375.0 ps, from the tiles +15.3 ps; hold at FF -10.6 ps in all and from the tiles (tile 2's results into the collector), stall +89.6 ps, tile reset +11.4 ps, broadcast +16.0 ps. The clock tree at SS reads every register 507.8 to 684.2 ps after the clk port with 176.4 ps of skew (untrimmed: this database has not been through the ECO), at FF 366.8 to 447.8 ps with 81.0 ps, which passes.
+
+Read on top-n's trimmed database at FF with the route's parasitics, the sample input ports' reference register (``u_broadcast.g_lane[3].sample[51]``, chosen by ``at_mean_arrival``) is clocked at 350.8 ps and the sample register of ``smp_data[18]`` at 424.2 ps, 73.4 ps later: the sample input paths need about that much hold delay, which the repair supplies with delay cells whose routed wires then cost setup at SS.
+
+The scan shift, the floorplan check on the final database and ``make handoff`` were not run on top-n.
+
 Not run
 -------
 

@@ -2,9 +2,9 @@
 
 Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight screen samples per clock against a double-buffered shadow map with a percentage-closer filter, sends an occlusion ray for every sample whose class is enabled for rays, merges the returned visibilities in a 128-group reorder buffer and retires the groups in order. It is written in SystemVerilog and hardened on ASAP7 at 1.06 GHz in two levels: the filter tile `shr_tile`, placed eight times, and the top `shr_top` with the feeders, the reorder buffer and 13 SRAM macros.
 
-![Routed top (top-l), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_l.png)
+![Routed top (top-n, route stage), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_n.png)
 
-**Status: not signed off, not released.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-i, 28 checks). The top is not. Run top-l, with the map macros at the west end, went through its ECO stage, the final stage and `signoff run` (runs/top-signoff.rst): 18 checks pass, and setup misses by 88.4 ps at SS and hold by 26.8 ps at FF. Nine clock trunk and tile H nets are open, and nearly all routing, DRC, LVS and parasitics markers lie on them, because their rule doubled the wire width, which the deck does not allow. The tree stage now keeps the layers' own width, and the ECO repairs the slews of its hold buffers. Run top-m, built with these changes, routed with no overflow and 8 router violations, all at the map macros' pin edges (runs/top-signoff.rst); its ECO, final stage and sign-off had not finished at this commit, and its floorplan predates the last fix (the map macro banks one row apart). Figures are from the runs named in the table, with the flow of commit `56d9c11` for top-l and of commit `99c48c5` for top-m. Release 1.0 has not been made (see Release 1.0). CI (`make test`) passed after the landing of `56d9c11` (19 minutes).
+**Status: not signed off, not released.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-i, 28 checks). The top is not. Run top-n, the committed flow from the floorplan with the trunk at the layers' width, the map macro banks one row apart and the register files' straps at 1.8 um, routed with no overflow and 0 router violations (runs/top-signoff.rst). Its ECO's detailed route stopped on a pin without access point, so `signoff run` ran on the route stage's database, without the ECO (59 minutes): 21 checks pass, and routing, DRC, LVS and parasitics are clean, where top-l failed all four. Timing is the route stage's, without repair: setup -137.9 ps at SS, hold -13.4 ps at FF; static drop on VSS is 1.057% against 1.0%; 7 clock pins exceed 60 ps of slew at TT; and the flat clock tree reaches 684.2 ps with 176.4 ps of skew, untrimmed, because the tree stage padded every branch to one long leaf. The tree stage now splits that leaf's registers, and the route stage repairs after global route again (`ROUTE_REPAIR = 1`); neither has been routed. Figures are from the runs named in the table: top-n with the flow of commit `fc92dbd`, top-m of `99c48c5`, top-l of `56d9c11`; this README is of the commit that carries it. Release 1.0 has not been made (see Release 1.0). CI (`make test`) passed after the previous landing (`c43e5e9`, 880 s).
 
 ## RTL freeze
 
@@ -27,7 +27,7 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Tile routing | no violation | 0 router violations, 0 DRC violations, LVS clean | tile-i sign-off |
 | Tile static IR drop | 1% (the tile's share) | 0.39%, 11.42 mW at TT on the workload | tile-i sign-off |
 | Tile `signoff run`, func and shift, SS and FF, with SPEF | SIGNOFF PASS | PASS, 28 checks, 18 minutes (tile-h passed before with the first tree) | tile-i |
-| Top `signoff run` | SIGNOFF PASS | FAIL, 18 checks pass; gatesim and power pass in a second run after the testbench's fix; routing, DRC, LVS, parasitics, IR, slack, clocks, electrical and record miss (runs/top-signoff.rst) | top-l sign-off |
+| Top `signoff run` | SIGNOFF PASS | FAIL, 21 checks pass; routing, DRC, LVS and parasitics clean on top-n (they fail only on their pending rows of top-l, since removed); IR, slack, clocks, electrical and record open; gatesim 20 of 20 (top-l: 18 pass, routing, DRC, LVS and parasitics failing) | top-n sign-off, route stage database without ECO, 59 minutes |
 | Scan shift, every chain | pass | tile routed 16 of 16; top routed 176 of 176, through the routed tiles | tile-i, top-l |
 | SLVT share | at most 32% | tile 10.9%, top's own cells 10.4% | tile-i, top-l |
 | Scan chains | at most 300 flops | tile 16 of 166 to 167, top 48 of 82 to 275 | tile-h, top-h |
@@ -39,13 +39,13 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 | Clock insertion and skew, tree stage estimate | at most 595 ps and 100 ps | every register 566.6 to 668.8 ps at SS in the stage's two-corner session (498.1 to 609.5 ps read with the slow corner alone), tile clk pins 404.9 to 405.7 ps, FAILS | top-l |
 | Tile clock tree | 165 to 200 ps at SS, spread at most 35 ps | the view's clock tree paths 153.1 to 183.5 ps (spread 30.4 ps, early end 11.9 ps under the plan); sign-off's latency 189.1 ps, skew 18.8 ps; the flow's early-against-late figure 164.1 to 214.8 ps | tile-i |
 | Clock insertion and skew, routed top after the ECO's trim, estimate | at most 595 ps and 100 ps | top-n: top registers 507.8 to 635.9 ps, tiles' registers 585.9 to 625.6 ps at SS, FAILS: the tree stage padded every branch to one gate copy's leaf that reached registers 79 um apart, which the tree stage now splits (a trial of the tree stage moved the tile clk pins from 482 to 420 ps); top-m 492.3 to 580.2 ps; top-l 505.5 to 589.7 ps | top-n ECO |
-| Clock insertion and skew from the top's clk port, routed and flat | at most 595 ps and 100 ps | every register 406.9 to 564.4 ps at SS, skew 101.2 ps, FAILS by 1.2 ps; 281.8 to 398.5 ps at FF, skew 77.5 ps; read with nine trunk and tile H nets open (top-k: 550.8 to 984.9 ps, skew 359.4 ps) | top-l sign-off |
-| Top setup and hold, routed and extracted | no negative slack | SS setup -88.4 ps (55 endpoints, TNS -0.89 ns, sample input ports behind two hold buffers), hold -28.5 ps (SS) and -26.8 ps (FF, 246 shift paths); FAILS (top-k: -897.9 ps and -142.7 ps) | top-l sign-off |
+| Clock insertion and skew from the top's clk port, routed and flat | at most 595 ps and 100 ps | top-n without the ECO's trim: every register 507.8 to 684.2 ps at SS, skew 176.4 ps, FAILS; 366.8 to 447.8 ps at FF, skew 81.0 ps (top-l: 406.9 to 564.4 ps, skew 101.2 ps, with nine trunk nets open) | top-n sign-off, `make flat-timing` |
+| Top setup and hold, routed and extracted | no negative slack | top-n's route stage, without ECO: SS setup -137.9 ps (385 endpoints, TNS -11.34 ns), hold -14.0 ps (SS) and -13.4 ps (FF); FAILS (top-l after its ECO: -88.4 ps, -28.5 ps and -26.8 ps) | top-n sign-off |
 | Top setup and hold after the ECO's repair, global route estimate | no negative slack | top-n: SS setup -123.7 ps (a sample input through three hold buffers), hold -68.7 ps (SS) and -44.1 ps (FF); top-m +46.9 ps, -65.4 ps and -45.6 ps; top-l -22.7 ps, -73.4 ps and -48.1 ps | top-n ECO |
-| Top routing | no violation | 80 router violations after the ECO's route; sign-off finds 9 trunk and tile H nets open and 200 markers, 192 of them on those nets; FAILS (top-k: 26,750 router violations) | top-l sign-off |
+| Top routing | no violation | 0 router violations and sign-off's routing check clean (top-l: 9 trunk and tile H nets open, 200 markers) | top-n sign-off |
 | Top GDS | written | written, all 835,011 signal vias of the database in it | top-n (route stage database) |
-| Top IR drop, DRC, LVS | 1.0% per rail (the top's share), no marker, no short | IR 1.11% VDD and 1.05% VSS at 234.7 mW (TT, estimate), worst at the east end's register files; DRC 74 markers in 7 rules on 287 of 1,431 windows, 72 at the double-width trunk; LVS 2 shorts and 9 opens; FAILS (top-k: 1.53%, 4,285 markers, 1,039 shorts) | top-l sign-off |
-| Flat timing across the hierarchy | no negative slack | setup at SS: stall +412.1 ps, tile reset +444.0 ps, broadcast -72.1 ps (5 endpoints behind the open trunk), all -94.4 ps; hold at FF: stall +114.7 ps, tile reset +33.3 ps, broadcast +12.8 ps, from the tiles -26.5 ps; FAILS (top-k: broadcast -691.2 ps) | top-l sign-off |
+| Top IR drop, DRC, LVS | 1.0% per rail (the top's share), no marker, no short | IR 0.666% on VDD and 1.057% on VSS at 234.9 mW (TT, estimate), VSS worst at a memory clock buffer at the east end, FAILS by 0.057 points; DRC no rule beyond a stock block's; LVS clean (top-l: 1.11% and 1.05%, 74 DRC markers, 2 shorts and 9 opens) | top-n sign-off |
+| Flat timing across the hierarchy | no negative slack | top-n's route stage, without ECO: setup at SS -137.9 ps in all, broadcast -36.2 ps, stall +435.2 ps, tile reset +375.0 ps, from the tiles +15.3 ps; hold at FF -10.6 ps in all and from the tiles, stall +89.6 ps, tile reset +11.4 ps, broadcast +16.0 ps; FAILS | top-n sign-off, `make flat-timing` |
 
 ## Layout of the repository
 
@@ -78,7 +78,7 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 | `make -f flow/top.mk detail-route-again` | the top's detailed route again from the database saved after global route |
 | `make -f flow/top.mk eco` | the ECO stage on the routed top: clock trim with the slow corner alone, repair, incremental route, written as `5_eco.odb`, from which the final stage and the GDS start |
 | `make -f flow/top.mk eco-route-again` | the ECO's detailed route again from its global route, after a stop |
-| `make signoff` | both levels to GDS, `signoff run` of each, the floorplan checks on the final databases, the scan shift and flat timing, with independent steps side by side at fixed thread counts (at most 14 threads); not yet measured in one run; by the stage times of top-l more than five hours on 15 cores |
+| `make signoff` | both levels to GDS, `signoff run` of each, the floorplan checks on the final databases, the scan shift and flat timing, with independent steps side by side at fixed thread counts (at most 14 threads); not yet measured in one run; by top-n's stage times well over five hours on 15 cores |
 | `make handoff`, `make handoff-selftest` | the views of both levels for chip integration in `build/handoff/` (GDS, databases, netlists, SPEF by corner, SDC by mode, LEF and Liberty at three corners), each read back by the tool that consumes it, about seven minutes on top-l; and the read-backs on nine bad inputs |
 | `make scan-shift`, `make scan-shift-selftest` | scan shift through every chain of the routed levels, and its failing inputs |
 | `make flat-timing` | flat timing and clock insertion and skew across the hierarchy, from the sign-off runs' netlists and parasitics |
@@ -87,11 +87,11 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 ## Open items
 
-- The top is not signed off. Its misses stand in `signoff/pending` with top-l's figures (runs/top-signoff.rst). Nine clock trunk and tile H nets were left open by the router, and they carry nearly all routing, DRC, LVS and parasitics markers: their rule doubled the wire width, which the technology's width tables and the DRC deck do not allow on M2 to M7. The tree stage now keeps the layers' own width with double spacing from M4 up. Top-m, routed with this rule, has no violation on those nets; 8 remain at the map macros' pin edges, 4 of them where the banks of a block abutted, which now stand one row apart.
-- Setup at SS misses by 88.4 ps on the sample input ports, behind hold buffers of the ECO whose nets were never repaired for slew (391 ps against 320). The ECO now repairs those nets after hold repair, with the hold buffers held, but on placement estimates: top-m's ECO still showed one hold buffer at 500 ps of slew once globally routed (38 slew misses in all, top-l 83), so a slew repair on the global route's parasitics is still to be added. Hold at FF misses by 26.8 ps on 246 shift paths, where the ECO's hold repair reached its cap of 2%; the cap is now 4%.
-- Static IR drop reads 1.11% on VDD and 1.05% on VSS against the top's 1.0%, worst at the register files at the east end (top-l). Their supply pins now meet M5 straps every 1.8 um instead of 5.4 um (2.5 times the vias in the floorplan database); no IR analysis has run on a top with them.
+- The top is not signed off. Its misses stand in `signoff/pending` with top-n's figures (runs/top-signoff.rst), from its route stage database without the ECO: slack, electrical (333 slew misses at SS), clocks, IR on VSS, record, flat timing and the clock tree. Routing, DRC, LVS and parasitics passed there. The next run rebuilds the top from the tree stage, with the tree's new group split and repair after global route, through the ECO; by top-n's stage times that takes about five hours before sign-off.
+- The sample input ports lose setup to hold buffers: top-n's ECO put three on `smp_data[18]` (517 ps at SS, the first driving 13.3 fF at 239.5 ps of slew), and its global route estimate read -123.7 ps at SS (top-l's sign-off -88.4 ps behind two). The ports' input delays are referred to a register that the tree clocks 73 ps before the sample registers at FF (runs/top-signoff.rst), which sets how much hold delay these paths need; why the repair's buffers cost that much more once routed has not been read. The ECO's second round now repairs slews against the global route (top-m: 38 misses to 0; top-n: 108 to 46).
+- Static IR drop on VSS reads 1.057% against the top's 1.0%, at a memory clock buffer beside the register files at the east end (top-n). The register files' M5 straps at 1.8 um took VDD from 1.11% to 0.666%.
 - The workload's figure of 1,000 groups per 1,000 cycles holds for the ray latencies that the seeds draw. With the latencies that the stitched netlist's run drew before the testbench's fix, all legal (60 to 110 cycles), the design retired 768 groups in 770 cycles. No test holds the design to every legal latency sequence.
-- Top-l's route stage ran without repair after global route: the run with repair (`ROUTE_REPAIR = 1`) crashed in the router's pin access (signal 11) during the third incremental global route, on a database whose trunk nets had the double width that the rules do not allow. It stays off until a route with the new trunk rule (at the layers' width) shows that the repair runs through; the ECO stage repairs instead. The ECO stage's detailed route rerouted the whole die in its first rounds (about 30 minutes a round with 14 threads). `make signoff` from a clean checkout has not been measured in one run; by the stage times (route 2 hours 15 minutes on top-m against 3 hours 51 minutes on top-l, ECO about two hours, top sign-off 1 hour 22 minutes, besides synthesis, placement and the tile) it takes more than the five hours asked for.
+- Repair after global route (`ROUTE_REPAIR = 1`) is on again: on top-m's tree with the trunk at the layers' width it ran through in 1 hour 10 minutes (46 minutes of hold repair), where top-l had crashed with the double-width trunk; top-n was routed before the change. The ECO's detailed route stopped on top-n in its first round on a pin without access point (DRT-1231), now listed in `flow/shr_top/eco_access_pins.txt`. `make signoff` from a clean checkout has not been measured in one run. By stage times (top-n: floorplan and placement 16 minutes, tree 8, route 2 hours 38 minutes, ECO to global route 35 minutes; ECO detailed route about 1.5 hours on top-l; sign-off 59 minutes; repair after global route about an hour more; the tile beside) it takes well over the five hours asked for. Cutting it needs one detailed route fewer, for example the ECO's repairs made at global route ahead of a single detailed route, which has not been tried.
 - Scan ports in func keep a tenth of the period outside (the shift mode keeps half of its 5 ns period): half the period left the tiles' `scan_out` paths 133 to 228 ps short across the spine, for data that nothing reads with `scan_en` low. The change follows the requirements' scan shift rate and is recorded in the func constraints.
 - The tile's DEF marks its pin-edge blockage both soft and partial, which `read_def` refuses (DEFPARS-6543); the hand-off copy keeps only the partial density.
 - One mutant survives at each level, in control logic, where no test can show it (Verification chapter).
