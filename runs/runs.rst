@@ -474,6 +474,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 0
      - 0
      - SIGNOFF FAIL, 21 checks pass; routing, DRC, LVS and parasitics clean; IR VSS 1.057% (VDD 0.666%); 7 clock pins over 60 ps of slew at TT; 333 slew misses at SS; flat clock at SS 507.8 to 684.2 ps, skew 176.4 ps, untrimmed (runs/top-signoff.rst)
+   * - top-o
+     - shr_top
+     - tree stage and route stage's repair after global route, saved before detailed routing (``5_1_grt.odb``); its detailed route was ended by the session's stop
+     - +0.0005
+     - 0
+     - -0.0035 (FF), +0.0028 (SS)
+     - 0
+     -
+     - committed flow of commit ``031de96`` from the tree stage, on top-n's placement: tree as the trial (81 gate copies, tile clk pins 420.1 to 420.9 ps, setup -21.1 ps after the tree); global route 8 minutes, no overflow; repair 55 minutes with 878 hold buffers; 39 pins over the slew limit, 0 antenna violations, by the global route estimate
 
 The records below give the cause and the fix of each.
 

@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Routed top (top-n, route stage), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_n.png)
 
-**Status: not signed off, not released.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-i, 28 checks). The top is not. Run top-n, the committed flow from the floorplan with the trunk at the layers' width, the map macro banks one row apart and the register files' straps at 1.8 um, routed with no overflow and 0 router violations (runs/top-signoff.rst). Its ECO's detailed route stopped on a pin without access point, so `signoff run` ran on the route stage's database, without the ECO (59 minutes): 21 checks pass, and routing, DRC, LVS and parasitics are clean, where top-l failed all four. Timing is the route stage's, without repair: setup -137.9 ps at SS, hold -13.4 ps at FF; static drop on VSS is 1.057% against 1.0%; 7 clock pins exceed 60 ps of slew at TT; and the flat clock tree reaches 684.2 ps with 176.4 ps of skew, untrimmed, because the tree stage padded every branch to one long leaf. The tree stage now splits that leaf's registers, and the route stage repairs after global route again (`ROUTE_REPAIR = 1`); neither has been routed. Figures are from the runs named in the table: top-n with the flow of commit `fc92dbd`, top-m of `99c48c5`, top-l of `56d9c11`; this README is of the commit that carries it. Release 1.0 has not been made (see Release 1.0). CI (`make test`) passed after the previous landing (`c43e5e9`, 880 s).
+**Status: not signed off, not released.** The tile is signed off: `signoff run` of the routed tile gives SIGNOFF PASS (tile-i, 28 checks). The top is not. Run top-n, the committed flow from the floorplan with the trunk at the layers' width, the map macro banks one row apart and the register files' straps at 1.8 um, routed with no overflow and 0 router violations (runs/top-signoff.rst). Its ECO's detailed route stopped on a pin without access point, so `signoff run` ran on the route stage's database, without the ECO (59 minutes): 21 checks pass, and routing, DRC, LVS and parasitics are clean, where top-l failed all four. Timing is the route stage's, without repair: setup -137.9 ps at SS, hold -13.4 ps at FF; static drop on VSS is 1.057% against 1.0%; 7 clock pins exceed 60 ps of slew at TT; and the flat clock tree reaches 684.2 ps with 176.4 ps of skew, untrimmed, because the tree stage padded every branch to one long leaf. The tree stage now splits that leaf's registers, and the route stage repairs after global route again (`ROUTE_REPAIR = 1`). Run top-o, the committed flow from the tree stage, reached the route stage's database before detailed routing with setup +0.5 ps at SS and hold -3.5 ps at FF by the global route estimate (runs/runs.rst); its detailed route was ended by the session's stop, and `make -f flow/top.mk detail-route-again` starts it again from there. Figures are from the runs named in the table: top-n with the flow of commit `fc92dbd`, top-m of `99c48c5`, top-l of `56d9c11`; this README is of the commit that carries it. Release 1.0 has not been made (see Release 1.0). CI (`make test`) passed after the previous landing (`c43e5e9`, 880 s).
 
 ## RTL freeze
 
