@@ -68,6 +68,81 @@ proc legalize_and_tear {block before nets} {
 # first round: repair against the route's parasitics
 set routed [masters $block]
 global_route -start_incremental
+
+# clock cells onto the core straps
+# The tree stage puts each memory's clock buffer and its delay buffers beside
+# the memory's clock pin, at the end of a row stub between the last core
+# strap and the macro. Their current then runs 3 to 4 um along the M1 and M2
+# rails to the nearest via stack. On top-n two BUFx12 on one VSS rail at the
+# east end had the top's worst static drop, 7.4 mV against 4.3 mV anywhere
+# else (runs/top-signoff.rst). Each clock cell within 6 um of a macro and
+# more than 1.5 um from a core VSS strap is centred on the nearest strap pair
+# clear of the macros, and is legalized and rerouted with the repair's cells.
+set core [$block getCoreArea]
+set straps {}
+foreach wire [[$block findNet VSS] getSWires] {
+    foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"
+            && [$box yMax] - [$box yMin] > 0.9 * ([$core yMax] - [$core yMin])} {
+            lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+set straps [lsort -integer -unique $straps]
+set pair_offset [expr {round(0.096 * [$block getDbUnitsPerMicron])}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set near_macro [expr {6 * [$block getDbUnitsPerMicron]}]
+set off_strap [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set macro_distance 1e12
+        foreach macro $macros {
+            if {[$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
+                set distance [expr {max([$macro xMin] - [$box xMax], [$box xMin] - [$macro xMax])}]
+                set macro_distance [expr {min($macro_distance, $distance)}]
+            }
+        }
+        set order [lsort -integer -index 0 [lmap strap $straps {list [expr {abs($strap + $pair_offset - $centre)}] $strap}]]
+        if {$macro_distance > $near_macro || [lindex $order 0 0] <= $off_strap} {
+            continue
+        }
+        foreach candidate $order {
+            set x [expr {[lindex $candidate 1] + $pair_offset - $width / 2}]
+            set clear 1
+            foreach macro $macros {
+                if {$x + $width > [$macro xMin] - $margin && $x < [$macro xMax] + $margin
+                    && [$box yMax] > [$macro yMin] - $margin && [$box yMin] < [$macro yMax] + $margin} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                break
+            }
+        }
+        $inst setLocation $x [$box yMin]
+        dict set routed [$inst getName] moved
+        incr moved
+    }
+}
+puts $summary "eco supply: $moved clock cells beside macros centred on core straps"
+
 source $::env(FLOW_DIR)/scripts/gate_scan_enable.tcl
 
 source $::env(FLOW_DIR)/scripts/top_repair.tcl
