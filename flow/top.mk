@@ -194,18 +194,27 @@ detail-route-again: $(TILE_VIEWS)
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/eco
 	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/top_clock_trim.tcl > $(BUILD_DIR)/logs/5_clock_trim.log 2>&1
-	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
-	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
-	  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_eco.tcl > $(BUILD_DIR)/logs/5_eco.log 2>&1
+	rm -f $(BUILD_DIR)/eco_access_pins_found.txt
+	status=0; \
+	ROUTE_LOG=$(BUILD_DIR)/logs/5_eco.log $(ECO_LIBS) \
+	  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_eco.tcl > $(BUILD_DIR)/logs/5_eco.log 2>&1 || status=$$?; \
+	for try in 1 2 3; do \
+	  test $$status -eq 3 || break; \
+	  status=0; \
+	  $(call eco_route_again,$$try) || status=$$?; \
+	done; \
+	exit $$status
 
 # the ECO's detailed route again from its database saved after global route,
-# for a pass whose detailed route stopped (a pin without access point goes
-# into flow/shr_top/eco_access_pins.txt first)
+# for a pass whose detailed route stopped; the stage above runs it after each
+# stop on a pin without access point (exit code 3), up to three times
+ECO_LIBS = SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
+           FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)"
+eco_route_again = ROUTE_LOG=$(BUILD_DIR)/logs/5_eco_droute_$(1).log $(ECO_LIBS) \
+  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_eco_droute.tcl > $(BUILD_DIR)/logs/5_eco_droute_$(1).log 2>&1
 .PHONY: eco-route-again
 eco-route-again: $(TILE_VIEWS)
-	SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
-	FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)" \
-	  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_eco_droute.tcl > $(BUILD_DIR)/logs/5_eco_droute.log 2>&1
+	$(call eco_route_again,again)
 
 # fill, netlist and parasitics
 # The filler placer matches each gap to its neighbours' implant, so every
