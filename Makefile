@@ -85,8 +85,10 @@ early: tile-place top-synth
 # The steps run side by side, each one stage at a time, and their thread
 # counts are fixed so that the steps that meet stay within 15 cores: the
 # tile's route (6) beside the top's placement (4), the tile's sign-off (6)
-# beside the top's tree (8), the top's route (14) alone, the top's sign-off
-# (12) beside the scan shift (2), then the four flat timing runs (2 each).
+# beside the top's tree (8) and then beside the top's global route and
+# repair, which run on one thread for most of an hour before the detailed
+# route takes 14, the top's sign-off (12) beside the scan shift (2), then
+# the four flat timing runs (2 each).
 .PHONY: tile-routed tile-signoff top-placed top-tree top-routed top-signoff top-checks
 signoff:
 	$(MAKE) -j 2 top-signoff top-checks
@@ -105,12 +107,13 @@ top-placed: tile-place
 top-tree: top-placed tile-routed
 	$(TOP_FLOW) -j 1 cts
 
-# The top's route takes 14 threads, so it waits for the tile's sign-off,
-# which the top's sign-off also reads for the tiles' power.
-top-routed: top-tree tile-signoff
+# The top's route starts beside the tile's sign-off (18 minutes on tile-i),
+# which ends long before the top's detailed route begins. The top's sign-off
+# reads the tile's sign-off for the tiles' power.
+top-routed: top-tree
 	$(TOP_FLOW) -j 1 final
 
-top-signoff: top-routed
+top-signoff: top-routed tile-signoff
 	signoff run -j 12 signoff/shr_top.toml --out build/signoff/shr_top
 
 # The scan shift reads the final databases, not the sign-off folders, so it
