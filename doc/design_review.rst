@@ -139,12 +139,12 @@ The first routed top (top-k) overflowed in the spine, so the floorplan, the cloc
      - A clock trunk fed from the west end cannot match the tile ``clk`` pins. 247 um of shared trunk between the first and last tile column cost about 37 ps (80 ps with a repeater), and with the tile's own 194 to 262 ps the registers spread 105 ps. The sample and retire port registers came about 60 ps apart against the 47 ps that sign-off allows.
      - high
      - The tiles hang on an H from the middle of the tile span, with an arm to each tile pair, a buffer for each column and equal drops to the north and south ``clk`` pins (Specification, Clock).
-     - Tree stage of top-l: the eight tile ``clk`` pins within 0.8 ps of each other (404.9 to 405.7 ps at SS). The flat clock tree report and sign-off's port register check on a routed top with this tree have not run yet.
+     - Tree stage of top-l: the eight tile ``clk`` pins within 0.8 ps of each other (404.9 to 405.7 ps at SS); top-n's within 0.7 ps (481.4 to 482.1 ps). Sign-off's port register check passes on routed top-n (top-l: 53.6 ps off the mean against 47.2 ps), and top-n's flat clock tree reads 81.0 ps of skew at FF. At SS the flat tree fails on top-n (507.8 to 684.2 ps, 176.4 ps of skew), not on the tile ``clk`` pins but on one late leaf of a copied clock gate to which the tree stage padded every branch (runs/top-signoff.rst); the tree stage now splits such groups. The pins land at 420 to 482 ps, not the plan's 280 to 300 ps, so the fix holds for the match between the columns and not for the insertion.
    * - F2
      - The tile's own tree breaks the clock budget. Its 194 to 262 ps (68 ps of spread) leave 32 ps of the 100 ps skew for the whole top.
      - high
      - The tile's tree is rebuilt to 165 to 200 ps with a spread of at most 35 ps, the tile ``clk`` pins land at 280 to 300 ps matched within 20 ps, and every register is planned at 445 to 500 ps.
-     - The tile's clock report after its tree and after routing. The rebuilt tile tree has not yet reached a routed tile that the top uses (runs/top-floorplan.rst).
+     - Tile-i, routed and signed off with the rebuilt tree: its view's clock tree paths 153.1 to 183.5 ps at SS, a spread of 30.4 ps, with the early end 11.9 ps below the plan's 165 ps; sign-off's skew 18.8 ps (runs/tile-clock.rst). Routed tops m and n use tile-i's views: top-n's tiles' registers read 585.9 to 625.6 ps after the clk port at SS with the ECO's trim (runs/top-signoff.rst), over the planned 445 to 500 ps, because the tile ``clk`` pins land at 481 ps rather than 280 to 300 ps.
    * - F3
      - The macro blocks do not fit in the spine's band at the west end. A facing pair is 66.5 um plus its gap wide and 46.8 um tall, so two pairs side by side exceed the 98.8 um end zone and two stacked (93.6 um) exceed the room beside the band.
      - medium

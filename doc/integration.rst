@@ -3,7 +3,7 @@ Integration notes
 
 Adamello-SHR is placed once in each of the 32 shader cores, between the G-buffer resolve stage (samples), the shadow-map producer (fill), the core's ray unit (ray requests and returns) and the shading stage that consumes the retired groups. It is delivered as the hard macro ``shr_top``, 523.8 x 261.9 um, which contains the eight filter tiles ``shr_tile`` and the 13 memories. Every port, record and rule that a neighbour must follow is in the Interface chapter. This chapter gives what chip integration needs beyond it.
 
-Figures name the run that made them, as recorded in ``runs/``. The tile's latest run, tile-i, is signed off. The top's latest routed run, top-l, is not, and its figures stand until the release run replaces them.
+Figures name the run that made them, as recorded in ``runs/``. The tile's latest run, tile-i, is signed off. The top is not: its latest sign-off run is top-n's, on the route stage's database without the ECO, and its figures stand, with top-l's where top-n did not measure, until the release run replaces them.
 
 Views
 -----
@@ -144,7 +144,7 @@ The budgets below are the external delays that the block's constraints assume, c
 
 The constraints drive every input with a BUFx4 of the kit (``BUFx4_ASAP7_75t_R``) and load every port with 4 fF. ``scan_en`` is a static mode signal and is not timed against ``clk``.
 
-The floorplan keeps the paths behind the ports short. The input and output registers stand at their pins: the sample input register in a column 2.7 um inside the core's west edge, the fill input register under the fill pins, the retire output register in the 10.8 um strip between the register files and the east edge, and the ray link's registers in the east zone. In the sign-off run of top-l the worst setup path of the design starts at the sample ports (-88.4 ps at SS, ``smp_data[88]`` through two hold buffers of the ECO into the sample input register), and the worst hold path at SS at a scan input (-28.5 ps, ``scan_in[34]``).
+The floorplan keeps the paths behind the ports short. The input and output registers stand at their pins: the sample input register in a column 2.7 um inside the core's west edge, the fill input register under the fill pins, the retire output register in the 10.8 um strip between the register files and the east edge, and the ray link's registers in the east zone. In the sign-off run of top-n the only port path that misses setup is the output ``ray_req_valid`` (-2.2 ps at SS), and hold misses at SS at four sample inputs (-14.0 ps); that run had no repair after routing, and its worst setup path is inside the block (-137.9 ps at SS, the map buffer bank select into the broadcast window). In the sign-off run of top-l, after its ECO, the worst setup path of the design started at the sample ports (-88.4 ps at SS, ``smp_data[88]`` through two hold buffers of the ECO into the sample input register). The sample input registers are clocked later than the register at the mean arrival to which the ports' delays are referred (73.4 ps at FF on top-n), so their hold repair adds delay that the setup side then lacks.
 
 Clocks
 ------
@@ -170,7 +170,7 @@ Clocks
      - 236.6 to 258.2 ps
      - 77.5 ps
 
-Top-l meets the insertion limit and misses the skew limit at SS by 1.2 ps. The figures were read with nine nets of the clock trunk and the tiles' H open in the layout, so their wires are partly missing from the parasitics and the tiles' figures come out early. Top-k, before the floorplan revision, read 550.8 to 984.9 ps and 359.4 ps of skew at SS. The top's timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``.
+Top-n, with the trunk and H complete, reads every register 507.8 to 684.2 ps after the port at SS, 176.4 ps of skew, and 366.8 to 447.8 ps at FF, 81.0 ps of skew, from its route stage without the ECO's trim (runs/top-signoff.rst): it misses both limits at SS, because the tree stage padded every branch to one late leaf, and its tile ``clk`` pins stand at 481 ps by the tree stage's estimate, not at the plan's 280 to 300 ps. The tree stage now splits such leaves. Top-l meets the insertion limit and misses the skew limit at SS by 1.2 ps. The figures were read with nine nets of the clock trunk and the tiles' H open in the layout, so their wires are partly missing from the parasitics and the tiles' figures come out early. Top-k, before the floorplan revision, read 550.8 to 984.9 ps and 359.4 ps of skew at SS. The top's timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``.
 
 ``cfg_clk`` is the register bus clock, 4.0 ns, asynchronous to ``clk``. It enters on the south edge at the register port and clocks 82 registers (top-l). In scan shift both clocks run at 5.0 ns with ``scan_en`` high. In the func mode ``scan_en`` is held low.
 
@@ -238,7 +238,7 @@ The block has one supply, ``VDD`` and ``VSS``. Its grid has rails on M1 and M2 a
    * - Left edges
      - ``VSS`` at x = 2.808 + 10.8n um, ``VDD`` at x = 3.896 + 10.8n um
 
-The chip's grid must feed every M7 strap from above, with M8 straps across the whole block. Besides the 49 pairs, top-l's database holds short VSS straps on M7 at x = 179.5 um over the tile rows alone. Over the register files the M5 straps stand every 1.8 um in the flow from commit ``99c48c5`` on; no routed top has them yet.
+The chip's grid must feed every M7 strap from above, with M8 straps across the whole block. Besides the 49 pairs, top-l's database holds short VSS straps on M7 at x = 179.5 um over the tile rows alone. Over the register files the M5 straps stand every 1.8 um, in the flow from commit ``99c48c5`` on and in top-n.
 
 The static IR-drop limit of 2% per rail is shared between the levels, 1.0% in a tile and 1.0% in the top, since their drops add. The chip's grid down to the top's M7 straps is therefore not part of the block's budget. For the analysis each 64x256 memory takes 3.0 mW and each 128x64 memory 1.5 mW.
 
@@ -258,13 +258,19 @@ The static IR-drop limit of 2% per rail is shared between the levels, 1.0% in a 
      - 0.39%
      - 1.0%
    * - ``shr_top``
+     - top-n
+     - 234.9 mW, an estimate
+     - 0.666%
+     - 1.057%
+     - 1.0%, missed on VSS
+   * - ``shr_top``
      - top-l
      - 234.7 mW, an estimate
      - 1.11%
      - 1.05%
      - 1.0%, missed
 
-Power is that of the bench's workload on the final netlist at TT. The top's figure is an estimate, because the memories have only a typical model and each counts with the power given above, and each tile counts with the 11.42 mW of its own run. The top's worst drop on VDD lies at the supply pins of a reorder record file (507.7, 130.9 um), and on VSS at a memory clock buffer beside the register files (501.9, 217.1 um).
+Power is that of the bench's workload on the final netlist at TT. The top's figure is an estimate, because the memories have only a typical model and each counts with the power given above, and each tile counts with the 11.42 mW of its own run. The top's worst drop on VDD lies at the supply pins of a reorder record file (507.7, 130.9 um on top-l, the same file on top-n), and on VSS at a memory clock buffer beside the register files (top-n: ``memory_clock_9`` at 501.9, 74.5 um, 3.75 um of M1 and M2 rail from the last core strap). The ECO stage now moves such clock cells onto the core's straps; no sign-off run has measured that yet.
 
 Abstract
 --------
@@ -276,8 +282,8 @@ The timing views model the block as one cell, with setup and hold arcs on the in
 What was not checked
 --------------------
 
-* The top is not signed off. Top-l has nine open nets on the clock trunk and the tiles' H, 200 routing markers, 74 DRC markers and two LVS shorts, and misses timing, clock skew and IR drop as given above (runs/top-signoff.rst). Its views describe that layout.
-* ``make handoff`` has run on top-l's and tile-i's databases: 19 of its 22 read-backs pass, and the three timing read-backs of the top's func views fail, because the nine open nets have only part of their parasitics. It has not run on a release.
+* The top is not signed off. Top-n's route stage database, without the ECO, is clean in routing, DRC, LVS and parasitics by sign-off, and misses timing, clock insertion and skew, clock slew at seven pins and IR drop on VSS as given above (runs/top-signoff.rst). Top-l, whose views the hand-off was tried on, had nine open nets on the clock trunk and the tiles' H, 200 routing markers, 74 DRC markers and two LVS shorts.
+* ``make handoff`` has run on top-l's and tile-i's databases: 19 of its 22 read-backs pass, and the three timing read-backs of the top's func views fail, because the nine open nets have only part of their parasitics. It has not run on top-n or on a release.
 * The read-back shows that each view is read without error and that the views agree on the ports and on the instances. It does not compare the timing of the views with the flat timing of the netlists.
 * The memories' layout is not in the GDS, and their timing and power rest on the kit's typical view alone, read at every corner with a derate of 10% against the cells' 5%.
 * The block's ports carry no antenna data in the LEF, and no antenna check was made at the chip level.
