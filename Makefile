@@ -90,9 +90,13 @@ early: tile-place top-synth
 # route takes 14, the top's sign-off (12) beside the scan shift (2), then
 # the four flat timing runs (2 each).
 .PHONY: tile-routed tile-signoff top-placed top-tree top-routed top-signoff top-checks
+# A failing sign-off still leaves its netlist and parasitics, so the flat
+# timing runs after it all the same, and the target fails at the end.
 signoff:
-	$(MAKE) -j 2 top-signoff top-checks
-	$(MAKE) -j 4 -O flat-timing
+	status=0; \
+	$(MAKE) -k -j 2 top-signoff top-checks || status=$$?; \
+	$(MAKE) -j 4 -O flat-timing || status=$$?; \
+	exit $$status
 
 tile-routed: tile-place
 	$(TILE_FLOW) -j 1 final views

@@ -139,22 +139,22 @@ The first routed top (top-k) overflowed in the spine, so the floorplan, the cloc
      - A clock trunk fed from the west end cannot match the tile ``clk`` pins. 247 um of shared trunk between the first and last tile column cost about 37 ps (80 ps with a repeater), and with the tile's own 194 to 262 ps the registers spread 105 ps. The sample and retire port registers came about 60 ps apart against the 47 ps that sign-off allows.
      - high
      - The tiles hang on an H from the middle of the tile span, with an arm to each tile pair, a buffer for each column and equal drops to the north and south ``clk`` pins (Specification, Clock).
-     - Tree stage of top-l: the eight tile ``clk`` pins within 0.8 ps of each other (404.9 to 405.7 ps at SS); top-n's within 0.7 ps (481.4 to 482.1 ps). Sign-off's port register check passes on routed top-n (top-l: 53.6 ps off the mean against 47.2 ps), and top-n's flat clock tree reads 81.0 ps of skew at FF. At SS the flat tree fails on top-n (507.8 to 684.2 ps, 176.4 ps of skew), not on the tile ``clk`` pins but on one late leaf of a copied clock gate to which the tree stage padded every branch (runs/top-signoff.rst); the tree stage now splits such groups. The pins land at 420 to 482 ps, not the plan's 280 to 300 ps, so the fix holds for the match between the columns and not for the insertion.
+     - Tree stage of top-p: the eight tile ``clk`` pins within 1.9 ps of each other (418.0 to 419.9 ps at SS; top-l within 0.8 ps). Sign-off's port register check passes on routed top-p (46.4 ps against 47.2 ps; top-l 53.6 ps). Top-p's flat clock tree from the clk port reads every register of both levels 497.1 to 580.7 ps at SS, skew 83.6 ps, and 347.7 to 407.1 ps at FF, skew 59.4 ps, within 595 ps and 100 ps (runs/release.rst); top-n had failed at SS with 684.2 ps and 176.4 ps, on one late leaf of a copied clock gate that the tree stage now splits. The pins land at about 420 ps, not the plan's 280 to 300 ps, so the fix holds for the match between the columns, and the insertion is met by placing the top's registers later in the window, not by the planned pin arrival.
    * - F2
      - The tile's own tree breaks the clock budget. Its 194 to 262 ps (68 ps of spread) leave 32 ps of the 100 ps skew for the whole top.
      - high
      - The tile's tree is rebuilt to 165 to 200 ps with a spread of at most 35 ps, the tile ``clk`` pins land at 280 to 300 ps matched within 20 ps, and every register is planned at 445 to 500 ps.
-     - Tile-i, routed and signed off with the rebuilt tree: its view's clock tree paths 153.1 to 183.5 ps at SS, a spread of 30.4 ps, with the early end 11.9 ps below the plan's 165 ps; sign-off's skew 18.8 ps (runs/tile-clock.rst). Routed tops m and n use tile-i's views: top-n's tiles' registers read 585.9 to 625.6 ps after the clk port at SS with the ECO's trim (runs/top-signoff.rst), over the planned 445 to 500 ps, because the tile ``clk`` pins land at 481 ps rather than 280 to 300 ps.
+     - Tile-i and tile-j (the release run), routed and signed off with the rebuilt tree: the view's clock tree paths 153.1 to 183.5 ps at SS, a spread of 30.4 ps, with the early end 11.9 ps below the plan's 165 ps; sign-off's skew 18.8 ps (runs/tile-clock.rst). In top-p the tiles' registers and the top's together read 497.1 to 580.7 ps at SS in flat timing, later than the planned 445 to 500 ps because the tile ``clk`` pins land at about 420 ps, but within the 595 ps limit with 83.6 ps of skew (runs/release.rst).
    * - F3
      - The macro blocks do not fit in the spine's band at the west end. A facing pair is 66.5 um plus its gap wide and 46.8 um tall, so two pairs side by side exceed the 98.8 um end zone and two stacked (93.6 um) exceed the room beside the band.
      - medium
      - Blocks of two stacked pairs at the north and south edges of the west end, which is open over the full core height, with a band of 72.5 um between them for the sample input, the feeder and the broadcast register. The fill register stands beside the north block, and the strip beside the south block has no rows.
-     - Floorplan check (map blocks, band, clear spine, register files, pins on tracks, pin sides): 12 of 12 pass on top-l's placement and the check fails on top-k's databases. Congestion map of top-l (``runs/top_congestion_l.png``).
+     - Floorplan check (map blocks, band, clear spine, register files, pins on tracks, pin sides): 12 of 12 pass on top-l's placement and on top-p's final database, and the check fails on top-k's databases. Congestion map of top-l (``runs/top_congestion_l.png``).
    * - F4
      - The size figure mixed synthesized and placed counts. 8 x 20,500 + 45,000 synthesized is 209,000 cells, but the routed figures give 8 x 22,489 + 63,128, about 243,000.
      - low
      - Both figures are given.
-     - Cell counts per level in the runs table (top-l placed: 57,616 own cells).
+     - Cell counts per level in the runs table (top-l placed: 57,616 own cells; top-p routed: 66,634 own cells, 195,066 in all levels by sign-off's count of logic cells).
    * - F5
      - The latency split was justified by the old macro distance. The macros now stand about 130 um from the feeder, not 240 um.
      - low

@@ -3,7 +3,7 @@ Integration notes
 
 Adamello-SHR is placed once in each of the 32 shader cores, between the G-buffer resolve stage (samples), the shadow-map producer (fill), the core's ray unit (ray requests and returns) and the shading stage that consumes the retired groups. It is delivered as the hard macro ``shr_top``, 523.8 x 261.9 um, which contains the eight filter tiles ``shr_tile`` and the 13 memories. Every port, record and rule that a neighbour must follow is in the Interface chapter. This chapter gives what chip integration needs beyond it.
 
-Figures name the run that made them, as recorded in ``runs/``. The tile's latest run, tile-i, is signed off. The top is not: its latest sign-off run is top-n's, on the route stage's database without the ECO, and its figures stand, with top-l's where top-n did not measure, until the release run replaces them.
+Figures name the run that made them, as recorded in ``runs/``. Unless another run is named, they come from the release run (tile-j and top-p), in which the tile is signed off and the top is not. The top's misses are listed at the end of this chapter.
 
 Views
 -----
@@ -144,33 +144,27 @@ The budgets below are the external delays that the block's constraints assume, c
 
 The constraints drive every input with a BUFx4 of the kit (``BUFx4_ASAP7_75t_R``) and load every port with 4 fF. ``scan_en`` is a static mode signal and is not timed against ``clk``.
 
-The floorplan keeps the paths behind the ports short. The input and output registers stand at their pins: the sample input register in a column 2.7 um inside the core's west edge, the fill input register under the fill pins, the retire output register in the 10.8 um strip between the register files and the east edge, and the ray link's registers in the east zone. In the sign-off run of top-n the only port path that misses setup is the output ``ray_req_valid`` (-2.2 ps at SS), and hold misses at SS at four sample inputs (-14.0 ps); that run had no repair after routing, and its worst setup path is inside the block (-137.9 ps at SS, the map buffer bank select into the broadcast window). In the sign-off run of top-l, after its ECO, the worst setup path of the design started at the sample ports (-88.4 ps at SS, ``smp_data[88]`` through two hold buffers of the ECO into the sample input register). The sample input registers are clocked later than the register at the mean arrival to which the ports' delays are referred (73.4 ps at FF on top-n), so their hold repair adds delay that the setup side then lacks.
+The floorplan keeps the paths behind the ports short. The input and output registers stand at their pins: the sample input register in a column 2.7 um inside the core's west edge, the fill input register under the fill pins, the retire output register in the 10.8 um strip between the register files and the east edge, and the ray link's registers in the east zone. In the release run the port paths meet hold at every corner, and the sample inputs miss setup at SS by up to 79.5 ps (``smp_data[78]``, 41 endpoints in all). These paths pass hold buffers, and at the west edge they share the routing with the sample input registers and the first supply strap pair, where the router left violations and the buffers' routed wires reach 364 ps of slew. The sample input registers are clocked later than the register at the mean arrival to which the ports' delays are referred (73.4 ps at FF on top-n), so their hold repair adds delay that the setup side then lacks. Every other port path meets its budget.
 
 Clocks
 ------
 
 ``clk`` is the shader core clock, 0.943 ns (1.06 GHz). It enters at the south-west corner of the block, which is the core's clock drop. Inside, a trunk of SLVT BUFx16f buffers runs from the port to one tap for each 60 um square that holds registers, the clock tree builder's trees hang below the taps and the clock gates, and the eight tiles hang on a trunk of their own that ends at each tile's ``clk`` pin in the middle of its pin edge. Counted from the top's ``clk`` port to every register of the hierarchy, tiles included, the insertion delay must be at most 595 ps and the skew at most 100 ps.
 
-.. list-table:: Clock at the registers, top-l, flat across the hierarchy (``make flat-timing``)
+.. list-table:: Clock at the registers, top-p, flat across the hierarchy (``make flat-timing``)
    :header-rows: 1
 
    * - Corner
-     - Registers
-     - North tiles' ``clk`` pins
-     - South tiles' ``clk`` pins
+     - Registers (34,172)
      - Skew
    * - SS
-     - 406.9 to 564.4 ps
-     - 323.5 to 355.8 ps
-     - 332.9 to 357.9 ps
-     - 101.2 ps
+     - 497.1 to 580.7 ps
+     - 83.6 ps
    * - FF
-     - 281.8 to 398.5 ps
-     - 228.5 to 256.0 ps
-     - 236.6 to 258.2 ps
-     - 77.5 ps
+     - 347.7 to 407.1 ps
+     - 59.4 ps
 
-Top-n, with the trunk and H complete, reads every register 507.8 to 684.2 ps after the port at SS, 176.4 ps of skew, and 366.8 to 447.8 ps at FF, 81.0 ps of skew, from its route stage without the ECO's trim (runs/top-signoff.rst): it misses both limits at SS, because the tree stage padded every branch to one late leaf, and its tile ``clk`` pins stand at 481 ps by the tree stage's estimate, not at the plan's 280 to 300 ps. The tree stage now splits such leaves. Top-l meets the insertion limit and misses the skew limit at SS by 1.2 ps. The figures were read with nine nets of the clock trunk and the tiles' H open in the layout, so their wires are partly missing from the parasitics and the tiles' figures come out early. Top-k, before the floorplan revision, read 550.8 to 984.9 ps and 359.4 ps of skew at SS. The top's timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``.
+Both corners meet the limits, with 14.3 ps of insertion and 16.4 ps of skew to spare at SS. The tile ``clk`` pins stand at 418.0 to 419.9 ps at SS by the tree stage's estimate, later than the plan's 280 to 300 ps, and the tile's own tree adds 153.1 to 183.5 ps. The top's own registers are placed inside that window by the tree stage's delay buffers and the ECO's clock trim, which took out 10 delay buffers on the routed top. Before that, top-n read every register 507.8 to 684.2 ps after the port at SS, 176.4 ps of skew, because the tree stage had padded every branch to one late leaf. The top's timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``. Twelve register clock pins, sample input registers at the west edge, reach 65.7 ps of slew at TT, over the 60 ps limit.
 
 ``cfg_clk`` is the register bus clock, 4.0 ns, asynchronous to ``clk``. It enters on the south edge at the register port and clocks 82 registers (top-l). In scan shift both clocks run at 5.0 ns with ``scan_en`` high. In the func mode ``scan_en`` is held low.
 
@@ -207,17 +201,17 @@ The block has 176 scan chains on ``scan_in[175:0]`` and ``scan_out[175:0]``, whi
    * - 0 to 46
      - the top's own registers
      - ``clk``
-     - 82 to 275 (top-l)
+     - 82 to 275 (top-p)
    * - 47
      - the top's ``cfg_clk`` registers
      - ``cfg_clk``
-     - 82 (top-l)
+     - 82 (top-p)
    * - 48 + 16t + k
      - chain k of tile t
      - ``clk``
-     - 166 or 167 (tile-i)
+     - 166 or 167 (tile-j)
 
-No chain holds more than 300 flops, and every chain stays in one clock domain. The scan flops of ASAP7 have only an inverted output, so a chain may invert its data from input to output. The chain reports (``reports/scan_chains.txt`` in the build folder of each level) give the length of each chain, and the tile's also its inversion. A simulation of the routed top shifts through all 176 chains (top-l, ``make scan-shift``).
+No chain holds more than 300 flops, and every chain stays in one clock domain. The scan flops of ASAP7 have only an inverted output, so a chain may invert its data from input to output. The chain reports (``reports/scan_chains.txt`` in the build folder of each level) give the length of each chain, and the tile's also its inversion. A simulation of the routed top shifts through all 176 chains (top-p, ``make scan-shift``).
 
 Power
 -----
@@ -252,25 +246,19 @@ The static IR-drop limit of 2% per rail is shared between the levels, 1.0% in a 
      - IR drop, VSS
      - Limit
    * - ``shr_tile``
-     - tile-i
+     - tile-j
      - 11.42 mW
      - 0.36%
      - 0.39%
      - 1.0%
    * - ``shr_top``
-     - top-n
-     - 234.9 mW, an estimate
-     - 0.666%
-     - 1.057%
-     - 1.0%, missed on VSS
-   * - ``shr_top``
-     - top-l
-     - 234.7 mW, an estimate
-     - 1.11%
-     - 1.05%
-     - 1.0%, missed
+     - top-p
+     - 235.2 mW, an estimate
+     - 0.67%
+     - 0.61%
+     - 1.0%
 
-Power is that of the bench's workload on the final netlist at TT. The top's figure is an estimate, because the memories have only a typical model and each counts with the power given above, and each tile counts with the 11.42 mW of its own run. The top's worst drop on VDD lies at the supply pins of a reorder record file (507.7, 130.9 um on top-l, the same file on top-n), and on VSS at a memory clock buffer beside the register files (top-n: ``memory_clock_9`` at 501.9, 74.5 um, 3.75 um of M1 and M2 rail from the last core strap). The ECO stage now moves such clock cells onto the core's straps; no sign-off run has measured that yet.
+Power is that of the bench's workload on the final netlist at TT. The top's figure is an estimate, because the memories have only a typical model and each counts with the power given above, and each tile counts with the 11.42 mW of its own run. The top's worst drop on VDD lies at the supply pins of a reorder record file (``u_rob.g_record[2]``, 507.7, 130.9 um), and on VSS at tile 1's supply pins (138.4, 41.3 um). The ECO stage centres the clock cells beside the macros on the core's straps, which took the VSS drop from 1.057% on top-n, at a memory clock buffer 3.75 um of rail from the last strap, to 0.61%.
 
 Abstract
 --------
@@ -282,8 +270,8 @@ The timing views model the block as one cell, with setup and hold arcs on the in
 What was not checked
 --------------------
 
-* The top is not signed off. Top-n's route stage database, without the ECO, is clean in routing, DRC, LVS and parasitics by sign-off, and misses timing, clock insertion and skew, clock slew at seven pins and IR drop on VSS as given above (runs/top-signoff.rst). Top-l, whose views the hand-off was tried on, had nine open nets on the clock trunk and the tiles' H, 200 routing markers, 74 DRC markers and two LVS shorts.
-* ``make handoff`` has run on top-l's and tile-i's databases: 19 of its 22 read-backs pass, and the three timing read-backs of the top's func views fail, because the nine open nets have only part of their parasitics. It has not run on top-n or on a release.
+* The top is not signed off. Its release run misses setup at SS on the sample inputs (-79.5 ps), slew at 33 pins, clock slew at TT at 12 register clock pins (65.7 ps), and keeps 65 router violations, which sign-off reads as 23 DRC markers and 8 LVS shorts, most of them at the sample input registers at the west edge. Flat timing also finds the broadcast's shadow threshold copies into tile 3 at -45.0 ps of setup at SS. The views below are therefore those of an unsigned top (runs/release.rst).
+* ``make handoff`` ran on the release run's databases, and all 22 of its read-backs passed.
 * The read-back shows that each view is read without error and that the views agree on the ports and on the instances. It does not compare the timing of the views with the flat timing of the netlists.
 * The memories' layout is not in the GDS, and their timing and power rest on the kit's typical view alone, read at every corner with a derate of 10% against the cells' 5%.
 * The block's ports carry no antenna data in the LEF, and no antenna check was made at the chip level.

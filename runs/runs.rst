@@ -483,6 +483,42 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 0
      -
      - committed flow of commit ``031de96`` from the tree stage, on top-n's placement: tree as the trial (81 gate copies, tile clk pins 420.1 to 420.9 ps, setup -21.1 ps after the tree); global route 8 minutes, no overflow; repair 55 minutes with 878 hold buffers; 39 pins over the slew limit, 0 antenna violations, by the global route estimate
+   * - tile-j
+     - shr_tile
+     - ``make signoff`` from an empty build folder: GDS, views, sign-off (``signoff run``, 803 s) and ``--release`` (20 minutes)
+     - +0.0285
+     - 0
+     - +0.0075
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, in both runs; every figure equal to tile-i's; route stage 30 minutes on 6 threads (runs/release.rst)
+   * - top-p route stage
+     - shr_top
+     - ``make signoff``: tree stage, repair after global route, detailed route (20 rounds)
+     - -0.0806
+     - -4.30
+     - -0.0058 (FF), +0.0003 (SS)
+     - 0
+     - 10
+     - flow of commit ``28d9a74``, same as top-o up to global route; 10 violations left at the west edge's sample registers and two map macros; 2 hours 32 minutes (runs/release.rst)
+   * - top-p ECO
+     - shr_top
+     - ECO: clock trim, repair, incremental global and detailed route (6 rounds)
+     - -0.0794
+     - -0.53
+     - +0.0037 (FF), +0.0126 (SS)
+     -
+     - 65
+     - clock trim read every register 497.7 to 573.9 ps at SS (10 delay buffers out); 471 hold buffers; 33 slew misses; 54 minutes (runs/release.rst)
+   * - top-p
+     - shr_top
+     - final stage, GDS, sign-off (``signoff run``, 37 minutes), floorplan check, scan shift, flat timing, hand-off
+     - -0.0795
+     - -0.53
+     - +0.0037 (FF), +0.0121 (SS)
+     -
+     - 65
+     - SIGNOFF FAIL, 22 checks pass; routing, DRC (23), LVS (8 shorts), slack, clocks, electrical, record fail; IR VDD 0.67%, VSS 0.61%; flat clock 497.1 to 580.7 ps at SS, skew 83.6 ps, passes; flat setup -91.5 ps; scan shift 176 of 176; hand-off 22 of 22 read-backs; 137,183 um2, 66,634 cells (runs/release.rst)
 
 The records below give the cause and the fix of each.
 
@@ -500,4 +536,5 @@ The records below give the cause and the fix of each.
    tile-clock
    top-eco
    top-signoff
+   release
    bench
