@@ -1,7 +1,7 @@
 Release run (tile-j, top-p)
 ===========================
 
-Runs tile-j and top-p are one ``make signoff`` from an empty build folder, on a clean checkout of commit ``2678cdc`` (the flow of ``28d9a74``), on the 15-core machine. It started at 15:04:23 and stopped at 20:02:50 (4 hours 58 minutes), when the top's ``signoff run`` failed and make, as then written, ended before the flat timing. The flat timing (``make -j 4 -O flat-timing``, 2 minutes 50 seconds) and ``make handoff`` (2 minutes 41 seconds) were then started by hand on the same build folder, so the whole run comes to about 5 hours 1 minute. ``make signoff`` now runs the flat timing after a failed sign-off too and fails at the end. Two other jobs shared the machine for part of the run: a CI run of ``make test`` in a clone of its own (nice 10, the first 11 minutes) and a detailed route trial on three threads (19:24 to 20:05, below). The make log, the stage logs and the sign-off folders named below are from this run. A first start of the same run on the same flow was ended by a machine stop during the top's detailed route; up to that point its stage reports were identical to this run's.
+Runs tile-j and top-p are one ``make signoff`` from an empty build folder, on a clean checkout of commit ``2678cdc`` (the flow of ``28d9a74``), on the 15-core machine. It started at 15:04:23 and stopped at 20:02:50 (4 hours 58 minutes), when the top's ``signoff run`` failed and make, as then written, ended before the flat timing. The flat timing (``make -j 4 -O flat-timing``, 2 minutes 50 seconds) and ``make handoff`` (2 minutes 41 seconds) were then started by hand on the same build folder, so the whole run comes to about 5 hours 1 minute. ``make signoff`` now runs the flat timing after a failed sign-off too and fails at the end. Two other jobs shared the machine for part of the run: a CI run of ``make test`` in a clone of its own (nice 10, the first 11 minutes) and the first detailed route trial below, on three threads from 19:24 to 20:05. The make log, the stage logs and the sign-off folders named below are from this run. A first start of the same run on the same flow was ended by a machine stop during the top's detailed route; up to that point its stage reports were identical to this run's.
 
 Stage times
 -----------
@@ -251,10 +251,15 @@ Hand-off
 
 ``make handoff`` on these databases wrote the views of both levels and read each back with the tool that consumes it: 22 of 22 read-backs pass (``handoff: PASS`` in the log), where top-l's had failed three. The views are those of a top that is not signed off.
 
-Detailed route again on the ECO's database (stopped)
-----------------------------------------------------
+Detailed route again on the ECO's database
+------------------------------------------
 
-A detailed route of the ECO's database again, 20 rounds on three threads in a folder of its own, was started at 19:24 to see whether more rounds clear the 65 violations. Its first round had counted 18 violations at 40% after 22 minutes, using 24 GB, when it was stopped to keep memory for the sign-off's DRC. It gives no result.
+A first try of a further detailed route on the ECO's database, on three threads beside the sign-off, was stopped after 22 minutes at 40% of its first round to keep memory for the sign-off's DRC. After the sign-off the same script (``read_db``, ``set_routing_layers``, ``detailed_route -droute_end_iter 20``) ran on a copy of ``5_eco.odb`` with 14 threads in a folder of its own, outside the flow, in 54 minutes (the first round 12.6 minutes, 24 to 29 GB)::
+
+    violations after each round: 65, 65, 65, 65, 17, 17, 15, 15, 13, 13, 13, 13, 12, 12, 12, 12, 10, 7
+    left 7
+
+Five of the seven lie at the west-edge strap pair (x = 6.73 to 6.93 um, y = 102.8 to 106.1 um, M3 and M4 against VDD and VSS), and two are the M2 spacings at buffer 1's map macros (46.75 um, 22.0 and 60.7 um). More rounds thus clear most of the violations that the ECO's reroute had added, and not those two places, which confirms their cause above. This database was not taken further: it has no extraction, final stage or sign-off, and the stage is not part of the flow.
 
 Not run
 -------

@@ -519,6 +519,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      - 65
      - SIGNOFF FAIL, 22 checks pass; routing, DRC (23), LVS (8 shorts), slack, clocks, electrical, record fail; IR VDD 0.67%, VSS 0.61%; flat clock 497.1 to 580.7 ps at SS, skew 83.6 ps, passes; flat setup -91.5 ps; scan shift 176 of 176; hand-off 22 of 22 read-backs; 137,183 um2, 66,634 cells (runs/release.rst)
+   * - top-p route trial
+     - shr_top
+     - 20 further rounds of detailed route on a copy of top-p's ECO database, outside the flow (14 threads, 54 minutes)
+     -
+     -
+     -
+     -
+     - 7
+     - 65 violations to 7: five at the west-edge strap pair over the sample registers, two at buffer 1's map macros; no extraction or sign-off (runs/release.rst)
 
 The records below give the cause and the fix of each.
 

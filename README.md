@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Routed top (top-p, release run), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_p.png)
 
-**Status: not signed off.** The figures below come from the release run of commit `2678cdc` (tile-j and top-p, runs/release.rst): one `make signoff` from an empty build folder on the 15-core machine, which took 4 hours 58 minutes up to the top's failed sign-off, where make stopped; the flat timing (2 minutes 50 seconds) and `make handoff` (2 minutes 41 seconds) were then started by hand. `make signoff` now runs the flat timing after a failed sign-off too. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks, and so does `signoff run --release`. The top is not: its `signoff run` gives SIGNOFF FAIL, with 22 checks passing. It meets hold (+3.7 ps at FF), IR drop (0.67% on VDD, 0.61% on VSS), the port register skew, parasitics and the gate-level workload, and the flat clock tree from the clk port meets its limits (497.1 to 580.7 ps at SS, skew 83.6 ps). It misses setup at SS by 79.5 ps on 41 endpoints (sample inputs through hold buffers), slew at 33 pins, clock slew at TT at 12 register clock pins (65.7 ps against 60 ps), and keeps 65 router violations, which give 23 DRC markers and 8 LVS shorts. Most of these misses lie in one place: the sample input registers under the first supply strap pair at the west edge. Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. This README is of the commit that carries it.
+**Status: not signed off.** The figures below come from the release run of commit `2678cdc` (tile-j and top-p, runs/release.rst): one `make signoff` from an empty build folder on the 15-core machine, which took 4 hours 58 minutes up to the top's failed sign-off, where make stopped; the flat timing (2 minutes 50 seconds) and `make handoff` (2 minutes 41 seconds) were then started by hand. `make signoff` now runs the flat timing after a failed sign-off too. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks, and so does `signoff run --release`. The top is not: its `signoff run` gives SIGNOFF FAIL, with 22 checks passing. It meets hold (+3.7 ps at FF), IR drop (0.67% on VDD, 0.61% on VSS), the port register skew, parasitics and the gate-level workload, and the flat clock tree from the clk port meets its limits (497.1 to 580.7 ps at SS, skew 83.6 ps). It misses setup at SS by 79.5 ps on 41 endpoints (sample inputs through hold buffers), slew at 33 pins, clock slew at TT at 12 register clock pins (65.7 ps against 60 ps), and keeps 65 router violations, which give 23 DRC markers and 8 LVS shorts. Most of these misses lie in one place: the sample input registers under the first supply strap pair at the west edge. Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. This README is of the commit that carries it. `make test`, the CI test, passed on a clean clone of `2678cdc` with an empty HOME in 11 minutes 23 seconds.
 
 ## RTL freeze
 
@@ -89,7 +89,7 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 Closed in the release run: the floorplan (check 12 of 12), global routing without overflow, the clock tree from the clk port through both levels (flat, 497.1 to 580.7 ps at SS with 83.6 ps of skew, against 595 ps and 100 ps), hold at every corner, static IR drop at both levels, the port register skew, the scan shift through all 176 chains, the tile's sign-off, and a `make signoff` of about five hours.
 
-- The top is not signed off (runs/release.rst). Its routing leaves 65 router violations, which sign-off reads as routing markers, 23 DRC markers and 8 LVS shorts. About two thirds lie where the sample input registers stand in three columns under the first VDD and VSS strap pair on M5, 5 to 7 um inside the west edge, whose via stacks reach M1 in every row beside 103 sample pins on 9 um of edge. The route stage's 20 rounds left 10 violations there; the ECO's reroute of 1,225 nets and 6 rounds left 65. The fix that follows from it, keeping the register columns clear of the strap's via stacks, has not been run.
+- The top is not signed off (runs/release.rst). Its routing leaves 65 router violations, which sign-off reads as routing markers, 23 DRC markers and 8 LVS shorts. About two thirds lie where the sample input registers stand in three columns under the first VDD and VSS strap pair on M5, 5 to 7 um inside the west edge, whose via stacks reach M1 in every row beside 103 sample pins on 9 um of edge. The route stage's 20 rounds left 10 violations there, and the ECO's reroute of 1,225 nets and 6 rounds left 65; 20 further rounds on a copy of the ECO's database (a trial outside the flow) left 7, five at that strap pair and two at the pin edges of two map macros. The fix that follows from it, keeping the register columns clear of the strap's via stacks, has not been run.
 - Setup at SS misses by 79.5 ps (flat: 91.5 ps) on the sample inputs, through hold buffers whose routed wires in that cluster reach 364 ps of slew. The same cluster holds the 12 clock pins over 60 ps of slew at TT and most of the 33 slew misses. The ports' input delays are referred to a register that the tree clocks earlier than the sample registers, which sets the hold delay these paths need (73.4 ps at FF on top-n).
 - Flat timing finds 4 broadcast endpoints at -45.0 ps at SS, from the shadow threshold copies into tile 3, which the top's sign-off, timing the tile by its view, does not show.
 - The record check fails until a passing top is recorded in `runs/signoff.csv`.
