@@ -60,6 +60,17 @@ if {[catch {detailed_route -output_drc $::env(BUILD_DIR)/reports/5_eco_drc.rpt -
     close $summary
     exit 3
 }
+# The sample band's keep-outs under the strap pairs (top_place.tcl) end
+# with the last placement, so that the final stage's fill closes the rows
+# under those straps.
+set keepouts 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+        incr keepouts
+    }
+}
+puts $summary "placement keep-outs taken out before the fill: $keepouts"
 write_db $::env(BUILD_DIR)/5_eco.odb
 puts $summary "detailed route violations [drt::detailed_route_num_drvs]"
 puts $summary "antenna violations after detailed route \

@@ -148,6 +148,23 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # macros onto the routing tracks
 source $::env(FLOW_DIR)/scripts/top_tracks.tcl
 
+# M2 beside the map macros' pin edges
+# The router left an M2 wire 13 nm short of the macro's M2 obstruction at
+# the pin edge of two buffer-1 banks, in the route stage and again after 20
+# further rounds on top-p's ECO database (runs/release.rst), though the
+# rules want more. A strip of M2 obstruction along each pin edge keeps M2
+# wires off the edge, and the M4 pins are still reached from M3 and M4.
+set m2 [[$db getTech] findLayer M2]
+set strip [expr {round($::env(MEMORY_PIN_EDGE_M2) * $dbu)}]
+foreach inst $rams {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        odb::dbObstruction_create $block $m2 [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $m2 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+    }
+}
+
 # taps and rows
 # Rows stop 1.08 um (four rows) short of every macro. The tile channels and
 # the backs of the map macro pairs are narrower than a channel once that is

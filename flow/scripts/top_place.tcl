@@ -107,6 +107,93 @@ foreach entry $ranked {
 set column_nets [llength $ranked]
 utl::info FLW 225 "$column_nets broadcast nets get a buffer for each tile column, $count buffers"
 
+# sample band
+# The placer pulls the sample input registers towards the feeder and the
+# spine, far from their 768 pins, and the paths from the pins then miss
+# setup. A region fence for them made the placer diverge (GPL-0305), so each
+# register whose D comes straight from a port is moved beside that port's
+# pin, and legalization finds it a site there.
+#
+# Both entries of the sample input load from the ports, so two registers
+# stand beside each pin, with the port's buffer and the hold buffers that
+# the input paths take. On top-p all of them were moved to one column and
+# legalized into three columns within 9 um of the west edge, where 177
+# registers and 172 hold buffers filled 8 um of height, and the middle
+# column stood under the second VDD and VSS strap pair on M5, whose via
+# stacks land on M2, M3 and M4 in every row. Seven of the route stage's ten
+# violations lay on those landings (runs/release.rst). The band of the
+# sample pins now keeps its cells off the first strap pairs, and the
+# registers are dealt to the gaps between those pairs, one pin after the
+# other, so that each gap takes the two registers of one pin in each row
+# and has room left for the buffers.
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set band_bottom {}
+set band_top {}
+foreach bterm [$block getBTerms] {
+    if {[string match {smp_*} [$bterm getName]]} {
+        set box [$bterm getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$band_bottom eq "" || $y < $band_bottom} {
+            set band_bottom $y
+        }
+        if {$band_top eq "" || $y > $band_top} {
+            set band_top $y
+        }
+    }
+}
+if {$band_bottom eq ""} {
+    utl::error FLW 226 "no sample pins"
+}
+set band_margin [expr {round($::env(SAMPLE_BAND_MARGIN) * $dbu)}]
+set band_bottom [expr {max([$core yMin], $band_bottom - $band_margin)}]
+set band_top [expr {min([$core yMax], $band_top + $band_margin)}]
+
+# strap pairs on M5 across the band, west to east, merged where VDD and VSS
+# stand side by side
+set straps {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            if {[$sbox yMin] < $band_top && [$sbox yMax] > $band_bottom} {
+                lappend straps [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+}
+set pairs {}
+foreach strap [lsort -integer -index 0 -unique $straps] {
+    lassign $strap left right
+    if {[llength $pairs] && $left - [lindex $pairs end 1] <= 2 * $site_width} {
+        lset pairs end 1 [expr {max([lindex $pairs end 1], $right)}]
+    } else {
+        lappend pairs [list $left $right]
+    }
+}
+set gaps $::env(SAMPLE_GAPS)
+if {[llength $pairs] < $gaps + 1} {
+    utl::error FLW 227 "[llength $pairs] strap pairs across the sample band, [expr {$gaps + 1}] needed"
+}
+
+# A keep-out from one site west of each pair to one site east of it, on the
+# site grid, and not over the endcaps at the core's edge.
+set endcap [[[ord::get_db] findMaster $::env(TAP_CELL)] getWidth]
+set slots {}
+set keepouts 0
+foreach pair [lrange $pairs 0 $gaps] {
+    lassign $pair left right
+    set left [expr {max([$core xMin] + $endcap, ($left / $site_width - 1) * $site_width)}]
+    set right [expr {(($right + $site_width - 1) / $site_width + 1) * $site_width}]
+    odb::dbBlockage_create $block $left $band_bottom $right $band_top
+    incr keepouts
+    lappend slots $right
+}
+utl::info FLW 228 [format "%d keep-outs under the M5 strap pairs from %.3f to %.3f um" \
+    $keepouts [expr {double($band_bottom) / $dbu}] [expr {double($band_top) / $dbu}]]
+
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 foreach buffer $fixed {
@@ -114,14 +201,10 @@ foreach buffer $fixed {
 }
 
 # sample registers to their pins
-# The placer pulls the sample input registers towards the feeder and the
-# spine, far from their 768 pins, and the paths from the pins then miss
-# setup. A region fence for them made the placer diverge (GPL-0305), so each
-# register whose D comes straight from a port is moved beside that port's
-# pin, and legalization finds it a site there.
-set core [$block getCoreArea]
-set column [expr {[$core xMin] + round($::env(SAMPLE_COLUMN) * $dbu)}]
-set moved 0
+# Each register whose D comes straight from a port is moved beside that
+# port's pin, into the strap gap that the band above deals it, and
+# legalization finds it a site there.
+set registers [dict create]
 foreach inst [$block getInsts] {
     if {![string match {u_sample_in.*} [$inst getName]] || [[$inst getMaster] findMTerm SI] eq "NULL"} {
         continue
@@ -131,10 +214,20 @@ foreach inst [$block getInsts] {
         continue
     }
     set pin [[lindex [$net getBTerms] 0] getBBox]
-    $inst setLocation $column [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    incr moved
+    dict lappend registers [expr {([$pin yMin] + [$pin yMax]) / 2}] $inst
 }
-utl::info FLW 224 "$moved sample input registers moved beside their pins"
+set moved 0
+set index 0
+foreach y [lsort -integer [dict keys $registers]] {
+    set x [lindex $slots [expr {$index % $gaps}]]
+    incr index
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $registers $y]] {
+        $inst setLocation $x $y
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+        incr moved
+    }
+}
+utl::info FLW 224 "$moved sample input registers of $index pins moved beside their pins, into $gaps strap gaps"
 
 # scan chains
 # Flops are found by their SI pin and sorted into clock domains by the port

@@ -68,7 +68,11 @@ export OVERFLOW_LIMIT = 2000
 # left is the M5 rectangle rule on the double-width trunk nets, which more
 # rounds do not mend (runs/top-eco.rst). The router counts the last
 # iteration inclusively, so this runs seven rounds.
-export ECO_ROUTE_ROUNDS = 6
+# On top-p the ECO's seven rounds left 65 violations, stuck from the fourth
+# round on, and 20 further rounds on a copy of its database took them to 7,
+# most of those rounds under three minutes (runs/release.rst). The stage
+# now runs 21 rounds; the router stops early at none.
+export ECO_ROUTE_ROUNDS = 20
 # The router's default of 50 rip-up rounds ran over 15 minutes on top-h
 # without a word. Ten rounds on the far more crowded top-d took about an
 # hour.

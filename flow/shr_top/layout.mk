@@ -34,6 +34,9 @@ export MEMORY_PIN_GAP = 12.42
 # block stand one row apart.
 export MEMORY_STACK_GAP = 0.27
 
+# M2 is kept this far in um off each map macro's pin edge (top_floorplan.tcl).
+export MEMORY_PIN_EDGE_M2 = 0.108
+
 # scan
 export SCAN_CHAINS = 48
 export SCAN_MAX_LENGTH = 300
@@ -46,8 +49,12 @@ export SCAN_MAX_LENGTH = 300
 export COLUMN_BUFFER = BUFx4f_ASAP7_75t_R
 export COLUMN_BUFFER_LANES = 24
 export COLUMN_BUFFER_CLEARANCE = 6.0
-# Sample input registers stand in a column this far from the core's west edge.
-export SAMPLE_COLUMN = 2.7
+# The sample input registers stand in the gaps between this many of the
+# first M5 strap pairs at the west edge, with the cells of the band kept off
+# those pairs; the band runs this far in um beyond the first and the last
+# sample pin.
+export SAMPLE_GAPS = 4
+export SAMPLE_BAND_MARGIN = 2.7
 export PLACE_DENSITY = 0.60
 
 # congestion
