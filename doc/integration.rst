@@ -144,7 +144,7 @@ The budgets below are the external delays that the block's constraints assume, c
 
 The constraints drive every input with a BUFx4 of the kit (``BUFx4_ASAP7_75t_R``) and load every port with 4 fF. ``scan_en`` is a static mode signal and is not timed against ``clk``.
 
-The floorplan keeps the paths behind the ports short. The input and output registers stand at their pins: the sample input register in a column 2.7 um inside the core's west edge, the fill input register under the fill pins, the retire output register in the 10.8 um strip between the register files and the east edge, and the ray link's registers in the east zone. In the release run the port paths meet hold at every corner, and the sample inputs miss setup at SS by up to 79.5 ps (``smp_data[78]``, 41 endpoints in all). These paths pass hold buffers, and at the west edge they share the routing with the sample input registers and the first supply strap pair, where the router left violations and the buffers' routed wires reach 364 ps of slew. The sample input registers are clocked later than the register at the mean arrival to which the ports' delays are referred (73.4 ps at FF on top-n), so their hold repair adds delay that the setup side then lacks. Every other port path meets its budget.
+The floorplan keeps the paths behind the ports short. The input and output registers stand at their pins: the sample input registers in the gaps between the first five supply strap pairs inside the core's west edge, with the cells of the sample band kept off those straps, the fill input register under the fill pins, the retire output register in the 10.8 um strip between the register files and the east edge, and the ray link's registers in the east zone. In the release run the port paths meet hold at every corner, and the sample inputs miss setup at SS by up to 79.5 ps (``smp_data[78]``, 41 endpoints in all). These paths pass hold buffers, and at the west edge they share the routing with the sample input registers and the first supply strap pair, where the router left violations and the buffers' routed wires reach 364 ps of slew. The sample input registers are clocked later than the register at the mean arrival to which the ports' delays are referred (73.4 ps at FF on top-n), so their hold repair adds delay that the setup side then lacks. Every other port path meets its budget. In top-q, a later run with the registers kept off the straps, the sample inputs meet setup and hold at every corner, and no port path misses its budget (runs/top-band.rst).
 
 Clocks
 ------
@@ -270,7 +270,7 @@ The timing views model the block as one cell, with setup and hold arcs on the in
 What was not checked
 --------------------
 
-* The top is not signed off. Its release run misses setup at SS on the sample inputs (-79.5 ps), slew at 33 pins, clock slew at TT at 12 register clock pins (65.7 ps), and keeps 65 router violations, which sign-off reads as 23 DRC markers and 8 LVS shorts, most of them at the sample input registers at the west edge. Flat timing also finds the broadcast's shadow threshold copies into tile 3 at -45.0 ps of setup at SS. The views below are therefore those of an unsigned top (runs/release.rst).
+* The top is not signed off. Its release run misses setup at SS on the sample inputs (-79.5 ps), slew at 33 pins, clock slew at TT at 12 register clock pins (65.7 ps), and keeps 65 router violations, which sign-off reads as 23 DRC markers and 8 LVS shorts, most of them at the sample input registers at the west edge. Flat timing also finds the broadcast's shadow threshold copies into tile 3 at -45.0 ps of setup at SS. The views below are therefore those of an unsigned top (runs/release.rst). Top-q, a later run, removed the west-edge misses (2 router violations left, no DRC marker beyond a stock block's, LVS clean, every clock pin within 60 ps), and misses setup by 16.8 ps and hold by 7.0 ps at FF, with the flat clock insertion at 599.3 ps against 595 ps; its views were not written (runs/top-band.rst).
 * ``make handoff`` ran on the release run's databases, and all 22 of its read-backs passed.
 * The read-back shows that each view is read without error and that the views agree on the ports and on the instances. It does not compare the timing of the views with the flat timing of the netlists.
 * The memories' layout is not in the GDS, and their timing and power rest on the kit's typical view alone, read at every corner with a derate of 10% against the cells' 5%.

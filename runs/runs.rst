@@ -528,6 +528,33 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      - 7
      - 65 violations to 7: five at the west-edge strap pair over the sample registers, two at buffer 1's map macros; no extraction or sign-off (runs/release.rst)
+   * - top-q route stage
+     - shr_top
+     - ``make signoff`` from the top's floorplan: sample band keep-outs and register gaps, M2 strips at the map macros' pin edges, tree stage, repair after global route, detailed route (20 rounds)
+     - -0.0946
+     - -5.49
+     - -0.0189 (FF), -0.0166 (SS)
+     - 1
+     - 2
+     - flow of commit ``c407314``; placement setup -50.4 ps; no violation at the west edge; detailed route 57 minutes; route stage 1 hour 26 minutes (runs/top-band.rst)
+   * - top-q ECO
+     - shr_top
+     - ECO: clock trim, repair, incremental global and detailed route (21 rounds)
+     - -0.0168
+     - -0.13
+     - -0.0070 (FF), -0.0019 (SS)
+     -
+     - 2
+     - 34 delay buffers trimmed, every register 529.2 to 596.9 ps at SS by the estimate; 956 hold buffers; three stops on pins without access point, each rerouted by the stage; 36 slews; 1 hour 42 minutes (runs/top-band.rst)
+   * - top-q
+     - shr_top
+     - final stage, GDS, sign-off (``signoff run``, 39 minutes), floorplan check, scan shift, flat timing
+     - -0.0168
+     - -0.17
+     - -0.0070 (FF), -0.0019 (SS)
+     -
+     - 2
+     - SIGNOFF FAIL, 23 checks pass; DRC, LVS (clean) and clocks fail only on their stale pending rows; routing (2), slack, electrical, record open; flat clock 462.4 to 599.3 ps at SS (over 595 ps by 4.3 ps), skew 68.4 ps; flat setup -52.5 ps (broadcast into tile 1), hold -7.0 ps at FF; scan shift 176 of 176; 4 hours 9 minutes from the floorplan (runs/top-band.rst)
 
 The records below give the cause and the fix of each.
 
@@ -546,4 +573,5 @@ The records below give the cause and the fix of each.
    top-eco
    top-signoff
    release
+   top-band
    bench
