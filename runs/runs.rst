@@ -555,6 +555,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      - 2
      - SIGNOFF FAIL, 23 checks pass; DRC, LVS (clean) and clocks fail only on their stale pending rows; routing (2), slack, electrical, record open; flat clock 462.4 to 599.3 ps at SS (over 595 ps by 4.3 ps), skew 68.4 ps; flat setup -52.5 ps (broadcast into tile 1), hold -7.0 ps at FF; scan shift 176 of 176; 4 hours 9 minutes from the floorplan (runs/top-band.rst)
+   * - top-q re-check
+     - shr_top
+     - ``signoff run --only lvs,clocks,drc`` on top-q's build with the pending rows of ``eba0191``
+     -
+     -
+     -
+     -
+     -
+     - lvs, clocks and drc PASS once their stale pending rows are gone (26 minutes); no full sign-off with these rows (runs/top-band.rst)
 
 The records below give the cause and the fix of each.
 

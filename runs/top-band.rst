@@ -155,7 +155,9 @@ Sign-off
      - 235.15 mW
      - 234.9 mW at TT on the workload
 
-The floorplan check passed 12 of 12 on the final database (67,521 cells, SLVT 9.7%), and the scan shift 176 of 176 chains. ``signoff run --only lvs,clocks,drc`` with the pending rows of this commit was run to show that those three pass once their rows are gone (runs/runs.rst gives its result).
+The floorplan check passed 12 of 12 on the final database (67,521 cells, SLVT 9.7%), and the scan shift 176 of 176 chains. ``signoff run -j 12 signoff/shr_top.toml --only lvs,clocks,drc`` on the same build, with the pending rows of commit ``eba0191`` (without those three rows), gave PASS for all three: lvs 7 of 7, clocks 16 of 16, drc 3 of 3 (02:16 to 02:42, 26 minutes, beside the CI run below). A full ``signoff run`` with these rows was not run.
+
+CI: ``.ci/run`` (``make test``) in a clean clone of ``eba0191`` with an empty HOME passed (rc 0, 12 minutes 49 seconds, at nice 10 beside that re-check).
 
 Flat timing (``make flat-timing`` on this run's sign-off folders):
 
@@ -189,7 +191,7 @@ What it shows
 
 * The sample band's change removed its cause: no router violation, DRC marker, LVS short, slew or clock slew remains at the west edge, the sample inputs meet setup, and the port register skew halved. The route stage's detailed route took 57 minutes, against about 1 hour 45 minutes on top-p.
 * The M2 strip moved the M2 spacing at the map macros from the macro's own obstruction to the strip's edge, at the same 13 nm; it did not help, and the M4 spacing at buffer 0 bank 3 is new. Both are at the pin edges, where the router turns the read data wires out.
-* The clock insertion now misses by 4.3 ps, because the tree stage aims the tile clk pins at the top registers' median, which came 22 ps later than on top-p, and the ECO's trim stops at a sink floor of 506.8 ps. The trim's estimate (596.9 ps) already read the miss.
+* The clock insertion now misses by 4.3 ps on 84 registers, all of them in the ray queue's lane 1 (``u_ray_queue.g_lane[1].g_slot[*].value``), each still behind one delay buffer (``clock_delay_417``, ``419``, ``420``, ``443``) that the ECO's trim kept, since taking it out would put another sink of the branch under the trim's floor of 506.8 ps. The tiles' registers reach 592.4 ps, 2.6 ps under the limit, because the tree stage aims the tile clk pins at the top registers' median, which came 22 ps later than on top-p. The trim's estimate (596.9 ps on the same registers) already read the miss.
 * Setup at placement (-50.4 ps) and after the route stage (-94.6 ps) was worse than on top-p on the buffer select's fan-out tree, which the ECO brought to -16.8 ps.
 * The hold misses are scan input paths between neighbouring sample registers whose clocks, after the ECO's trim, differ by up to 70 ps at FF. The ECO's hold repair found 1,351 endpoints and added 956 buffers, and read hold -67.0 ps at SS after its global route (``reports/5_eco_grt.txt``); why these 8 endpoints stayed was not traced.
 * The flat broadcast miss has the same make-up as top-p's: on the worst path, tile 1's input delay cell (``hold4979``, HB4xp67) takes 214.7 ps behind a column buffer whose output takes 129.2 ps, where the tile's view counts the edge of a BUFx4 driver. The slews at the tile pins were not probed on top-q.

@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Routed top (top-q), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_q.png)
 
-**Status: not signed off.** The tile's figures come from the release run of commit `2678cdc` (tile-j, runs/release.rst), and the top's from top-q (runs/top-band.rst): one `make signoff` on the checkout of commit `c407314`, in the release run's build folder, so that make rebuilt the top from its floorplan and ran the tile's sign-off again (SIGNOFF PASS); it took 4 hours 9 minutes. The release run, from an empty build folder, took 4 hours 58 minutes up to the top's sign-off and about 3 minutes more for the flat timing. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks, and so does `signoff run --release`. The top is not: its `signoff run` gives SIGNOFF FAIL with 23 checks passing. Top-q keeps the sample input registers off the supply straps at the west edge, and with that the router violations fell from 65 to 2 (both at map macro pin edges), the DRC markers beyond a stock block's from 23 to none, the LVS shorts from 8 to none, the clock slew misses from 12 to none (51.0 ps worst at TT) and the port register skew from 46.4 to 24.6 ps; in that run the DRC, LVS and clocks checks fail only because their pending rows had nothing left to hold, and the rows are gone in this commit. The top still misses setup at SS by 16.8 ps (30 endpoints, the buffer select's fan-out into the broadcast window copy), hold by 7.0 ps at FF on scan input paths between sample registers, slew at 36 pins, and keeps 2 router violations; flat timing across the hierarchy misses the clock insertion limit by 4.3 ps (599.3 ps against 595 ps at SS), setup by 52.5 ps on the broadcast into the tiles and hold by 7.0 ps. Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. Release 1.0 (below) is still the release run's. This README is of the commit that carries it. `make test`, the CI test, passed on a clean clone of `2678cdc` with an empty HOME in 11 minutes 23 seconds.
+**Status: not signed off.** The tile's figures come from the release run of commit `2678cdc` (tile-j, runs/release.rst), and the top's from top-q (runs/top-band.rst): one `make signoff` on the checkout of commit `c407314`, in the release run's build folder, so that make rebuilt the top from its floorplan and ran the tile's sign-off again (SIGNOFF PASS); it took 4 hours 9 minutes. The release run, from an empty build folder, took 4 hours 58 minutes up to the top's sign-off and about 3 minutes more for the flat timing. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks, and so does `signoff run --release`. The top is not: its `signoff run` gives SIGNOFF FAIL with 23 checks passing. Top-q keeps the sample input registers off the supply straps at the west edge, and with that the router violations fell from 65 to 2 (both at map macro pin edges), the DRC markers beyond a stock block's from 23 to none, the LVS shorts from 8 to none, the clock slew misses from 12 to none (51.0 ps worst at TT) and the port register skew from 46.4 to 24.6 ps; in that run the DRC, LVS and clocks checks fail only because their pending rows had nothing left to hold, and the rows are gone in this commit. The top still misses setup at SS by 16.8 ps (30 endpoints, the buffer select's fan-out into the broadcast window copy), hold by 7.0 ps at FF on scan input paths between sample registers, slew at 36 pins, and keeps 2 router violations; flat timing across the hierarchy misses the clock insertion limit by 4.3 ps (599.3 ps against 595 ps at SS), setup by 52.5 ps on the broadcast into the tiles and hold by 7.0 ps. Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. Release 1.0 (below) is still the release run's. This README is of the commit that carries it. `make test`, the CI test, passed on a clean clone of `eba0191` with an empty HOME in 12 minutes 49 seconds. `signoff run --only lvs,clocks,drc` on top-q's build with this commit's pending rows passes all three; a full `signoff run` with them was not run.
 
 ## RTL freeze
 
