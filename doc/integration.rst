@@ -173,13 +173,13 @@ Resets
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the register port's ``cfg_clk`` front end. Both are active low and asynchronous. Each is synchronized into its own clock by two flops and then acts synchronously, because the kit's scan flops have no asynchronous reset. Datapath registers and map contents are not reset.
 
-#. At power-up both resets are asserted with both clocks running, each for at least two cycles of its own clock. Both are needed, because only ``cfg_rst_n`` clears the core side of the register handshake.
-#. The resets are released. The register port does not raise ``cfg_ack`` while either domain is in reset, counted from the end of its synchronizer.
-#. For the first two ``clk`` cycles after ``rst_n`` rises, ``smp_ready``, ``fill_ready``, ``ray_req_valid`` and ``ret_valid`` stay low. No ray request is issued and every ray return is dropped for 110 cycles after the synchronized reset ends, so the first request can leave 114 edges after ``rst_n`` rises.
+#. At power-up both resets are asserted with both clocks running, each for at least two cycles of its own clock. Both are needed, as the Interface chapter gives in section Reset behaviour.
+#. The resets are released. When ``cfg_ack`` can rise around either reset is given in the Interface chapter, section Reset behaviour.
+#. The ports stay closed for the first cycles after ``rst_n`` rises, and ray requests and returns wait for the hold-off, as given in the Interface chapter, sections Reset behaviour and Ray requests and returns.
 #. The configuration registers are written through the register port. Their reset values are in the Interface chapter.
 #. Traffic starts: the fill producer at beat 0 of a map and the sample producer at group 0 of a screen tile.
 
-A core reset during operation loses the work in flight. The ray unit may keep returning rays issued before it, and they are dropped by the 110-cycle hold-off, so the ray unit's latency must never exceed 110 cycles. After every core reset the sequence is taken up again at step 3. A register port reset alone clears the ``cfg_clk`` front end and holds ``cfg_ack`` low while the core keeps running.
+What a core reset or a register port reset alone does during operation is given in the Interface chapter, section Reset behaviour. The ray unit's latency must never exceed 110 cycles, so that the hold-off drops every return to a ray issued before a core reset. After every core reset the sequence is taken up again at step 3.
 
 Register port
 -------------

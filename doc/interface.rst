@@ -34,7 +34,7 @@ Clocks and resets
 Samples
 -------
 
-``smp_valid``, ``smp_ready`` and ``smp_data[767:0]`` form a valid/ready link. A group is accepted on a rising edge of ``clk`` at which both ``smp_valid`` and ``smp_ready`` are high. ``smp_data`` must be stable while ``smp_valid`` is high and ``smp_ready`` is low. ``smp_ready`` comes straight from a register and may fall while ``smp_valid`` is low.
+``smp_valid``, ``smp_ready`` and ``smp_data[767:0]`` form a valid/ready link. A group is accepted on a rising edge of ``clk`` at which both ``smp_valid`` and ``smp_ready`` are high. ``smp_data`` must be stable while ``smp_valid`` is high and ``smp_ready`` is low. ``smp_valid`` may fall before the group is taken, which withdraws the offer. The block's own ``ray_req_valid`` and ``ret_valid`` stay high, with their data stable, until the transfer or a core reset. ``smp_ready`` comes straight from a register and may fall while ``smp_valid`` is low.
 
 Lane k occupies ``smp_data[96k+95:96k]``. Every lane of a group is a valid sample.
 
@@ -98,7 +98,7 @@ Ray requests and returns
    * - Bits
      - Field
    * - 63:57
-     - slot, the reorder buffer slot of the group
+     - slot, the reorder buffer slot of the group, allocated in order, from slot 0 after each core reset
    * - 56:54
      - lane
    * - 53:42
@@ -122,7 +122,7 @@ Ray requests and returns
 
 The ray unit returns each request once, 60 to 110 cycles after it was accepted, in any order.
 
-A return is taken when the pending bit of its slot and lane is set. The visibility is written for that lane and the pending bit clears in the same cycle. A return whose pending bit is clear (a stray or duplicate return) is dropped and sets bit 0 of STATUS. While the core is in reset and for 110 cycles after the synchronized reset ends, every return is dropped without setting the flag, and ``ray_req_valid`` is low. Counting the synchronizer, the first request can leave 114 edges after ``rst_n`` rises.
+A return is taken when the pending bit of its slot and lane is set. The visibility is written for that lane and the pending bit clears in the same cycle. A return whose pending bit is clear (a stray or duplicate return) is dropped and sets bit 0 of STATUS. While the core is in reset and for 110 cycles after the synchronized reset ends, every return is dropped without setting the flag, and ``ray_req_valid`` is low. Counting the synchronizer, no request leaves earlier than 114 edges after ``rst_n`` rises.
 
 Retire
 ------
@@ -201,7 +201,7 @@ Throughput and latency
 
 With every group in one window, at most one rayed lane per group, ``ret_ready`` high, ``ray_req_ready`` high, fill ahead of the samples and no register access, the block accepts one group per cycle without a gap, across screen tile boundaries too.
 
-With no stall and an empty ray queue, ``ray_req_valid`` rises for a rayed lane at most 13 rising edges after the edge that accepted its group. A stall adds its length.
+With no stall and an empty ray queue, ``ray_req_valid`` rises for a rayed lane at most 13 rising edges after the edge that accepted its group. The bound holds for the first rayed lane of a group that takes one beat. Each further rayed lane of the group follows one edge after the one before, and a group of several beats adds the cycles that it occupies the feeder beyond one. A stall adds its length.
 
 Stall and flow control
 ----------------------
@@ -245,7 +245,7 @@ The register port is a four-phase request/acknowledge handshake on ``cfg_clk``. 
 #. The requester lowers ``cfg_req``.
 #. The block lowers ``cfg_ack``. The next request may be raised in the cycle after ``cfg_ack`` is seen low.
 
-An access takes about four ``cfg_clk`` cycles and six ``clk`` cycles from ``cfg_req`` to ``cfg_ack``, and the requester must not rely on any figure.
+An access takes about four ``cfg_clk`` cycles and six ``clk`` cycles from ``cfg_req`` to ``cfg_ack``, and the requester must not rely on any figure. ``cfg_clk`` may stop between accesses, once ``cfg_ack`` has been seen low.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -288,7 +288,7 @@ An access takes about four ``cfg_clk`` cycles and six ``clk`` cycles from ``cfg_
 
 Unused bits read as zero. Addresses that are not listed read as zero and ignore writes.
 
-A register write can meet traffic. The bias and thresholds are taken into the broadcast register with each beat, so every lane of a beat uses one set of values, and RAY_ENABLE is applied when the group is collected. For the groups in flight when a write lands, which value each uses is free. Traffic that must see the new values is started after ``cfg_ack`` of the write has been seen. A write of 1 to STATUS[0] in the cycle in which a stray return arrives leaves the flag set.
+A register write can meet traffic. The bias and thresholds are taken into the broadcast register with each beat, so every lane of a beat uses one set of values. RAY_ENABLE is applied to the lanes of each beat as the collector takes them. For the beats in flight when a write lands, which value each uses is free, so the beats of one group may differ. Traffic that must see the new values is started after ``cfg_ack`` of the write has been seen. A write of 1 to STATUS[0] in the cycle in which a stray return arrives leaves the flag set.
 
 Requests that meet
 ------------------
@@ -316,9 +316,9 @@ A core reset (``rst_n`` low for at least two ``clk`` cycles) clears the sample i
 
 Work accepted before a core reset is lost, and nothing of it appears after the reset. After a core reset both producers start again: the fill at beat 0 of a map and the samples at group 0 of a screen tile, and the register contents must be written again. Rays issued before the reset are abandoned, and their returns are dropped by the 110-cycle hold-off.
 
-A register port reset (``cfg_rst_n`` low for at least two ``cfg_clk`` cycles) clears the ``cfg_clk`` front end and holds ``cfg_ack`` low, and the core keeps running. A write that is in progress when it starts may or may not take effect. A request raised in the first cycle after the reset ends waits until any earlier handshake has cleared in the ``clk`` domain and is then performed once.
+A register port reset (``cfg_rst_n`` low for at least two ``cfg_clk`` cycles) clears the ``cfg_clk`` front end and holds ``cfg_ack`` low, and the core keeps running. A write that is in progress when it starts may or may not take effect. A request raised in the first cycle after the reset ends waits until any earlier handshake has cleared in the ``clk`` domain and is then performed once. A request held high through the reset is performed after it and acknowledged.
 
-The register port never raises ``cfg_ack`` while either domain is in reset, counted from the end of the two-flop synchronizers. A core reset holds the ``clk`` side of the handshake as it is rather than clearing it, because a request held across the reset would otherwise be performed twice. ``cfg_ack`` is withheld within three ``cfg_clk`` cycles of the synchronized core reset. A write performed just before a core reset may be acknowledged after it, and its value is lost to the reset. Only ``cfg_rst_n`` clears the ``clk`` side of the handshake, so both resets must be asserted at power-up.
+``cfg_ack`` never rises during a register port reset, counted from the end of its synchronizer. A core reset holds the ``clk`` side of the handshake as it is rather than clearing it, because a request held across the reset would otherwise be performed twice. In a core reset ``cfg_ack`` can rise only within three ``cfg_clk`` cycles after the synchronized reset asserts, for an access performed before the reset, and it is low from then until the reset ends. A write performed just before a core reset may be acknowledged after it, and its value is lost to the reset. Only ``cfg_rst_n`` clears the ``clk`` side of the handshake, so both resets must be asserted at power-up.
 
 Filter tile ``shr_tile``
 ------------------------

@@ -63,7 +63,7 @@ Cycle model
    * - Lane FIFOs
      - slot and serial per entry, entry 0 at the head
    * - Round-robin pointer
-     - lane of the last FIFO pop
+     - lane of the last request, the last lane after a reset
    * - Request register
      - valid, slot, lane, serial
    * - Return register
@@ -84,7 +84,7 @@ In a clock cycle the model does the following, all from the register values at t
 #. The collector allocates the tail slot if a group is offered and the stall register is low. The records are written, the pending bits of the rayed lanes are set and the rayed lanes are pushed into their FIFOs.
 #. The return register is compared with the pending mask. A pending return writes the ray-result memory and clears its bit. Any other return is dropped and sets ``STATUS[0]``.
 #. The head slot starts its retire read when it is valid, has no pending bit and the output register will have room. The slot is freed at the end of the cycle, and the read group enters the output register one cycle later.
-#. The request register is accepted when ``ray_req_ready`` is high. If it is empty or accepted, it is loaded from the next non-empty FIFO in round-robin order, or else straight from the allocation when every FIFO is empty (bypass).
+#. The request register is accepted when ``ray_req_ready`` is high. If it is empty or accepted, it is loaded from the next non-empty FIFO in round-robin order, or else, when every FIFO is empty, straight from the allocation with its next rayed lane in the same order (bypass).
 #. The return on the port is taken into the return register when the hold-off counter is zero.
 #. The stall condition register takes the three conditions and the stall register takes the condition register.
 
@@ -193,7 +193,7 @@ The cycle model runs its main check with both reserves equal to ``STALL_LAG``, t
 Results
 -------
 
-All runs use two threads on the shared machine. The times are those reported by the verifier and include the liveness pass, which runs on one thread. Compiling each verifier takes about 6 s more, and ``make model`` takes 6 min 40 s in all.
+All runs use two threads on the shared machine. The times are those reported by the verifier and include the liveness pass, which runs on one thread. Compiling each verifier takes about 2 s more, and ``make model`` takes 2 min 29 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -211,63 +211,63 @@ All runs use two threads on the shared machine. The times are those reported by 
      - no error
      - 985123
      - 7683814
-     - 35 s
+     - 18 s
    * - messages-short-holdoff
      - ``HOLDOFF`` = ``LATENCY_MAX`` - 1
      - fail
      - pre-reset return passed the hold-off
-     - 2810
-     - 9202
+     - 1638
+     - 5514
      - 0 s
    * - cycles
      - none
      - pass
      - no error
-     - 1405413
-     - 12641502
-     - 142 s
+     - 837692
+     - 7511661
+     - 52 s
    * - cycles-holdoff-margin
      - ``HOLDOFF`` = ``LATENCY_MAX`` - 1
      - pass
      - no error
-     - 1405233
-     - 12640060
-     - 156 s
+     - 837527
+     - 7510484
+     - 54 s
    * - cycles-package-margins
      - ``FIFO_DEPTH`` = 4, both reserves ``STALL_LAG`` + 1
      - pass
      - no error
-     - 153847
-     - 1068754
-     - 14 s
+     - 101417
+     - 693083
+     - 6 s
    * - cycles-short-holdoff
      - ``HOLDOFF`` = ``LATENCY_MAX`` - 2
      - fail
      - pre-reset return passed the hold-off
-     - 4930
-     - 11546
+     - 30824
+     - 131234
      - 0 s
    * - cycles-small-rob-reserve
      - ``ROB_RESERVE`` = ``STALL_LAG`` - 1
      - fail
      - allocation meets an occupied slot
-     - 5886
-     - 12702
+     - 25076
+     - 84195
      - 0 s
    * - cycles-small-fifo-reserve
      - ``RAY_FIFO_RESERVE`` = ``STALL_LAG`` - 1 (``FIFO_RESERVE`` in the model)
      - fail
      - ray FIFO overflow
-     - 6852
-     - 15517
+     - 3293
+     - 8871
      - 0 s
    * - cycles-retire-on-merge
      - ``RETIRE_ON_MERGE`` = true
      - fail
      - retire read misses a return
-     - 3963
-     - 8954
-     - 1 s
+     - 279
+     - 616
+     - 0 s
 
 The verifier stops at its first error, so the states of a failing run are those explored up to the counterexample. That count changes from run to run, because the two threads race to the first error. Run on past the first error (``--max-errors``), the short hold-off of the message model also merges a pre-reset return into a reallocated slot and sends a new request with the ray id of a stale one. The short hold-off of the cycle model also merges a pre-reset return into a reallocated slot, in 620 of the 3120 error states found.
 
@@ -287,7 +287,7 @@ The models fix the following points, which Interface leaves open. The RTL must f
 #. The head slot is freed at the edge that ends its read cycle and may be allocated again in the next cycle. The allocation and retire counts carry one bit more than the slot index, to tell a full buffer from an empty one.
 #. The stall condition register holds the OR of the three conditions of the current cycle, and the stall register takes it one cycle later. Three separate condition registers with an OR in front of the stall register behave the same.
 #. A push into a full lane FIFO is an overflow even when the FIFO pops in the same cycle.
-#. A group bypasses the FIFOs only when every FIFO is empty, the request register is empty or accepted in the same cycle, and the hold-off is over. Of several rayed lanes the lowest-numbered one bypasses and the others are pushed. The round robin starts after the lane of the last pop, and a bypass does not move it.
+#. A group bypasses the FIFOs only when every FIFO is empty, the request register is empty or accepted in the same cycle, and the hold-off is over. The bypass lane is the first rayed lane after the lane of the last request in round-robin order, and the others are pushed. Every request, a bypass included, moves the round robin.
 #. A stray or duplicate return is detected only while its pending bit is clear. A duplicate that arrives after its slot has been allocated again with the same lane rayed is merged, and cannot be told from the return of the new request.
 
 Counterexamples and testbench cases
@@ -319,6 +319,7 @@ What the models leave out
 * The feeder, map read, broadcast and tile stages are not modelled. The collector either offers a group or not in each cycle, and the stall stops the offer.
 * The filtered visibility and class of the lanes are not modelled. The output register carries the serial only, so lane data are checked when they leave the ray-result memory and the output register is trusted to copy them.
 * The register port is left out. ``RAY_ENABLE`` is replaced by a free ray mask per group, and the write of 1 to ``STATUS[0]`` is not modelled.
+* The ray link's output register and spare are not modelled. In the design the ray queue's request register is accepted by the link whenever the hold-off is over and the spare is empty, even while ``ray_req_ready`` is low, so up to two more requests wait behind it. The model's request register stands for the link's output register and is accepted only by ``ray_req_ready``.
 * The two-flop reset synchronizer is not modelled. The cycle model sees the synchronized reset, at least one cycle long. A longer reset only adds margin to the hold-off.
 * In the cycle model, stray returns are limited to the two forms described above, to keep the run under five minutes. Strays to lanes of younger slots are covered by the message model only.
 * The message model has no stall, no FIFO order and no output register, and its ray queue may send requests in any order.

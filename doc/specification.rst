@@ -57,7 +57,7 @@ A group is counted through the pipeline by the rising edge at which each registe
    * - 13
      - ray request register, through the empty-queue bypass
 
-The window selection and the route to the farthest macro (about 240 um from the west zone) do not fit one cycle together, so they take edges 2 and 3. The empty-queue bypass wins the push cycle back, and a ray request leaves 13 edges after its group was accepted.
+The window selection and the route to the farthest macro (about 240 um from the west zone) do not fit one cycle together, so they take edges 2 and 3. The empty-queue bypass wins the push cycle back, and the first ray request of a group of one beat leaves 13 edges after the group was accepted.
 
 Units
 -----

@@ -158,7 +158,8 @@ begin
   for lane : lane_t do
     clear_fifo(lane);
   end;
-  last_lane := 0;
+  -- lane 0 is served first after a reset
+  last_lane := LANES - 1;
   undefine request;
   request.valid := false;
   undefine ret;
@@ -319,10 +320,10 @@ ruleset offer : offer_t; ray_ready : boolean; choice : return_choice_t; ret_read
     bypass := false;
     bypass_lane := 0;
     if request_free & holdoff = 0 & !fifo_busy & mask != 0 then
-      for lane := LANES - 1 to 0 by -1 do
-        if ray_of(mask, lane) then
+      for step := 1 to LANES do
+        if !bypass & ray_of(mask, (last_lane + step) % LANES) then
           bypass := true;
-          bypass_lane := lane;
+          bypass_lane := (last_lane + step) % LANES;
         end;
       end;
     end;
@@ -431,6 +432,7 @@ ruleset offer : offer_t; ray_ready : boolean; choice : return_choice_t; ret_read
       request.slot := tail_slot;
       request.lane := bypass_lane;
       request.serial := tail;
+      last_lane := bypass_lane;
     elsif request_free then
       undefine request;
       request.valid := false;
