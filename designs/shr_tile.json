@@ -38,6 +38,8 @@
       "rtl/shr_collector.sv",
       "rtl/shr_feeder.sv",
       "rtl/shr_fill.sv",
+      "rtl/shr_front_beat.sv",
+      "rtl/shr_front_pairs.sv",
       "rtl/shr_front_span.sv",
       "rtl/shr_front_window.sv",
       "rtl/shr_map_buffer.sv",

@@ -10,6 +10,8 @@
     "rtl/shr_collector.sv",
     "rtl/shr_feeder.sv",
     "rtl/shr_fill.sv",
+    "rtl/shr_front_beat.sv",
+    "rtl/shr_front_pairs.sv",
     "rtl/shr_front_span.sv",
     "rtl/shr_front_window.sv",
     "rtl/shr_map_buffer.sv",
@@ -81,7 +83,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=stray"
+      "+test=stray",
+      "+test=window_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -194,7 +194,7 @@ A group is issued in one or more beats. At each beat the waiting lanes are those
 #. If the lowest-numbered waiting lane does not fit, the base on each axis is taken from that lane alone: its su rounded down to a multiple of four and limited to 24, and the same for v. That lane then fits, so every beat takes at least one lane.
 #. The beat takes every candidate that fits, and they stop waiting. The beat that leaves no lane waiting is the group's last.
 
-A group whose lanes all lie in one window of one cascade takes one beat, and the feeder issues one such group per cycle. A group that needs k > 1 beats is found to need more than one window in the cycle after it reaches the feeder, so its first beat leaves one cycle later and the group occupies the feeder for k + 1 cycles.
+A group whose lanes all lie in one window of one cascade takes one beat, and the feeder issues one such group per cycle. A group that needs k beats occupies the feeder for exactly k cycles, and its first beat leaves in the cycle in which the group reaches the feeder.
 
 Throughput and latency
 ----------------------

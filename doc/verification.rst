@@ -44,8 +44,11 @@ Top-level testbench
    * - ``stray``
      - random
      - stray and duplicate ray returns
+   * - ``window_rate``
+     - workload
+     - groups of 1, 2, 3, 5 and 8 windows (24 of each) regrouped from the case's unrayed lanes, with RAY_ENABLE at 0 and maps 0 and 1 filled first, each group of k windows after the fourth of its count accepted exactly k cycles after the one before, and the bench's window rules checked against the model's beat count of every group in ``edges`` and ``workload``
 
-Every run starts with a scan probe. During the first 304 cycles of the power-up reset ``scan_en`` is high and a single one is shifted into every ``scan_in``. A chain stitched in a netlist then shows both levels on its ``scan_out`` bit, while the RTL ties every bit low. From then on every bit that did not toggle must stay low, so the RTL keeps the full check. The ray unit model takes no request while ``scan_en`` is high, because the probe shifts through the ray request register of a netlist: on top-l's netlists it took 55 such toggles as requests made before the reset, drew a return latency for each, and every later ray then returned at another time than in the RTL run (runs/top-signoff.rst). A bit tied high in a scratch copy of the tile failed at edge 307. The bench reports a run as passed only when its last line is ``BENCH PASS``. The two-cycle reset at the end of ``core_reset`` failed on the RTL of commit e6cce87: the ready and valid registers of the four ports cleared only at the end of the synchronized reset's first cycle, so a fill beat offered in the first cycle after ``rst_n`` rose was taken and then lost, and a stale ray request was offered inside the hold-off. The ports are now closed by the synchronized reset itself (commit 08cd071), and the run passes. While the design was written, 21 faults planted in a behavioural stand-in of the top were each reported by the bench.
+Every run starts with a scan probe. During the first 304 cycles of the power-up reset ``scan_en`` is high and a single one is shifted into every ``scan_in``. A chain stitched in a netlist then shows both levels on its ``scan_out`` bit, while the RTL ties every bit low. From then on every bit that did not toggle must stay low, so the RTL keeps the full check. The ray unit model takes no request while ``scan_en`` is high, because the probe shifts through the ray request register of a netlist: on top-l's netlists it took 55 such toggles as requests made before the reset, drew a return latency for each, and every later ray then returned at another time than in the RTL run (runs/top-signoff.rst). A bit tied high in a scratch copy of the tile failed at edge 307. The bench reports a run as passed only when its last line is ``BENCH PASS``. The two-cycle reset at the end of ``core_reset`` failed on the RTL of commit e6cce87: the ready and valid registers of the four ports cleared only at the end of the synchronized reset's first cycle, so a fill beat offered in the first cycle after ``rst_n`` rose was taken and then lost, and a stale ray request was offered inside the hold-off. The ports are now closed by the synchronized reset itself (commit 08cd071), and the run passes. The ``window_rate`` run fails on the feeder of commit 2ddef7d, which held a group of k > 1 windows for k + 1 cycles (groups of 2, 3, 5 and 8 windows accepted 3, 4, 6 and 9 cycles apart). While the design was written, 21 faults planted in a behavioural stand-in of the top were each reported by the bench.
 
 Other checks
 ------------

@@ -20,6 +20,9 @@ module shr_top_tb;
   localparam int CFG_PHASE_PS = 1313;
   localparam int LATENCY_LIMIT = 13;
   localparam int THROUGHPUT_LIMIT = 1000;
+  localparam int RATE_GROUPS = 24;
+  localparam int RATE_SETTLE = 4;
+  localparam int RATE_TRIES = 4000;
 
   localparam int TEST_WORKLOAD = 0;
   localparam int TEST_EDGES = 1;
@@ -31,6 +34,7 @@ module shr_top_tb;
   localparam int TEST_CFG_RESET = 7;
   localparam int TEST_REGISTERS = 8;
   localparam int TEST_STRAY = 9;
+  localparam int TEST_WINDOW_RATE = 10;
 
   localparam int STREAM_FILL = 0;
   localparam int STREAM_SAMPLES = 1;
@@ -39,7 +43,8 @@ module shr_top_tb;
   localparam int STREAM_LATENCY = 4;
   localparam int STREAM_CFG = 5;
   localparam int STREAM_NOISE = 6;
-  localparam int STREAMS = 7;
+  localparam int STREAM_WINDOWS = 7;
+  localparam int STREAMS = 8;
 
   localparam int INJECT_NONE = 0;
   localparam int INJECT_DUPLICATE = 1;
@@ -119,6 +124,13 @@ module shr_top_tb;
   int config_total;
   int rays_total;
   int fill_total;
+
+  // unrayed lanes of the first screen tile, sorted by their own window
+  logic [95:0] lane_sample [0:GROUPS_PER_SCREEN_TILE*LANES-1];
+  logic [15:0] lane_result [0:GROUPS_PER_SCREEN_TILE*LANES-1];
+  int window_first [0:255];
+  int window_lanes [0:255];
+  int lanes_total;
 
   // run options
   string test_name;
@@ -1346,6 +1358,221 @@ module shr_top_tb;
     $display("bench: %0d stray and duplicate returns injected", injected);
   endtask
 
+  // window selection
+  function automatic int clamp_texel(input int texel);
+    return texel < 0 ? 0 : (texel > MAP_SIZE - 1 ? MAP_SIZE - 1 : texel);
+  endfunction
+
+  function automatic int footprint_start(input logic [12:0] coordinate);
+    return clamp_texel(((int'(coordinate) - 128) >>> 8) - (FOOTPRINT - 1) / 2);
+  endfunction
+
+  function automatic int footprint_end(input logic [12:0] coordinate);
+    return clamp_texel(((int'(coordinate) - 128) >>> 8) - (FOOTPRINT - 1) / 2 + FOOTPRINT - 1);
+  endfunction
+
+  function automatic int window_base(input int start);
+    return start / 4 * 4 > MAX_WINDOW_BASE ? MAX_WINDOW_BASE : start / 4 * 4;
+  endfunction
+
+  // cascade and window base in one index
+  function automatic int home_window(input logic [95:0] sample);
+    return 64 * int'(sample[95:94]) + 2 * window_base(footprint_start(sample[93:81]))
+           + window_base(footprint_start(sample[80:68])) / 4;
+  endfunction
+
+  function automatic logic [7:0] window_takes(input logic [767:0] group, input logic [7:0] waiting,
+                                              input int cascade, input int base_u, input int base_v);
+    logic [95:0] sample;
+    logic [7:0] taken;
+    for (int l = 0; l < LANES; l++) begin
+      sample = group[96*l +: 96];
+      taken[l] = waiting[l] && int'(sample[95:94]) == cascade
+                 && footprint_start(sample[93:81]) >= base_u
+                 && footprint_end(sample[93:81]) <= base_u + WINDOW_SIZE - 1
+                 && footprint_start(sample[80:68]) >= base_v
+                 && footprint_end(sample[80:68]) <= base_v + WINDOW_SIZE - 1;
+    end
+    return taken;
+  endfunction
+
+  function automatic int window_beats(input logic [767:0] group);
+    logic [7:0] waiting;
+    logic [7:0] taken;
+    logic [95:0] sample;
+    int lowest;
+    int cascade;
+    int base_u;
+    int base_v;
+    int beats;
+    waiting = '1;
+    beats = 0;
+    while (waiting != '0 && beats < LANES) begin
+      lowest = 0;
+      for (int l = LANES - 1; l >= 0; l--)
+        if (waiting[l])
+          lowest = l;
+      sample = group[96*lowest +: 96];
+      cascade = int'(sample[95:94]);
+
+      base_u = MAP_SIZE;
+      base_v = MAP_SIZE;
+      for (int l = 0; l < LANES; l++)
+        if (waiting[l] && int'(group[96*l+94 +: 2]) == cascade) begin
+          if (footprint_start(group[96*l+81 +: 13]) < base_u)
+            base_u = footprint_start(group[96*l+81 +: 13]);
+          if (footprint_start(group[96*l+68 +: 13]) < base_v)
+            base_v = footprint_start(group[96*l+68 +: 13]);
+        end
+      taken = window_takes(group, waiting, cascade, window_base(base_u), window_base(base_v));
+
+      if (!taken[lowest])
+        taken = window_takes(group, waiting, cascade, window_base(footprint_start(sample[93:81])),
+                             window_base(footprint_start(sample[80:68])));
+      waiting &= ~taken;
+      beats++;
+    end
+    return beats;
+  endfunction
+
+  task automatic check_window_beats();
+    int wrong;
+    wrong = 0;
+    for (int g = 0; g < groups_total; g++)
+      if (window_beats(samples_mem[g]) != int'(beats_mem[g])) begin
+        if (wrong < 4)
+          fail($sformatf("case %s group %0d takes %0d beats by the window rules, the model gives %0d",
+                         case_name, g, window_beats(samples_mem[g]), beats_mem[g]));
+        wrong++;
+      end
+    if (wrong == 0)
+      $display("bench: window rules give the model's beats for the %0d groups of case %s", groups_total, case_name);
+  endtask
+
+  // the retire lane of an unrayed lane depends on its sample and map alone, so lanes can be regrouped
+  task automatic collect_lanes();
+    int place [0:255];
+    int window;
+    int groups;
+    groups = groups_total < GROUPS_PER_SCREEN_TILE ? groups_total : GROUPS_PER_SCREEN_TILE;
+    for (int w = 0; w < 256; w++)
+      window_lanes[w] = 0;
+    for (int g = 0; g < groups; g++)
+      for (int l = 0; l < LANES; l++)
+        if (!rays_mem[LANES*g+l][64])
+          window_lanes[home_window(samples_mem[g][96*l +: 96])]++;
+
+    lanes_total = 0;
+    for (int w = 0; w < 256; w++) begin
+      window_first[w] = lanes_total;
+      place[w] = lanes_total;
+      lanes_total += window_lanes[w];
+    end
+    for (int g = 0; g < groups; g++)
+      for (int l = 0; l < LANES; l++)
+        if (!rays_mem[LANES*g+l][64]) begin
+          window = home_window(samples_mem[g][96*l +: 96]);
+          lane_sample[place[window]] = samples_mem[g][96*l +: 96];
+          lane_result[place[window]] = retire_mem[g][16*l +: 16];
+          place[window]++;
+        end
+  endtask
+
+  // neighbouring lanes share a window, and draws repeat until the group needs exactly that many beats
+  function automatic logic build_group(input int windows, output logic [767:0] group, output logic [127:0] result);
+    int chosen [0:LANES-1];
+    int pick;
+    for (int attempt = 0; attempt < RATE_TRIES; attempt++) begin
+      for (int w = 0; w < windows; w++)
+        chosen[w] = home_window(lane_sample[rand_below(STREAM_WINDOWS, lanes_total)]);
+      for (int l = 0; l < LANES; l++) begin
+        pick = window_first[chosen[l * windows / LANES]]
+               + rand_below(STREAM_WINDOWS, window_lanes[chosen[l * windows / LANES]]);
+        group[96*l +: 96] = lane_sample[pick];
+        result[16*l +: 16] = lane_result[pick];
+      end
+      if (window_beats(group) == windows)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic run_window_rate();
+    int windows [0:4];
+    string pool_case;
+    logic [767:0] group;
+    logic [127:0] result;
+    int first;
+    int spacing;
+    int low;
+    int high;
+    int used;
+    string measured;
+    windows = '{1, 2, 3, 5, 8};
+
+    // the bench's window rules against the model's beat counts
+    pool_case = case_name;
+    case_name = "edges";
+    load_case();
+    check_window_beats();
+    case_name = pool_case;
+    load_case();
+    check_window_beats();
+
+    collect_lanes();
+    used = 0;
+    for (int w = 0; w < 256; w++)
+      if (window_lanes[w] > 0)
+        used++;
+    $display("bench: %0d unrayed lanes of case %s in %0d windows", lanes_total, case_name, used);
+    groups_total = 0;
+    foreach (windows[s])
+      for (int n = 0; n < RATE_GROUPS; n++) begin
+        if (!build_group(windows[s], group, result)) begin
+          fail($sformatf("no group of %0d windows found in %0d tries", windows[s], RATE_TRIES));
+          return;
+        end
+        samples_mem[groups_total] = group;
+        retire_mem[groups_total] = result;
+        beats_mem[groups_total] = windows[s];
+        rayed_mask[groups_total] = '0;
+        for (int l = 0; l < LANES; l++)
+          rays_mem[LANES*groups_total+l] = '0;
+        groups_total++;
+      end
+    rays_total = 0;
+
+    // maps 0 and 1 complete before the first group is offered
+    write_config();
+    reg_write(REG_RAY_ENABLE, '0);
+    smp_pause_at = 0;
+    start_traffic();
+    while (fill_index < 2 * FILL_BEATS)
+      @(negedge clk);
+    smp_pause_at = 1 << 30;
+    finish_traffic();
+
+    // spacing of acceptance edges, past the first groups of each run
+    foreach (windows[s]) begin
+      first = s * RATE_GROUPS + RATE_SETTLE;
+      low = 1 << 30;
+      high = 0;
+      for (int g = first; g < (s + 1) * RATE_GROUPS; g++) begin
+        spacing = accept_edge[g] - accept_edge[g-1];
+        if (spacing < low)
+          low = spacing;
+        if (spacing > high)
+          high = spacing;
+      end
+      measured = low == high ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);
+      $display("bench: %0d-window groups %0d to %0d accepted %s cycles apart",
+               windows[s], first, (s + 1) * RATE_GROUPS - 1, measured);
+      if (low != windows[s] || high != windows[s])
+        fail($sformatf("%0d-window groups %0d to %0d accepted %s cycles apart, expected %0d",
+                       windows[s], first, (s + 1) * RATE_GROUPS - 1, measured, windows[s]));
+    end
+  endtask
+
   // case loading
   function automatic logic case_file_present(input string name);
     int handle;
@@ -1424,6 +1651,7 @@ module shr_top_tb;
       "cfg_reset": test_id = TEST_CFG_RESET;
       "registers": test_id = TEST_REGISTERS;
       "stray": test_id = TEST_STRAY;
+      "window_rate": test_id = TEST_WINDOW_RATE;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         $finish;
@@ -1431,7 +1659,7 @@ module shr_top_tb;
     endcase
     if (!$value$plusargs("case=%s", case_name))
       case (test_id)
-        TEST_WORKLOAD: case_name = "workload";
+        TEST_WORKLOAD, TEST_WINDOW_RATE: case_name = "workload";
         TEST_EDGES, TEST_LATE_FILL, TEST_REGISTERS: case_name = "edges";
         TEST_BURSTS: case_name = "bursts";
         default: case_name = "random";
@@ -1462,6 +1690,7 @@ module shr_top_tb;
       TEST_CFG_RESET: run_cfg_reset();
       TEST_REGISTERS: run_registers();
       TEST_STRAY: run_stray();
+      TEST_WINDOW_RATE: run_window_rate();
       default: run_plain();
     endcase
 
