@@ -89,6 +89,7 @@ foreach inst [$block getInsts] {
         }
         # only the sinks below clk's port buffer; cfg_clk has a tree of its own
         set above {}
+        set trunk {}
         set on_clk 0
         set driver [[$clock getNet] getFirstOutput]
         set driver [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
@@ -98,17 +99,24 @@ foreach inst [$block getInsts] {
                 set on_clk 1
                 break
             }
-            if {[string match clock_delay_* $name]} {
+            if {[string match clock_delay_* $name] || [string match tile_clock_delay_* $name]} {
                 if {![dict exists $delay_of $name]} {
                     dict set delay_of $name [expr {[get_property [get_pins $name/Y] arrival_max_rise] \
                                                     - [get_property [get_pins $name/A] arrival_max_rise]}]
                 }
+            }
+            if {[string match clock_delay_* $name]} {
                 lappend above $name
+            } elseif {[string match tile_clock_delay_* $name]} {
+                lappend trunk $name
             }
             set driver [clock_driver $driver]
         }
         if {$on_clk} {
-            lappend sinks [list $sink $kind $arrival $above]
+            if {[llength $trunk] && $kind ne "tile"} {
+                utl::error FLW 253 "$sink is below the tile trunk's delay buffers"
+            }
+            lappend sinks [list $sink $kind $arrival $above $trunk]
         }
     }
 }
@@ -132,6 +140,33 @@ set tolerance $::env(CLOCK_TRIM_TOLERANCE)
 set natural [tcl::mathfunc::max {*}[lmap sink $sinks {
     expr {[lindex $sink 2] - [tcl::mathop::+ 0 {*}[lmap buffer [lindex $sink 3] {dict get $delay_of $buffer}]]}
 }]]
+
+# tile trunk delay
+# The tree stage aims the tile clk pins at the median of the top's registers,
+# and the tiles' latest register can then end past the insertion limit of
+# 595 ps (top-q: 592.4 ps in flat timing, 16.5 ps after this estimate). The
+# delay buffers in front of the tile trunk's root come out one at a time
+# while that register is estimated after tile_window_end, as long as the
+# tiles stay within the tolerance of the latest sink that no trim can bring
+# earlier, so that the skew to it does not grow.
+set tile_window_end 570.0
+set trunk_buffers [lsort -unique [concat {*}[lmap sink $sinks {lindex $sink 4}]]]
+set trunk_removed {}
+set trunk_delay 0.0
+foreach name $trunk_buffers {
+    set delay [dict get $delay_of $name]
+    if {$window_high <= $tile_window_end || $window_high - $delay < $natural - $tolerance} {
+        break
+    }
+    lappend trunk_removed $name
+    set trunk_delay [expr {$trunk_delay + $delay}]
+    set window_low [expr {$window_low - $delay}]
+    set window_high [expr {$window_high - $delay}]
+}
+set sinks [lmap sink $sinks {
+    expr {[llength [lindex $sink 4]] ? [lreplace $sink 2 2 [expr {[lindex $sink 2] - $trunk_delay}]] : $sink}
+}]
+
 set end [expr {max($window_high + $tolerance, $natural)}]
 set floor [expr {min($window_low, $end - $::env(CLOCK_TRIM_RANGE))}]
 
@@ -148,6 +183,8 @@ proc summary {title sinks} {
 }
 puts $report [format "tile clk pins + view insertion %.1f to %.1f ps: tile registers %.1f to %.1f ps at SS" \
     $tile_min $tile_max $window_low $window_high]
+puts $report [format "%d of %d tile trunk delay buffers out (%.1f ps): %s" [llength $trunk_removed] \
+    [llength $trunk_buffers] $trunk_delay [join $trunk_removed " "]]
 puts $report [format "latest sink without its delay buffers %.1f ps, end of the tree %.1f ps" $natural $end]
 puts $report [format "a branch is trimmed while its latest sink is more than %s ps after the tiles' latest register, \
     and none of its sinks falls below %.1f ps" $tolerance $floor]
@@ -185,7 +222,7 @@ foreach entry $order {
 
 # the edit: each removed buffer's loads go to its input net
 set nets {}
-foreach name $removed {
+foreach name [concat $trunk_removed $removed] {
     set inst [$block findInst $name]
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
