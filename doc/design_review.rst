@@ -139,7 +139,7 @@ The first routed top (top-k) overflowed in the spine, so the floorplan, the cloc
      - A clock trunk fed from the west end cannot match the tile ``clk`` pins. 247 um of shared trunk between the first and last tile column cost about 37 ps (80 ps with a repeater), and with the tile's own 194 to 262 ps the registers spread 105 ps. The sample and retire port registers came about 60 ps apart against the 47 ps that sign-off allows.
      - high
      - The tiles hang on an H from the middle of the tile span, with an arm to each tile pair, a buffer for each column and equal drops to the north and south ``clk`` pins (Specification, Clock).
-     - Tree stage of top-p: the eight tile ``clk`` pins within 1.9 ps of each other (418.0 to 419.9 ps at SS; top-l within 0.8 ps). Sign-off's port register check passes on routed top-p (46.4 ps against 47.2 ps; top-l 53.6 ps). Top-p's flat clock tree from the clk port reads every register of both levels 497.1 to 580.7 ps at SS, skew 83.6 ps, and 347.7 to 407.1 ps at FF, skew 59.4 ps, within 595 ps and 100 ps (runs/release.rst); top-n had failed at SS with 684.2 ps and 176.4 ps, on one late leaf of a copied clock gate that the tree stage now splits. The pins land at about 420 ps, not the plan's 280 to 300 ps, so the fix holds for the match between the columns, and the insertion is met by placing the top's registers later in the window, not by the planned pin arrival. Top-q, a later run with a changed placement of the sample registers, kept the pins within 1.7 ps of each other (440.4 to 442.1 ps) and halved the port register skew (24.6 ps), but its flat insertion reads 599.3 ps at SS, 4.3 ps over, so the insertion does not hold in every run (runs/top-band.rst).
+     - Tree stage of top-p: the eight tile ``clk`` pins within 1.9 ps of each other (418.0 to 419.9 ps at SS; top-l within 0.8 ps). Sign-off's port register check passes on routed top-p (46.4 ps against 47.2 ps; top-l 53.6 ps). Top-p's flat clock tree from the clk port reads every register of both levels 497.1 to 580.7 ps at SS, skew 83.6 ps, and 347.7 to 407.1 ps at FF, skew 59.4 ps, within 595 ps and 100 ps (runs/release.rst); top-n had failed at SS with 684.2 ps and 176.4 ps, on one late leaf of a copied clock gate that the tree stage now splits. The pins land at about 420 ps, not the plan's 280 to 300 ps, so the fix holds for the match between the columns, and the insertion is met by placing the top's registers later in the window, not by the planned pin arrival. Later runs kept the pins matched (top-q 440.4 to 442.1 ps, top-r 465.8 to 466.5 ps by the tree's estimate) and the port register skew within its limit (24.6 and 39.0 ps), but their flat insertion reads 599.3 and 634.0 ps at SS, so the insertion does not hold in every run (runs/top-band.rst, runs/top-feeder.rst).
    * - F2
      - The tile's own tree breaks the clock budget. Its 194 to 262 ps (68 ps of spread) leave 32 ps of the 100 ps skew for the whole top.
      - high

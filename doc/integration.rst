@@ -270,7 +270,7 @@ The timing views model the block as one cell, with setup and hold arcs on the in
 What was not checked
 --------------------
 
-* The top is not signed off. Its release run misses setup at SS on the sample inputs (-79.5 ps), slew at 33 pins, clock slew at TT at 12 register clock pins (65.7 ps), and keeps 65 router violations, which sign-off reads as 23 DRC markers and 8 LVS shorts, most of them at the sample input registers at the west edge. Flat timing also finds the broadcast's shadow threshold copies into tile 3 at -45.0 ps of setup at SS. The views below are therefore those of an unsigned top (runs/release.rst). Top-q, a later run, removed the west-edge misses (2 router violations left, no DRC marker beyond a stock block's, LVS clean, every clock pin within 60 ps), and misses setup by 16.8 ps and hold by 7.0 ps at FF, with the flat clock insertion at 599.3 ps against 595 ps; its views were not written (runs/top-band.rst).
+* The top is not signed off. Its release run misses setup at SS on the sample inputs (-79.5 ps), slew at 33 pins, clock slew at TT at 12 register clock pins (65.7 ps), and keeps 65 router violations, which sign-off reads as 23 DRC markers and 8 LVS shorts, most of them at the sample input registers at the west edge. Flat timing also finds the broadcast's shadow threshold copies into tile 3 at -45.0 ps of setup at SS. The views below are therefore those of an unsigned top (runs/release.rst). Top-r, the latest run, on the changed feeder, routes without violation, shows no DRC marker beyond a stock block's, is LVS clean and keeps every clock pin within 60 ps, and misses setup by 74.0 ps on the ray request path, hold by 8.5 ps and slew at 5 pins, with the flat clock insertion at 634.0 ps against 595 ps; its views were not written (runs/top-feeder.rst).
 * ``make handoff`` ran on the release run's databases, and all 22 of its read-backs passed.
 * The read-back shows that each view is read without error and that the views agree on the ports and on the instances. It does not compare the timing of the views with the flat timing of the netlists.
 * The memories' layout is not in the GDS, and their timing and power rest on the kit's typical view alone, read at every corner with a derate of 10% against the cells' 5%.

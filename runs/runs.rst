@@ -564,6 +564,42 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      -
      - lvs, clocks and drc PASS once their stale pending rows are gone (26 minutes); no full sign-off with these rows (runs/top-band.rst)
+   * - tile-k
+     - shr_tile
+     - ``make signoff`` from an empty build folder on a new machine, commit ``53f20c5``: synthesis to sign-off
+     - +0.0285
+     - 0
+     - +0.0075
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, 8 minutes; 20,541 cells synthesized, 22,603 after routing, the figures of tile-j (runs/top-feeder.rst)
+   * - top-r route stage
+     - shr_top
+     - same run: the feeder of ``dda5303``, synthesis, floorplan, placement, tree stage, repair after global route, detailed route (20 rounds)
+     - -0.0684
+     - -3.40
+     - -0.0125 (FF), -0.0168 (SS)
+     - 0
+     - 0
+     - 49,236 cells synthesized; placement setup +2.2 ps; tile clk pins at 465.8 to 466.5 ps by the tree's estimate; route stage 1 hour 47 minutes (runs/top-feeder.rst)
+   * - top-r ECO
+     - shr_top
+     - ECO: clock trim with the tile trunk step, repair, incremental global and detailed route (21 rounds)
+     - -0.0740
+     - -1.16
+     - +0.0047 (FF), +0.0064 (SS)
+     -
+     - 0
+     - 3 delay buffers trimmed, none on the tile trunk; 398 hold buffers; two stops on pins without access point, each rerouted by the stage; 5 slews; setup miss from 105 ps of clock skew between the collector and the ray link's output register; 1 hour 7 minutes (runs/top-feeder.rst)
+   * - top-r
+     - shr_top
+     - final stage, GDS, sign-off (``signoff run``, 30 minutes), floorplan check, scan shift, flat timing
+     - -0.0740
+     - -1.16
+     - -0.0001 (FF), -0.0085 (SS)
+     -
+     - 0
+     - SIGNOFF FAIL, 26 checks pass; routing clean (fails only on its stale pending row); slack, electrical (5 slews), record open; flat clock 483.5 to 634.0 ps at SS (over 595 ps by 39.0 ps), skew 83.6 ps; flat setup -74.0 ps (ray request path), broadcast +21.9 ps, hold -1.8 ps at FF; scan shift 176 of 176; ``make signoff`` 4 hours 20 minutes from an empty build folder (runs/top-feeder.rst)
 
 The records below give the cause and the fix of each.
 
@@ -583,4 +619,5 @@ The records below give the cause and the fix of each.
    top-signoff
    release
    top-band
+   top-feeder
    bench
