@@ -142,14 +142,14 @@ set natural [tcl::mathfunc::max {*}[lmap sink $sinks {
 }]]
 
 # tile trunk delay
-# The tree stage aims the tile clk pins at the median of the top's registers,
-# and the tiles' latest register can then end past the insertion limit of
-# 595 ps (top-q: 592.4 ps in flat timing, 16.5 ps after this estimate). The
-# delay buffers in front of the tile trunk's root come out one at a time
-# while that register is estimated after tile_window_end, as long as the
-# tiles stay within the tolerance of the latest sink that no trim can bring
-# earlier, so that the skew to it does not grow.
-set tile_window_end 570.0
+# The tree stage aims the tiles' latest register below the insertion limit by
+# the placement estimate, and the routed top can still end it past the limit
+# (top-q: 592.4 ps in flat timing, 16.5 ps after this estimate). The delay
+# buffers in front of the tile trunk's root come out one at a time while that
+# register is estimated after the limit less CLOCK_TRIM_INSERTION_MARGIN ps,
+# as long as the tiles stay within the tolerance of the latest sink that no
+# trim can bring earlier, so that the skew to it does not grow.
+set tile_window_end [expr {$::env(CLOCK_INSERTION_LIMIT) - $::env(CLOCK_TRIM_INSERTION_MARGIN)}]
 set trunk_buffers [lsort -unique [concat {*}[lmap sink $sinks {lindex $sink 4}]]]
 set trunk_removed {}
 set trunk_delay 0.0

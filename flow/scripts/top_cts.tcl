@@ -308,19 +308,31 @@ foreach iterm [$port_net getITerms] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     dict lappend regions "[expr {$x / $region}],[expr {$y / $region}]" [list $iterm $x $y]
 }
-set taps {}
-set tap_nets {}
-foreach key [lsort [dict keys $regions]] {
-    set sinks [dict get $regions $key]
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
-    lassign [free_point $x $y] x y
-    set tap [new_buffer clock_tap_[llength $taps] $x $y $trunk_master]
-    set output [[$tap findITerm Y] getNet]
+proc centre {sinks} {
+    return [free_point [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}] \
+                       [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]]
+}
+proc hang {sinks net} {
     foreach sink $sinks {
         set iterm [lindex $sink 0]
         $iterm disconnect
-        $iterm connect $output
+        $iterm connect $net
+    }
+}
+set taps {}
+set tap_nets {}
+set gate_groups {}
+foreach key [lsort [dict keys $regions]] {
+    set sinks [dict get $regions $key]
+    lassign [centre $sinks] x y
+    set tap [new_buffer clock_tap_[llength $taps] $x $y $trunk_master]
+    set output [[$tap findITerm Y] getNet]
+    set gates [lmap sink $sinks {expr {[string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]] ? $sink : [continue]}}]
+    if {[llength $gates] && [llength $gates] < [llength $sinks]} {
+        hang [lmap sink $sinks {expr {$sink in $gates ? [continue] : $sink}}] $output
+        lappend gate_groups [list $tap $gates]
+    } else {
+        hang $sinks $output
     }
     lappend taps [list $tap $x $y]
     lappend tap_nets [$output getName]
@@ -393,13 +405,35 @@ set port_buffer [new_buffer clock_port $port_x $port_y $trunk_master]
 feed [[$port_buffer findITerm Y] getNet] $port_x $port_y $root
 utl::info FLW 244 "clock trunk: [llength $taps] taps, $nodes nodes, $repeaters repeaters"
 
+# gate taps
+# The clock gates of a region with registers hang on a tap of their own
+# beside the registers' tap, fed from the same trunk net, with a tree of
+# their own below it. On top-r's tree the gates were sinks of the registers'
+# tree below their region's tap, three buffers deep, so their registers came
+# a gate and a second tree later than the ungated ones: the latest sink before
+# the branches were evened out was a ray queue register behind its lane's
+# head gate, 202 ps after its tap, and every other branch was padded to it
+# (450 delay buffers, the top's latest register at 675.6 ps at SS by the
+# placement estimate).
+foreach group $gate_groups {
+    lassign $group tap gates
+    lassign [centre $gates] x y
+    set gate_tap [new_buffer [$tap getName]_gates $x $y $trunk_master]
+    [$gate_tap findITerm A] connect [[$tap findITerm A] getNet]
+    set output [[$gate_tap findITerm Y] getNet]
+    hang $gates $output
+    lappend tap_nets [$output getName]
+}
+utl::info FLW 248 "[llength $gate_groups] clock gate taps beside the registers' taps"
+
 # clock gates
 # An ICGx1 drives the root of the tree below it. Every gate becomes the
-# stronger CLOCK_GATE_CELL of its own flavour.
+# stronger CLOCK_GATE_CELL, of the fastest flavour like the tree's buffers:
+# in top-r's regular flavour each gate cost 30 to 35 ps at SS on every
+# gated branch.
 foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[regexp {^ICGx1_(ASAP7_75t_.*)$} $name -> flavour]} {
-        $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)_$flavour]
+    if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
     }
 }
 
@@ -457,10 +491,15 @@ proc median {values} {
 
 # branches evened out
 # The latest sink sets the target. Each tap, then each clock gate and each
-# ungated leaf net, then every leaf net, gets buffers of CLOCK_DELAY_BUFFER in front of it for as
-# much as its latest sink falls short of the target, rounded down; the
-# rounds count them from the delay that the last round gave, and stop when
-# no branch is short by more than CLOCK_LEAF_TOLERANCE ps.
+# ungated leaf net, then every leaf net, gets buffers of CLOCK_DELAY_BUFFER
+# in front of it for as much as its latest sink falls short of the target,
+# rounded down; the rounds stop when no branch is short by more than
+# CLOCK_LEAF_TOLERANCE ps. A buffer's delay is taken high, since a branch
+# padded past the target stays there: the first round counts CLOCK_DELAY_STEP
+# ps a buffer, and each later one the four-fifths point of the delays that
+# the last round's buffers gave. Counted at 20 ps and then at the median, the
+# padding ended 34 ps past the target on top-r, and 54 ps past it on a first
+# build with the clock gates on taps of their own.
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set memory_clock_pins [lmap {iterm name} $memory_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 
@@ -537,7 +576,7 @@ proc delay_in_front {name count} {
 }
 
 set delays 0
-set step 20.0
+set step $::env(CLOCK_DELAY_STEP)
 set sinks [sink_branches]
 set arrivals [lmap sink $sinks {lindex $sink 0}]
 set target [tcl::mathfunc::max {*}$arrivals]
@@ -561,7 +600,10 @@ foreach level {1 2 2 3 3 3} {
         lassign $record before count
         lappend gains [expr {([dict get $latest $name] - $before) / $count}]
     }
-    set step [expr {max(5.0, [median $gains])}]
+    set gains [lsort -real $gains]
+    set step [expr {max(5.0, [lindex $gains [expr {int(0.8 * ([llength $gains] - 1))}]])}]
+    utl::info FLW 249 [format "level %d: %d branches padded, next round counts %.1f ps a buffer" \
+        $level [dict size $added] $step]
 }
 set arrivals [lmap sink $sinks {lindex $sink 0}]
 utl::info FLW 245 [format "branches: spread %.1f ps before and %.1f ps after %d delay buffers, latest %.1f ps" \
@@ -572,7 +614,13 @@ detailed_placement
 # tile clock target
 # A tile's registers see its clk pin arrival plus the internal insertion
 # that its Liberty view gives as clock tree path arcs. The trunk aims the
-# middle of that range at the median of the top's registers at SS.
+# tiles' latest register at the arrival to which the top's branches were
+# evened out, and at no later than CLOCK_INSERTION_LIMIT less
+# CLOCK_INSERTION_MARGIN ps at SS, so that the registers of both levels stay
+# within the specification's insertion limit. Aimed at the median of the
+# top's registers instead, the tile clk pins followed the padding's
+# overshoot: on top-r that median came 11.5 ps later than on top-q, the pins
+# 24 ps later, and the tiles' registers reached 634.0 ps in flat timing.
 proc clock_tree_path {files cell} {
     foreach file $files {
         if {[file extension $file] ne ".lib"} {
@@ -612,9 +660,10 @@ set tile_delay_slow [clock_tree_path $::env(SLOW_LIB_FILES) $tile_master]
 set tile_delay_fast [clock_tree_path $::env(FAST_LIB_FILES) $tile_master]
 set register_pins [register_clock_pins]
 set register_median [median [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
-set tile_target [expr {$register_median - ([lindex $tile_delay_slow 0] + [lindex $tile_delay_slow 1]) / 2}]
-utl::info FLW 235 [format "top registers at %.1f ps median at SS, tile clk pins aimed at %.1f ps" \
-    $register_median $tile_target]
+set tile_end [expr {min($target, $::env(CLOCK_INSERTION_LIMIT) - $::env(CLOCK_INSERTION_MARGIN))}]
+set tile_target [expr {$tile_end - [lindex $tile_delay_slow 1]}]
+utl::info FLW 235 [format "top registers at %.1f ps median at SS, evened out to %.1f ps; tile registers end at %.1f ps, clk pins aimed at %.1f ps" \
+    $register_median $target $tile_end $tile_target]
 
 # tile trunk
 # An H from the middle of the tile span on the spine's centre line: a root
@@ -720,6 +769,12 @@ detailed_placement
 # port budgets against the built tree
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock gates early against their launches, then repair
+source $::env(FLOW_DIR)/scripts/clock_skew_pads.tcl
+clock_skew_pads clock_skew $::env(BUILD_DIR)/reports/4_cts_skew_pads.txt
+detailed_placement
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/scripts/top_repair.tcl

@@ -1,11 +1,29 @@
 # the routed top with its clock branches trimmed (top_clock_trim.tcl)
 set database 5_trim.odb
+set constraints_later 1
 source $::env(FLOW_DIR)/scripts/top_open.tcl
 
 set block [ord::get_db_block]
 set summary [open $::env(BUILD_DIR)/reports/5_eco_summary.txt w]
 
-# routed parasitics
+# routed parasitics, then the constraints
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Read before the parasitics, it picked
+# one by arrivals without wires, and top-r's ECO left hold +6.4 ps at SS by
+# its own reading where sign-off, which reads the SDC on its parasitics,
+# found -8.5 ps on scan_in[35]. The parasitics are read once more after the
+# SDC, whose port loads are timed wrongly until they are.
+# Placement estimates come first, so that a net that the repair changes is
+# estimated again from its placement. Without them it is timed by the wire
+# load model, with no wire at all: on top-r the repair's setup moved from
+# -68.4 ps to +0.014 ps by that reading (EST-0027), and sign-off found
+# -74.0 ps.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
 }
@@ -145,11 +163,15 @@ puts $summary "eco supply: $moved clock cells beside macros centred on core stra
 
 source $::env(FLOW_DIR)/scripts/gate_scan_enable.tcl
 
+# clock gates early against their launches, read on the routed parasitics
+source $::env(FLOW_DIR)/scripts/clock_skew_pads.tcl
+clock_skew_pads eco_skew $::env(BUILD_DIR)/reports/5_eco_skew_pads.txt
+
 source $::env(FLOW_DIR)/scripts/top_repair.tcl
 
-# wires of the nets whose pins changed, and of the clock nets that took the
-# loads of a trimmed delay buffer
-set nets $::scan_enable_nets
+# wires of the nets whose pins changed, of the clock nets ahead of a skew
+# pad, and of the clock nets that took the loads of a trimmed delay buffer
+set nets [dict merge $::scan_enable_nets $::skew_pad_nets]
 set channel [open $::env(BUILD_DIR)/reports/5_clock_trim_nets.txt]
 foreach name [split [string trim [read $channel]] \n] {
     if {$name ne ""} {

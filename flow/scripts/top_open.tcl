@@ -9,8 +9,12 @@ foreach file $::env(FAST_LIB_FILES) {
 }
 read_db $::env(BUILD_DIR)/$database
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# A session that reads parasitics first reads the constraints after them
+# ($constraints_later).
+if {![info exists constraints_later]} {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -50,6 +50,12 @@ if {$::env(ROUTE_REPAIR)} {
     # the nearest row, where the legalizer's default reach of 100 rows stopped
     # (DPL-0036 on top-h), so every legalization here may move a cell 150 um.
     set displacement {150 150}
+    # The port budgets count from the register nearest the mean clock
+    # arrival, which the SDC picks when it is read: read again on the global
+    # route's parasitics, and those estimated again for the ports' loads.
+    estimate_parasitics -global_routing
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
     repair_design
     global_route -start_incremental

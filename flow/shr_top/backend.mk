@@ -20,9 +20,11 @@ export CLOCK_GROUP_SPAN = 40
 export CLOCK_REGION = 60
 export CLOCK_REPEATER_DISTANCE = 180
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
-export CLOCK_GATE_CELL = ICGx4
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_LEAF_TOLERANCE = 10
+# in ps, a delay buffer's delay in the first round of padding (top_cts.tcl)
+export CLOCK_DELAY_STEP = 35
 # The ECO stage takes delay buffers out of a clock branch while its latest
 # register stays within this many ps of the tiles' latest register, read with
 # the slow corner alone on the routed top (top_clock_trim.tcl), and none of
@@ -30,8 +32,21 @@ export CLOCK_LEAF_TOLERANCE = 10
 # the tolerance (sign-off's skew limit is 100 ps).
 export CLOCK_TRIM_TOLERANCE = 10
 export CLOCK_TRIM_RANGE = 85
+# A clock gate whose registers miss setup as capture gets up to
+# CLOCK_SKEW_PADS delay buffers in front of it, while the paths out of its
+# registers keep CLOCK_SKEW_MARGIN ps of setup slack (clock_skew_pads.tcl).
+export CLOCK_SKEW_PADS = 4
+export CLOCK_SKEW_MARGIN = 20
 # in ps, how far a tile's clk pin may stay ahead of its target on the trunk
 export TILE_CLOCK_TOLERANCE = 10
+# The specification's clock insertion limit at SS, in ps, and the margin below
+# it at which the tree stage aims the tiles' latest register by its placement
+# estimate (top_cts.tcl). That estimate came 15 to 45 ps above flat timing on
+# top-r (runs/top-feeder.rst).
+export CLOCK_INSERTION_LIMIT = 595
+export CLOCK_INSERTION_MARGIN = 5
+# the margin of the ECO's estimate on the routed top (top_clock_trim.tcl)
+export CLOCK_TRIM_INSERTION_MARGIN = 25
 # in ps, the SDC's unit
 export HOLD_MARGIN = 5
 export HOLD_BUFFERS = HB*xp67_ASAP7_75t_*
