@@ -12,8 +12,12 @@
 # of them). A gate whose registers miss setup as capture while their own
 # paths have slack gets delay buffers of CLOCK_DELAY_BUFFER in front of its
 # clock pin: as many as the capture miss asks, rounded up, as long as the
-# paths out of the registers keep CLOCK_SKEW_MARGIN ps, and at most
-# CLOCK_SKEW_PADS. Hold repair follows in both stages.
+# paths out of the registers keep CLOCK_SKEW_MARGIN ps, the gate's latest
+# register stays at or before the arrival given as the insertion end, and at
+# most CLOCK_SKEW_PADS. Hold repair follows in both stages. A first build of
+# this step without the end padded the broadcast copy gates by two buffers
+# and took the top's latest register from 623.3 to 668.4 ps by the placement
+# estimate, over the insertion limit.
 #
 # The buffers are named PREFIX_N, their outputs PREFIX_N_net. Sets
 # ::skew_pad_nets (a dict of name to net) to the nets whose pins changed.
@@ -58,7 +62,7 @@ proc skew_pad_slack {inst pins} {
     return $worst
 }
 
-proc clock_skew_pads {prefix report_file} {
+proc clock_skew_pads {prefix report_file insertion_end} {
     set block [ord::get_db_block]
     set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
     set margin $::env(CLOCK_SKEW_MARGIN)
@@ -94,9 +98,9 @@ proc clock_skew_pads {prefix report_file} {
     }
 
     set report [open $report_file w]
-    puts $report [format "one %s at SS: %.1f ps (median of %d); margin %s ps, at most %s a gate" \
-        $::env(CLOCK_DELAY_BUFFER) $step [llength $delays] $margin $limit]
-    puts $report [format "%-56s %5s %9s %9s %5s" gate regs capture launch pads]
+    puts $report [format "one %s at SS: %.1f ps (median of %d); margin %s ps, at most %s a gate, registers end by %.1f ps" \
+        $::env(CLOCK_DELAY_BUFFER) $step [llength $delays] $margin $limit $insertion_end]
+    puts $report [format "%-56s %5s %9s %9s %9s %5s" gate regs capture launch latest pads]
     set padded 0
     set added 0
     set plan {}
@@ -116,18 +120,24 @@ proc clock_skew_pads {prefix report_file} {
         }
         set capture 1e30
         set launch 1e30
+        set latest -1e30
         foreach register $registers {
             set capture [expr {min($capture, [skew_pad_slack $register {D}])}]
             set launch [expr {min($launch, [skew_pad_slack $register {Q QN}])}]
+            set arrival [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                set latest [expr {max($latest, $arrival)}]
+            }
         }
         if {$capture >= 0} {
             continue
         }
         set wanted [expr {int(ceil(-$capture / $step))}]
         set room [expr {$launch >= 1e29 ? $limit : int(floor(($launch - $margin) / $step))}]
-        set count [expr {max(0, min($wanted, $room, $limit))}]
-        puts $report [format "%-56s %5d %9.1f %9.1f %5d" [$inst getName] [llength $registers] \
-            $capture [expr {min($launch, 1e6)}] $count]
+        set below_end [expr {int(floor(($insertion_end - $latest) / $step))}]
+        set count [expr {max(0, min($wanted, $room, $below_end, $limit))}]
+        puts $report [format "%-56s %5d %9.1f %9.1f %9.1f %5d" [$inst getName] [llength $registers] \
+            $capture [expr {min($launch, 1e6)}] $latest $count]
         if {$count > 0} {
             lappend plan [list $inst $count]
         }

@@ -773,7 +773,8 @@ estimate_parasitics -placement
 
 # clock gates early against their launches, then repair
 source $::env(FLOW_DIR)/scripts/clock_skew_pads.tcl
-clock_skew_pads clock_skew $::env(BUILD_DIR)/reports/4_cts_skew_pads.txt
+clock_skew_pads clock_skew $::env(BUILD_DIR)/reports/4_cts_skew_pads.txt \
+    [expr {$::env(CLOCK_INSERTION_LIMIT) - $::env(CLOCK_INSERTION_MARGIN)}]
 detailed_placement
 estimate_parasitics -placement
 

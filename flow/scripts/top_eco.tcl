@@ -165,7 +165,8 @@ source $::env(FLOW_DIR)/scripts/gate_scan_enable.tcl
 
 # clock gates early against their launches, read on the routed parasitics
 source $::env(FLOW_DIR)/scripts/clock_skew_pads.tcl
-clock_skew_pads eco_skew $::env(BUILD_DIR)/reports/5_eco_skew_pads.txt
+clock_skew_pads eco_skew $::env(BUILD_DIR)/reports/5_eco_skew_pads.txt \
+    [expr {$::env(CLOCK_INSERTION_LIMIT) - $::env(CLOCK_PAD_INSERTION_MARGIN)}]
 
 source $::env(FLOW_DIR)/scripts/top_repair.tcl
 

@@ -34,9 +34,14 @@ export CLOCK_TRIM_TOLERANCE = 10
 export CLOCK_TRIM_RANGE = 85
 # A clock gate whose registers miss setup as capture gets up to
 # CLOCK_SKEW_PADS delay buffers in front of it, while the paths out of its
-# registers keep CLOCK_SKEW_MARGIN ps of setup slack (clock_skew_pads.tcl).
+# registers keep CLOCK_SKEW_MARGIN ps of setup slack and its latest register
+# stays below the insertion limit: by CLOCK_INSERTION_MARGIN at the tree
+# stage, and in the ECO by CLOCK_PAD_INSERTION_MARGIN, since on top-r the
+# routed estimate of the top's latest register came 4.5 ps before flat
+# timing (clock_skew_pads.tcl).
 export CLOCK_SKEW_PADS = 4
 export CLOCK_SKEW_MARGIN = 20
+export CLOCK_PAD_INSERTION_MARGIN = 10
 # in ps, how far a tile's clk pin may stay ahead of its target on the trunk
 export TILE_CLOCK_TOLERANCE = 10
 # The specification's clock insertion limit at SS, in ps, and the margin below
