@@ -11,22 +11,17 @@ set summary [open $::env(BUILD_DIR)/reports/5_eco_summary.txt w]
 # which the SDC picks when it is read. Read before the parasitics, it picked
 # one by arrivals without wires, and top-r's ECO left hold +6.4 ps at SS by
 # its own reading where sign-off, which reads the SDC on its parasitics,
-# found -8.5 ps on scan_in[35]. The parasitics are read once more after the
-# SDC, whose port loads are timed wrongly until they are.
-# Placement estimates come first, so that a net that the repair changes is
-# estimated again from its placement. Without them it is timed by the wire
-# load model, with no wire at all: on top-r the repair's setup moved from
-# -68.4 ps to +0.014 ps by that reading (EST-0027), and sign-off found
-# -74.0 ps.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
+# found -8.5 ps on scan_in[35]. The parasitics are read again after the SDC,
+# whose port loads are timed wrongly until they are.
+proc routed_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
+    }
 }
+routed_parasitics
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
-}
+routed_parasitics
 set report_name 5_eco_before
 source $::env(FLOW_DIR)/scripts/report.tcl
 
@@ -167,6 +162,16 @@ source $::env(FLOW_DIR)/scripts/gate_scan_enable.tcl
 source $::env(FLOW_DIR)/scripts/clock_skew_pads.tcl
 clock_skew_pads eco_skew $::env(BUILD_DIR)/reports/5_eco_skew_pads.txt \
     [expr {$::env(CLOCK_INSERTION_LIMIT) - $::env(CLOCK_PAD_INSERTION_MARGIN)}]
+
+# Global route estimates under the routed parasitics, so that a net that the
+# repair changes is timed by its route in the incremental global route.
+# Without an estimate it is timed by the wire load model, with no wire at
+# all: on top-r the repair's setup moved from -68.4 ps to +0.014 ps by that
+# reading (EST-0027), and sign-off found -74.0 ps. Placement estimates
+# stopped the repair on top-r's routed database (EST-0104 when made ahead of
+# the edits above, GRT-0703 when made after them).
+estimate_parasitics -global_routing
+routed_parasitics
 
 source $::env(FLOW_DIR)/scripts/top_repair.tcl
 
