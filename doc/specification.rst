@@ -166,7 +166,7 @@ The static IR-drop limit of 2% per rail is shared between the levels, 1.0% in th
 Clock
 -----
 
-The clock enters at the south-west corner. The top's own trunk of SLVT BUFx16f stages carries it from a buffer at the port to one tap for each 60 um square region that holds registers or clock gates, through four-way nodes with a repeater every 180 um. The tree builder draws only the trees below the taps and below the clock gates, and every memory clock pin gets a buffer of its own from the nearest tap. The branches are then padded with delay buffers to within 10 ps of the latest. The tiles hang on an H of their own: a root in the middle of the tile span on the spine's centre line, fed from the net that feeds the trunk's root, an arm to the middle of each tile pair, a buffer for each column and one beside it for each tile, whose drop to the tile's ``clk`` pin (the middle of its pin edge) is half the spine. The H is aimed so that the tile registers land at the median of the top's registers. The trunk and the H keep double spacing from M4 up, at the layers' own width, since the rules take no even multiple of a layer's minimum width.
+The clock enters at the south-west corner. The top's own trunk of SLVT BUFx16f stages carries it from a buffer at the port to one tap for each 60 um square region that holds registers or clock gates, through four-way nodes with a repeater every 180 um. Where a region holds both, its clock gates hang on a second tap beside the registers' tap, fed from the same trunk net, so that a gate sees the trunk as early as the registers' tree does. The clock gates are SLVT ICGx4. The tree builder draws only the trees below the taps and below the clock gates, and every memory clock pin gets a buffer of its own from the nearest tap. The branches are then padded with delay buffers to within 10 ps of the latest natural arrival, counting a buffer's delay high, since a branch padded past that arrival stays there. The tiles hang on an H of their own: a root in the middle of the tile span on the spine's centre line, fed from the net that feeds the trunk's root, an arm to the middle of each tile pair, a buffer for each column and one beside it for each tile, whose drop to the tile's ``clk`` pin (the middle of its pin edge) is half the spine. The H is aimed so that the tiles' latest register lands at the arrival to which the top's branches are padded, and no later than 590 ps by the tree stage's estimate, 5 ps inside the insertion limit. At the tree stage, a clock gate whose registers miss setup as capture, while the paths out of them have slack, gets delay buffers in front of it, as long as its registers stay inside the insertion limit; on the routed top, the ECO's trim of the padding keeps the delay buffers above such registers under the same rule. The trunk and the H keep double spacing from M4 up, at the layers' own width, since the rules take no even multiple of a layer's minimum width.
 
 The insertion delay from the top's ``clk`` port to every register of the hierarchy must be at most 595 ps at SS, with a skew of at most 100 ps. The budget is:
 

@@ -95,8 +95,7 @@ $(BUILD_DIR)/sig/route: FORCE
 $(BUILD_DIR)/sig/eco: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_eco.tcl \
 	  $(FLOW_DIR)/scripts/top_clock_trim.tcl $(FLOW_DIR)/scripts/top_eco_route.tcl \
-	  $(FLOW_DIR)/$(DESIGN)/eco_access_pins.txt $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl \
-	  $(FLOW_DIR)/scripts/clock_skew_pads.tcl
+	  $(FLOW_DIR)/$(DESIGN)/eco_access_pins.txt $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl
 $(BUILD_DIR)/sig/final: FORCE
 	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/final.tcl
 $(BUILD_DIR)/sig/gds: FORCE

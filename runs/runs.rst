@@ -600,6 +600,24 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      - 0
      - SIGNOFF FAIL, 26 checks pass; routing clean (fails only on its stale pending row); slack, electrical (5 slews), record open; flat clock 483.5 to 634.0 ps at SS (over 595 ps by 39.0 ps), skew 83.6 ps; flat setup -74.0 ps (ray request path), broadcast +21.9 ps, hold -1.8 ps at FF; scan shift 176 of 176; ``make signoff`` 4 hours 20 minutes from an empty build folder (runs/top-feeder.rst)
+   * - top-s tree builds
+     - shr_top
+     - tree stage only, on top-r's placement in scratch folders: gates on taps of their own, gates lifted, SLVT gates, the padding's new count (runs/top-clock-mend.rst)
+     -
+     -
+     -
+     -
+     -
+     - latest sink before padding 641.8 ps (top-r) to 619.4 ps; padding's end 672.9 to 623.3 ps by the placement estimate
+   * - top-s route stage
+     - shr_top
+     - tree stage of ``9fb002a`` on top-r's placement, repair after global route, detailed route (20 rounds)
+     - -0.0639
+     - -2.91
+     - -0.0225 (FF), -0.0174 (SS)
+     - 1
+     - 5
+     - tree: top registers 595.6 to 635.2 ps, tiles 555.5 to 587.8 ps at SS by the placement estimate, 852 delay buffers, no skew pad; global route setup 0.0 ps, hold +0.5 ps at FF; route stage 1 hour 45 minutes (runs/top-clock-mend.rst)
 
 The records below give the cause and the fix of each.
 
@@ -620,4 +638,5 @@ The records below give the cause and the fix of each.
    release
    top-band
    top-feeder
+   top-clock-mend
    bench

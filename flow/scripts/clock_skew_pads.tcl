@@ -1,6 +1,7 @@
 # Clock gates clocked early against the registers that launch into them
-# (sourced by top_cts.tcl ahead of timing repair, and by top_eco.tcl ahead of
-# the repair on the routed top).
+# (sourced by top_cts.tcl ahead of timing repair; on the routed top the
+# ECO's trim keeps the delay buffers above such registers instead, in
+# top_clock_trim.tcl).
 #
 # The tree stage evens every branch out to one arrival by the placement
 # estimate, which the routed top does not keep: on top-r the ray link's

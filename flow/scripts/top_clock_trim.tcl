@@ -203,6 +203,41 @@ foreach sink $sinks {
 }
 set order [lsort -integer -decreasing -index 1 \
     [lmap name [dict keys $cone] {list $name [llength [dict get $cone $name]]}]]
+# Registers clocked early against their launches keep their delay buffers:
+# a buffer stays where a register below it misses setup as capture while the
+# paths out of it keep CLOCK_SKEW_MARGIN ps beside the buffer's delay, as
+# long as every register below it stays at or before the insertion limit less
+# CLOCK_PAD_INSERTION_MARGIN ps by this estimate. On
+# top-r the ray link's output register came 94 ps before the collector in
+# the setup check after the route stage, and its path missed by 68.4 ps.
+# (The tree stage pads such gates instead, and the ECO's own session cannot
+# add cells before its repair: new nets there stopped the repair's
+# estimates, EST-0005 and EST-0104.)
+proc worst_slack_at {inst pins} {
+    set worst 1e30
+    foreach pin_name $pins {
+        if {[$inst findITerm $pin_name] ne "NULL"} {
+            set slack [get_property [get_pins [$inst getName]/$pin_name] slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+set early_captures [dict create]
+foreach sink $sinks {
+    lassign $sink name kind
+    if {$kind ne "register"} {
+        continue
+    }
+    set inst [$block findInst [file dirname $name]]
+    set capture [worst_slack_at $inst {D}]
+    if {$capture < 0} {
+        dict set early_captures $name [worst_slack_at $inst {Q QN}]
+    }
+}
+set kept {}
 set removed {}
 foreach entry $order {
     set name [lindex $entry 0]
@@ -210,6 +245,18 @@ foreach entry $order {
     set below [lmap sink [dict get $cone $name] {dict get $arrival_of $sink}]
     set latest [tcl::mathfunc::max {*}$below]
     set earliest [tcl::mathfunc::min {*}$below]
+    set early 0
+    foreach sink [dict get $cone $name] {
+        if {[dict exists $early_captures $sink] &&
+            [dict get $early_captures $sink] >= $::env(CLOCK_SKEW_MARGIN) + $delay} {
+            set early 1
+            break
+        }
+    }
+    if {$early && $latest <= $::env(CLOCK_INSERTION_LIMIT) - $::env(CLOCK_PAD_INSERTION_MARGIN)} {
+        lappend kept $name
+        continue
+    }
     # out only if the latest sink stays at or after the window's end less the
     # tolerance, and the earliest one above the floor
     if {$latest - $delay >= $window_high - $tolerance && $earliest - $delay >= $floor} {
@@ -258,5 +305,7 @@ foreach name [dict keys $nets] {
 close $channel
 puts $report "[llength $removed] delay buffers out, their loads on $listed nets; arrivals after the trim\
     estimated from each buffer's own delay"
+puts $report "[dict size $early_captures] registers miss setup as capture; [llength $kept] delay buffers kept\
+    above those whose own paths have room: [join $kept " "]"
 close $report
 write_db $::env(BUILD_DIR)/5_trim.odb

@@ -158,11 +158,6 @@ puts $summary "eco supply: $moved clock cells beside macros centred on core stra
 
 source $::env(FLOW_DIR)/scripts/gate_scan_enable.tcl
 
-# clock gates early against their launches, read on the routed parasitics
-source $::env(FLOW_DIR)/scripts/clock_skew_pads.tcl
-clock_skew_pads eco_skew $::env(BUILD_DIR)/reports/5_eco_skew_pads.txt \
-    [expr {$::env(CLOCK_INSERTION_LIMIT) - $::env(CLOCK_PAD_INSERTION_MARGIN)}]
-
 # Global route estimates under the routed parasitics, so that a net that the
 # repair changes is timed by its route in the incremental global route.
 # Without an estimate it is timed by the wire load model, with no wire at
@@ -175,9 +170,9 @@ routed_parasitics
 
 source $::env(FLOW_DIR)/scripts/top_repair.tcl
 
-# wires of the nets whose pins changed, of the clock nets ahead of a skew
-# pad, and of the clock nets that took the loads of a trimmed delay buffer
-set nets [dict merge $::scan_enable_nets $::skew_pad_nets]
+# wires of the nets whose pins changed, and of the clock nets that took the
+# loads of a trimmed delay buffer
+set nets $::scan_enable_nets
 set channel [open $::env(BUILD_DIR)/reports/5_clock_trim_nets.txt]
 foreach name [split [string trim [read $channel]] \n] {
     if {$name ne ""} {

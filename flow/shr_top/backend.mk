@@ -32,13 +32,15 @@ export CLOCK_DELAY_STEP = 35
 # the tolerance (sign-off's skew limit is 100 ps).
 export CLOCK_TRIM_TOLERANCE = 10
 export CLOCK_TRIM_RANGE = 85
-# A clock gate whose registers miss setup as capture gets up to
-# CLOCK_SKEW_PADS delay buffers in front of it, while the paths out of its
-# registers keep CLOCK_SKEW_MARGIN ps of setup slack and its latest register
-# stays below the insertion limit: by CLOCK_INSERTION_MARGIN at the tree
-# stage, and in the ECO by CLOCK_PAD_INSERTION_MARGIN, since on top-r the
-# routed estimate of the top's latest register came 4.5 ps before flat
-# timing (clock_skew_pads.tcl).
+# At the tree stage, a clock gate whose registers miss setup as capture gets
+# up to CLOCK_SKEW_PADS delay buffers in front of it, while the paths out of
+# its registers keep CLOCK_SKEW_MARGIN ps of setup slack and its latest
+# register stays CLOCK_INSERTION_MARGIN ps inside the insertion limit
+# (clock_skew_pads.tcl). In the ECO's trim, the delay buffers above such
+# registers stay, under the same slack margin, while the registers below
+# them stay CLOCK_PAD_INSERTION_MARGIN ps inside the limit by the routed
+# estimate, since on top-r that estimate of the top's latest register came
+# 4.5 ps before flat timing (top_clock_trim.tcl).
 export CLOCK_SKEW_PADS = 4
 export CLOCK_SKEW_MARGIN = 20
 export CLOCK_PAD_INSERTION_MARGIN = 10

@@ -1,0 +1,98 @@
+Clock tree and ECO after the feeder change (top-s)
+==================================================
+
+Top-s is the top rebuilt from its tree stage on the placement of top-r (runs/top-feeder.rst), with the tree stage of commit ``9fb002a`` and the ECO of the commit that carries this record. The tile is tile-k's: its files did not change, and its ``signoff run`` inside the first ``make signoff`` of this run passed again (SIGNOFF PASS, 28 checks). The RTL is that of ``dda5303``.
+
+Causes
+------
+
+Probes of top-r's databases (OpenROAD sessions at SS outside the flow, on the tree stage's database with placement estimates and on the route stage's database with its parasitics) give these causes for the misses that top-r's record lists:
+
+* The latest sink before padding sets the target of every branch. On top-r it was a ray queue register behind its lane's head gate (``u_ray_queue.g_lane[0].head_gate``): the gate was a sink three buffers deep in the tree below its region's tap, and its own tree of three levels followed, 202 ps from the tap to the registers by the placement estimate (641.8 ps from the port). Once routed, that branch ended at 603.0 ps with no delay buffer above it, 14.4 ps after the next gate's, so no trim could bring the top under the insertion limit.
+* The padding counted a buffer at 20 ps in its first round and at the median of the last round's delays after it, and a branch padded past the target stays there: top-r's padding ended 34 ps past its target (675.6 against 641.8 ps).
+* The tile ``clk`` pins were aimed at the median of the top's registers, which followed that overshoot.
+* Routed, the branches came 25 to 74 ps before the placement estimate, by different amounts: the ray link's output gate 73 ps, the collector's lane 7 gates 50 ps. So the ray link's output register, evened out with the collector at the tree stage, came 36 ps before it after the route stage, and 94 ps before it in the setup check with the derates.
+* The ECO's repair timed the nets that it changed by the wire load model, with no wire (EST-0027 in top-r's ECO log), and read its setup as +0.014 ps where sign-off found -74.0 ps.
+* The ECO read the SDC before any parasitics, so the port budgets counted from a register picked by arrivals without wires; top-r's ECO read hold at SS as +6.4 ps and sign-off as -8.5 ps on ``scan_in[35]``.
+
+Changes
+-------
+
+Tree stage (``top_cts.tcl``):
+
+* The clock gates of a region that also holds registers hang on a tap of their own beside the registers' tap, fed from the same trunk net, with a tree of their own (19 gate taps). The gates are SLVT ICGx4 (``CLOCK_GATE_CELL``), where they were of the regular flavour, 30 to 35 ps each at SS.
+* The padding counts a buffer at 35 ps in its first round (``CLOCK_DELAY_STEP``) and at the four-fifths point of the last round's delays after it.
+* The tile ``clk`` pins are aimed so that the tiles' latest register ends at the top's padding target, and no later than the insertion limit less 5 ps by the placement estimate (``CLOCK_INSERTION_LIMIT``, ``CLOCK_INSERTION_MARGIN``).
+* A clock gate whose registers miss setup as capture, while the paths out of them keep 20 ps, gets delay buffers in front of it, as long as its registers stay inside the insertion limit (``clock_skew_pads.tcl``).
+
+ECO (``top_clock_trim.tcl``, ``top_eco.tcl``, ``top_route.tcl``):
+
+* The trim keeps the delay buffers above registers that miss setup as capture while their own paths have room, as long as the registers below stay 10 ps inside the insertion limit by the routed estimate (``CLOCK_PAD_INSERTION_MARGIN``). The tile trunk step's end comes from the limit less 25 ps.
+* The ECO reads the routed parasitics, then the SDC, then the parasitics again, so that the port budgets' register is picked on the routed top as sign-off picks it, and the port loads are timed. The route stage reads the SDC again on its global route.
+* The nets that the ECO's repair changes are timed by the incremental global route (``estimate_parasitics -global_routing`` under the routed parasitics).
+
+Trials
+------
+
+Tree builds on top-r's placement, each a full tree stage in a scratch folder outside the build (placement estimates at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Latest sink before padding
+     - After padding
+   * - top-r's tree stage
+     - 641.8 ps (the ray queue head gate)
+     - 450 delay buffers, latest 675.6 ps
+   * - gates on a tap of their own, no tree below it
+     - 650.5 ps: 114 ps from the gate tap to the gate's output over an unbuffered net
+     - not run on
+   * - gates on a tap of their own with a tree
+     - 635.9 ps
+     - not run on
+   * - and gates lifted a level up their tap's tree, within 10 ps of the latest
+     - 639.1 ps after 123 moves (heavier upper nets); within 2 ps, 622.1 ps after 11
+     - dropped
+   * - and SLVT ICGx4
+     - 619.4 ps
+     - 344 delay buffers, latest 672.9 ps (54 ps past the target)
+   * - and the padding's new count (the flow of ``7349daa``)
+     - 619.4 ps
+     - 852 delay buffers, spread 30.4 ps, latest 623.3 ps
+
+The first ``make signoff`` of ``7349daa`` ran the skew pads without the insertion bound: they padded the broadcast copy gates by two buffers and took the top's latest register to 668.4 ps by the placement estimate. It was stopped in the route stage, and ``9fb002a`` bounds the pads.
+
+The ECO's new parasitics were tried on a copy of top-r's routed database as far as the ECO's global route (scratch folders). Placement estimates stopped the repair: EST-0104 when made before the ECO's edits of the clock cells and scan enables, GRT-0703 in the setup repair when made after them. Global route estimates ran through, and the ECO's global route then read setup -14.4 ps and hold +5.3 ps at SS, where top-r's ECO had read +61.6 ps and -95.6 ps there. On top-s, skew pads in the ECO's own session stopped its repair twice (EST-0005 with the pads made before the estimate, EST-0104 with them made after it, and RSZ-0074 with their nets routed globally in between), so the routed top keeps delay buffers in the trim instead of adding pads.
+
+Runs and results
+----------------
+
+``make signoff`` on ``9fb002a`` started at 17:13:29 in the build folder of top-r. The top's synthesis, floorplan and placement were up to date, so it began at the tree stage, beside the tile's ``signoff run``. The ECO of that commit stopped in its first session (EST-0005, see Trials), and the ECO of this record's commit was run by ``make -f flow/top.mk final`` from the route stage's database, at 19:33:41.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top-r (runs/top-feeder.rst)
+     - Top-s
+   * - tree stage, placement estimate at SS
+     - latest sink before padding 641.8 ps, 450 delay buffers; top registers 608.7 to 681.1 ps, tile registers 617.4 to 649.7 ps (clk pins 465.8 to 466.5 ps); setup -35.5 ps, hold -11.4 ps at FF
+     - latest sink before padding 619.4 ps, 852 delay buffers (spread 30.4 ps, latest 623.3 ps), no skew pad (every candidate gate's registers were past 590 ps); top registers 595.6 to 635.2 ps, tile registers 555.5 to 587.8 ps (clk pins 402.4 to 404.3 ps); setup -7.4 ps, hold -2.5 ps at FF; hold repair at its cap (3,058 buffers, RSZ-0060)
+   * - global route and repair
+     - overflow 0; setup 0.0 ps, hold -7.9 ps at FF
+     - overflow 1; 52 buffers and 338 cells resized for setup (638 endpoints), 1,044 hold buffers; setup 0.0 ps, hold +0.5 ps at FF and +13.6 ps at SS
+   * - detailed route
+     - 36,833 after the first round, 0 after 20
+     - 30,511 after the first round, 5 after 20 (four spacings at map buffer 1's bank 1 and a VDD strap, one M2 short between two of its read data nets)
+   * - extracted after the route stage
+     - setup -68.4 ps at SS (TNS -3.40 ns), hold -16.8 ps at SS and -12.5 ps at FF
+     - setup -63.9 ps at SS (TNS -2.91 ns), hold -17.4 ps at SS and -22.5 ps at FF
+   * - ECO's trim, routed estimate at SS
+     - tile registers 566.1 to 607.9 ps; top registers 554.9 to 632.7 ps before, 542.9 to 622.7 ps after 3 delay buffers out
+     - tile registers 506.1 to 548.1 ps; top registers 529.0 to 595.8 ps before, 513.3 to 586.7 ps after 144 delay buffers out and 58 kept above 147 registers that miss setup as capture; the latest sink, 586.7 ps, is the ray queue head gate's with no delay buffer above it
+   * - ECO's repair on the routed parasitics
+     - setup -68.4 to +0.014 ps by the wire load reading; 398 hold buffers
+     - setup -68.8 ps on 81 endpoints (the feeder's beat address) to +0.2 ps, 123 cells resized and 26 buffers; 288 hold buffers
+
+RESULTS

@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Routed top (top-r), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_r.png)
 
-**Status: not signed off.** The figures come from tile-k and top-r (runs/top-feeder.rst): one `make signoff` from an empty build folder on the content of commit `53f20c5`, which carries the feeder change of `dda5303` (a group of k windows now occupies the feeder for k cycles). It took 3 hours 44 minutes, and 4 hours 20 minutes counted from the tile's first stage, which was started by hand 36 minutes earlier. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks, with the figures of the release run's tile-j. The top is not: its `signoff run` gives SIGNOFF FAIL with 26 checks passing. Routing is now clean (0 violations; the check failed only on its stale pending row, which is gone in this commit, and `signoff run --only routing` without the row passes), DRC shows no marker beyond a stock block's, LVS is clean, the clocks pass and hold is within 8.5 ps of zero. The top misses setup at SS by 74.0 ps on the ray request path, whose capture register is clocked 105 ps before the collector that launches it, and slew at 5 pins; flat timing across the hierarchy misses the clock insertion limit (634.0 ps against 595 ps at SS), setup on that same path, and hold at FF by 1.8 ps, while the broadcast, stall, tile reset and tile output paths are positive at both corners. Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. Release 1.0 (below) is still the release run's. This README is of the commit that carries it. `make test`, the CI test, passed on a clean clone of `53f20c5` with an empty HOME in 8 minutes 25 seconds.
+**Status: not signed off.** The figures come from tile-k and top-r (runs/top-feeder.rst): one `make signoff` from an empty build folder on the content of commit `53f20c5`, which carries the feeder change of `dda5303` (a group of k windows now occupies the feeder for k cycles). It took 3 hours 44 minutes, and 4 hours 20 minutes counted from the tile's first stage, which was started by hand 36 minutes earlier. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks, with the figures of the release run's tile-j. The top is not: its `signoff run` gives SIGNOFF FAIL with 26 checks passing. Routing is now clean (0 violations; the check failed only on its stale pending row, which is gone in this commit, and `signoff run --only routing` without the row passes), DRC shows no marker beyond a stock block's, LVS is clean, the clocks pass and hold is within 8.5 ps of zero. The top misses setup at SS by 74.0 ps on the ray request path, whose capture register is clocked 105 ps before the collector that launches it, and slew at 5 pins; flat timing across the hierarchy misses the clock insertion limit (634.0 ps against 595 ps at SS), setup on that same path, and hold at FF by 1.8 ps, while the broadcast, stall, tile reset and tile output paths are positive at both corners. Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. The tree stage and the ECO of this commit differ from top-r's (runs/top-clock-mend.rst): top-s, their run on top-r's placement, had passed its route stage and not yet its ECO when this commit was made, so no figure here is from it. Release 1.0 (below) is still the release run's. This README is of the commit that carries it. `make test`, the CI test, passed on a clean clone of `53f20c5` with an empty HOME in 8 minutes 25 seconds.
 
 ## RTL freeze
 
