@@ -95,4 +95,4 @@ Runs and results
      - setup -68.4 to +0.014 ps by the wire load reading; 398 hold buffers
      - setup -68.8 ps on 81 endpoints (the feeder's beat address) to +0.2 ps, 123 cells resized and 26 buffers; 288 hold buffers
 
-RESULTS
+The ECO's detailed route stopped twice on a pin without access point (``u_ray_queue.g_lane[2].g_slot[4].value[36]/D``, ``u_fill.g_slot[0].value[138]/D``), and the stage routed again from its global route each time; its third try was running when this record was written, so top-s has no sign-off yet.
