@@ -618,6 +618,24 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - 1
      - 5
      - tree: top registers 595.6 to 635.2 ps, tiles 555.5 to 587.8 ps at SS by the placement estimate, 852 delay buffers, no skew pad; global route setup 0.0 ps, hold +0.5 ps at FF; route stage 1 hour 45 minutes (runs/top-clock-mend.rst)
+   * - top-s ECO
+     - shr_top
+     - ECO of ``b2f30a6``: clock trim keeping delay buffers above early captures, repair timed by the incremental global route, incremental global and detailed route (21 rounds)
+     - -0.0286
+     - -0.39
+     - -0.0040 (FF), +0.0148 (SS)
+     -
+     - 2
+     - 144 delay buffers trimmed, 58 kept; top registers 513.3 to 586.7 ps, tiles 506.1 to 548.1 ps by the routed estimate; 288 hold buffers; two stops on pins without access point, each rerouted by the stage; 6 slews; 1 hour 27 minutes (runs/top-clock-mend.rst)
+   * - top-s
+     - shr_top
+     - final stage, GDS, sign-off (``signoff run``, 32 minutes), floorplan check, scan shift, flat timing
+     - -0.0286
+     - -0.25
+     - -0.0040 (FF), +0.0148 (SS)
+     -
+     - 2
+     - SIGNOFF FAIL, 26 checks pass; routing (2 violations) failed, slack, electrical (6 slews), record open; flat clock 447.9 to 586.2 ps at SS (passes), skew 74.1 ps; flat setup -28.6 ps (ray request paths), broadcast +17.5 ps, hold -15.8 ps at FF (``scan_in[0]``); scan shift 176 of 176 (runs/top-clock-mend.rst)
 
 The records below give the cause and the fix of each.
 

@@ -1,7 +1,7 @@
 Clock tree and ECO after the feeder change (top-s)
 ==================================================
 
-Top-s is the top rebuilt from its tree stage on the placement of top-r (runs/top-feeder.rst), with the tree stage of commit ``9fb002a`` and the ECO of the commit that carries this record. The tile is tile-k's: its files did not change, and its ``signoff run`` inside the first ``make signoff`` of this run passed again (SIGNOFF PASS, 28 checks). The RTL is that of ``dda5303``.
+Top-s is the top rebuilt from its tree stage on the placement of top-r (runs/top-feeder.rst), with the tree stage of commit ``9fb002a`` and the ECO of commit ``b2f30a6``. The tile is tile-k's: its files did not change, and its ``signoff run`` inside the first ``make signoff`` of this run passed again (SIGNOFF PASS, 28 checks). The RTL is that of ``dda5303``.
 
 Causes
 ------
@@ -95,4 +95,89 @@ Runs and results
      - setup -68.4 to +0.014 ps by the wire load reading; 398 hold buffers
      - setup -68.8 ps on 81 endpoints (the feeder's beat address) to +0.2 ps, 123 cells resized and 26 buffers; 288 hold buffers
 
-The ECO's detailed route stopped twice on a pin without access point (``u_ray_queue.g_lane[2].g_slot[4].value[36]/D``, ``u_fill.g_slot[0].value[138]/D``), and the stage routed again from its global route each time; its third try was running when this record was written, so top-s has no sign-off yet.
+   * - ECO's detailed route
+     - 2 stops on pins without access point, 0 violations after 21 rounds
+     - 2 stops on pins without access point (``u_ray_queue.g_lane[2].g_slot[4].value[36]/D``, ``u_fill.g_slot[0].value[138]/D``), each routed again by the stage from its global route; 8,193 after the first round, 2 after 21 (one M4 spacing and end-of-line pair between map buffer 1's bank 3 and ``read_window[824]``)
+   * - after the ECO, the flow's extraction
+     - setup -74.0 ps at SS, hold +4.7 ps at FF; 5 slews
+     - setup -28.6 ps at SS (TNS -0.39 ns), hold +14.8 ps at SS and -4.0 ps at FF; 6 slews (337.2 ps)
+
+Stage times: tree stage 17:13 to 17:19, route stage to 19:04 (1 hour 45 minutes), ECO from 19:37 to the GDS at 21:04 (1 hour 27 minutes with its two stops), top sign-off 21:05 to 21:37. After the ECO, the top's ``signoff run``, the floorplan check, the scan shift and the flat timing were run by hand with the commands of ``make signoff``, without its second ``signoff run`` of the unchanged tile. A ``make -f flow/top.mk picture`` during the sign-off found the tree and route stages' signatures changed by comments in ``backend.mk`` and rebuilt the tree stage (the same figures, line for line) before it was stopped in the route stage; the routed databases were not touched.
+
+Sign-off
+--------
+
+The top's ``signoff run -j 12 signoff/shr_top.toml``: SIGNOFF FAIL, 26 checks pass (top-r: 26). Failed: routing; open: slack, electrical and record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top-q (runs/top-band.rst)
+     - Top-r
+     - Top-s
+   * - slack
+     - setup -16.8 ps at SS (30 endpoints, TNS -0.17 ns); hold -7.0 ps at FF, -1.9 ps at SS
+     - setup -74.0 ps at SS (52 endpoints, TNS -1.16 ns) and -2.8 ps on ``ray_req_valid``; hold -8.5 ps at SS, -1.5 ps at TT, -0.08 ps at FF
+     - setup -28.6 ps at SS (44 endpoints, TNS -0.25 ns), from ``u_ray_queue.above_last[1]`` and the stall copy ``u_stall.stall_collector`` to the ray request data register, from the feeder's waiting bits to the fill (-13.6 ps) and from ``fill_data`` to fill slot registers (within -5.2 ps); outputs meet; hold +14.8 ps at SS, +6.3 ps at TT, -4.0 ps at FF (8 endpoints, shift paths from the collector's depth registers to ray queue SI pins)
+   * - electrical
+     - 36 slews at SS (362.2 ps)
+     - 5 slews at SS (328.3 ps), 1 at TT
+     - 6 slews at SS (337.2 ps)
+   * - routing
+     - 2 router violations
+     - 0 violations
+     - 2 router violations at one place (M4 spacing and end of line, map buffer 1's bank 3 to ``read_window[824]``)
+   * - clocks
+     - clock slew 51.0 ps at TT; port register skew 24.6 ps
+     - clock slew 39.1 ps; port register skew 39.0 ps
+     - clock slew 42.1 ps at TT; port register skew 32.2 ps; latency 512.9 ps at SS, skew 68.0 ps
+   * - drc, lvs, ir, power
+     - pass; 234.9 mW
+     - pass; 237.0 mW
+     - pass (no DRC marker beyond a stock block's, LVS clean, IR 0.666% on the worst rail); 237.3 mW at TT on the workload
+   * - bench, gatesim, coverage, mutants, equiv
+     - pass
+     - pass
+     - pass (gate-level 22 of 22)
+
+The floorplan check passed 12 of 12 on the final database (72,532 cells, SLVT 8.2%, 48 chains of 82 to 280 flops). The scan shift passed 176 of 176 chains once the project's clock gate models (``tb/cells``) had the SLVT ICGx4: its first start stopped on the missing module.
+
+Flat timing (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Top-q
+     - Top-r
+     - Top-s
+   * - clock tree at SS
+     - 462.4 to 599.3 ps, skew 68.4 ps
+     - 483.5 to 634.0 ps, skew 83.6 ps (fails)
+     - 447.9 to 586.2 ps, skew 74.1 ps: passes, 8.8 ps inside the insertion limit; the tiles' registers end at 565.0 ps and the top's at 586.2 ps
+   * - clock tree at FF
+     - 318.6 to 421.9 ps
+     - 331.2 to 438.3 ps
+     - 304.4 to 425.3 ps, skew 75.4 ps: passes
+   * - setup at SS, all
+     - -52.5 ps
+     - -74.0 ps
+     - -28.6 ps (35 endpoints, TNS -0.23 ns), the top's ray request paths, and -13.6 ps from the feeder's waiting bits to the fill's front buffer register
+   * - setup at SS, broadcast, stall, tile reset, from the tiles
+     - -52.5, +438.8, +473.6, +70.7 ps
+     - +21.9, +414.8, +398.5, +130.3 ps
+     - +17.5, +400.4, +384.1, +191.8 ps
+   * - hold at FF
+     - -7.0 ps
+     - -1.8 ps
+     - -15.8 ps (8 endpoints): ``scan_in[0]`` to a sample register's SI, then -4.0 and -2.2 ps inside the top; into the tiles +36.3 ps, from them +13.3 ps
+
+What it shows
+-------------
+
+* The insertion limit is met across the hierarchy (586.2 ps at SS), and every figure of the issue's "before" column but one is met or better: flat setup -28.6 against -52.5 ps, top hold -4.0 against -7.0 ps, flat insertion 586.2 against 599.3 ps. The top's own setup at SS, -28.6 ps on 44 endpoints, is worse than top-q's -16.8 ps on 30.
+* The tree stage's estimate was pessimistic by 40 to 50 ps for the tiles' registers (587.8 ps at the tree stage, 548.1 ps by the trim's routed estimate, 565.0 ps in flat timing), and the top's latest sink stayed the ray queue head gate's (586.7 ps by the routed estimate, 586.2 ps flat).
+* The remaining setup misses are the ray request data paths from the ray queue's arbitration bits and the stall copy (27 endpoints, to -28.6 ps), the feeder's waiting bits to the fill's front buffer, valid and the feeder's beat address (to -13.6 ps), and the ``fill_data`` inputs to 14 fill slot registers (within -5.2 ps). The trim kept delay buffers above 147 registers that missed setup as capture, and the ECO's repair, timing its changed nets by their global route, ended at +0.2 ps, where the routed top reads -28.6 ps in the flow's extraction and in sign-off alike. Where those 28.6 ps go between the repair's reading and the routed one was not traced.
+* Worse than top-r: two router violations at a map macro's pin edge, one slew more (6), and the flat hold at FF on ``scan_in[0]`` (-15.8 ps), which the top's own sign-off reads at +6.3 ps at TT and within -4.0 ps at FF.
+* Not run on top-s: ``make handoff``, ``signoff run --release``, ``make model``.

@@ -2,9 +2,9 @@
 
 Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight screen samples per clock against a double-buffered shadow map with a percentage-closer filter, sends an occlusion ray for every sample whose class is enabled for rays, merges the returned visibilities in a 128-group reorder buffer and retires the groups in order. It is written in SystemVerilog and hardened on ASAP7 at 1.06 GHz in two levels: the filter tile `shr_tile`, placed eight times, and the top `shr_top` with the feeders, the reorder buffer and 13 SRAM macros.
 
-![Routed top (top-r), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_r.png)
+![Routed top (top-s), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_s.png)
 
-**Status: not signed off.** The figures come from tile-k and top-r (runs/top-feeder.rst): one `make signoff` from an empty build folder on the content of commit `53f20c5`, which carries the feeder change of `dda5303` (a group of k windows now occupies the feeder for k cycles). It took 3 hours 44 minutes, and 4 hours 20 minutes counted from the tile's first stage, which was started by hand 36 minutes earlier. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks, with the figures of the release run's tile-j. The top is not: its `signoff run` gives SIGNOFF FAIL with 26 checks passing. Routing is now clean (0 violations; the check failed only on its stale pending row, which is gone in this commit, and `signoff run --only routing` without the row passes), DRC shows no marker beyond a stock block's, LVS is clean, the clocks pass and hold is within 8.5 ps of zero. The top misses setup at SS by 74.0 ps on the ray request path, whose capture register is clocked 105 ps before the collector that launches it, and slew at 5 pins; flat timing across the hierarchy misses the clock insertion limit (634.0 ps against 595 ps at SS), setup on that same path, and hold at FF by 1.8 ps, while the broadcast, stall, tile reset and tile output paths are positive at both corners. Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. The tree stage and the ECO of this commit differ from top-r's (runs/top-clock-mend.rst): top-s, their run on top-r's placement, had passed its route stage and not yet its ECO when this commit was made, so no figure here is from it. Release 1.0 (below) is still the release run's. This README is of the commit that carries it. `make test`, the CI test, passed on a clean clone of `53f20c5` with an empty HOME in 8 minutes 25 seconds.
+**Status: not signed off.** The figures come from tile-k (runs/top-feeder.rst) and top-s (runs/top-clock-mend.rst). Top-s is the top rebuilt from its tree stage on top-r's placement with the clock tree of commit `9fb002a` and the ECO of commit `b2f30a6`; the flow of this commit runs the same steps (its later changes are comments and a signature list), so `make` from it rebuilds top-s (the tree stage was rebuilt once from it and gave the same figures). The tree stage to the route stage ran in a `make signoff` (1 hour 51 minutes), the ECO and final stages in `make -f flow/top.mk final` (1 hour 27 minutes), and the top's `signoff run`, floorplan check, scan shift and flat timing after them by hand with the commands of `make signoff`. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks, run again in this `make signoff`. The top is not: its `signoff run` gives SIGNOFF FAIL with 26 checks passing. The clock insertion now meets its limit across the hierarchy (586.2 ps at SS against 595 ps), LVS is clean, DRC shows no marker beyond a stock block's, and the clocks pass. The top misses setup at SS by 28.6 ps on 44 endpoints, most on the ray request path, hold at FF by 4.0 ps on shift paths, slew at 6 pins, and keeps 2 router violations at a map macro's pin edge; flat timing misses setup at SS by 28.6 ps and hold at FF by 15.8 ps on `scan_in[0]`. Against the figures stated before the feeder change (top-q), top-s is better in flat setup, top hold and flat insertion, and worse in the top's own setup (-16.8 ps on 30 endpoints then). Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. Release 1.0 (below) is still the release run's. This README is of the commit that carries it. `make test`, the CI test, passed on a clean clone of `53f20c5` with an empty HOME in 8 minutes 25 seconds; the commits since change only flow stages after placement, the cell models of the scan shift, records and documents.
 
 ## RTL freeze
 
@@ -12,7 +12,7 @@ The RTL was frozen at commit `e6cce87`. The testbench's new mid-traffic core res
 
 ## Targets
 
-Tile figures are from tile-k, equal to the release run's tile-j, and top figures from top-r (runs/top-feeder.rst), unless a row names another run.
+Tile figures are from tile-k, equal to the release run's tile-j, and top figures from top-s (runs/top-clock-mend.rst), unless a row names another run. Top-s shares top-r's synthesis and placement (runs/top-feeder.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,9 +20,9 @@ Tile figures are from tile-k, equal to the release run's tile-j, and top figures
 | Feeder, a group of k windows (requirement 2) | one cycle for each further window, k cycles in all | back-to-back groups of 1, 2, 3, 5 and 8 windows accepted exactly 1, 2, 3, 5 and 8 cycles apart | bench run `window_rate`, commit `dda5303` |
 | Sample to ray request, no contention | at most 13 cycles | 13 | `signoff run`, bench |
 | Bit-exact against the model | all runs | 11 of 11 top runs, tile bench at F = 3, 4 and 5 | same, `make tile-bench` |
-| Gate-level runs | all runs | tile final netlist 10 of 10, top final netlist 22 of 22 | tile-k, top-r |
+| Gate-level runs | all runs | tile final netlist 10 of 10, top final netlist 22 of 22 | tile-k, top-s |
 | Line and branch coverage | 90% | 99.3% and 99.1% | top, commit `dda5303` |
-| Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 19 of 20 | top-r, tile-k |
+| Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 19 of 20 | top-r (top-s's sign-off passes with the same survivor), tile-k |
 | Tile size | about 24,000 cells | 20,541 synthesized, 22,603 after routing | tile-k |
 | Tile utilization, square | 58% | 57.9% after routing, 76.95 um square (5,921.3 um2, goal 5,930) | tile-k |
 | Tile setup at SS, 0.943 ns, routed, extracted | no negative slack | WNS +28.5 ps | tile-k sign-off |
@@ -31,22 +31,22 @@ Tile figures are from tile-k, equal to the release run's tile-j, and top figures
 | Tile static IR drop | 1% (the tile's share) | 0.39%, 11.42 mW at TT on the workload | tile-k sign-off |
 | Tile clock tree | 165 to 200 ps at SS, spread at most 35 ps | the view's clock tree paths 153.1 to 183.5 ps (spread 30.4 ps, early end 11.9 ps under the plan); sign-off's latency 189.1 ps, skew 18.8 ps | tile-k (equal to tile-j) |
 | Tile `signoff run`, func and shift, SS and FF, with SPEF | SIGNOFF PASS | PASS, 28 checks, 8 minutes; `--release` PASS, 28 checks, 20 minutes on tile-j | tile-k, tile-j |
-| Top `signoff run` | SIGNOFF PASS | FAIL, 26 checks pass; slack, electrical and record open; routing failed only on its pending row with nothing left under it (30 minutes) | top-r |
-| Scan shift, every chain | pass | tile 16 of 16, top 176 of 176 through the routed tiles | tile-k, top-r |
-| SLVT share | at most 32% | tile 10.9%, top 8.3% of its 72,087 cells | tile-k, top-r |
-| Scan chains | at most 300 flops | tile 16 of 166 to 167, top 48 of 82 to 280 | tile-k, top-r |
+| Top `signoff run` | SIGNOFF PASS | FAIL, 26 checks pass; routing failed (2 violations); slack, electrical and record open (32 minutes) | top-s |
+| Scan shift, every chain | pass | tile 16 of 16, top 176 of 176 through the routed tiles | tile-k, top-s |
+| SLVT share | at most 32% | tile 10.9%, top 8.2% of its 72,532 cells | tile-k, top-s |
+| Scan chains | at most 300 flops | tile 16 of 166 to 167, top 48 of 82 to 280 | tile-k, top-s |
 | Top's own size | plan 34,000, bar 51,000 synthesized | 49,236 synthesized (45,285 before the feeder change) | top-r |
-| Top outline and floorplan | 2:1, at most 137,200 um2, channels at most 10 um, pin sides, R0/MX rows, map macros west of the tile span | 523.8 x 261.9 um (137,180 um2), channels 5.4 um, spine 105.84 um; floorplan check 12 of 12 (tile 7 of 7) on the final database | top-r |
+| Top outline and floorplan | 2:1, at most 137,200 um2, channels at most 10 um, pin sides, R0/MX rows, map macros west of the tile span | 523.8 x 261.9 um (137,180 um2), channels 5.4 um, spine 105.84 um; floorplan check 12 of 12 (tile 7 of 7) on the final database | top-r, top-s (check) |
 | Top setup at SS after placement, ideal clocks | no negative slack | WNS +2.2 ps | top-r |
-| Top global route | no overflow | 0 | top-r |
-| Top detailed route | no violation | 0 after the route stage's 20 rounds and after the ECO's 21 | top-r |
-| Clock insertion, ECO's trim, routed estimate | at most 595 ps | registers of the top 542.9 to 622.7 ps at SS, of the tiles 566.1 to 607.9 ps; tile clk pins 465.8 to 466.5 ps at the tree stage | top-r ECO, FAILS |
-| Clock insertion and skew from the top's clk port, routed and flat | at most 595 ps and 100 ps | every register 483.5 to 634.0 ps at SS, skew 83.6 ps: insertion 39.0 ps over; 331.2 to 438.3 ps at FF, skew 61.4 ps | top-r, `make flat-timing`, FAILS |
-| Top setup and hold, routed and extracted | no negative slack | setup -74.0 ps at SS (52 endpoints, TNS -1.16 ns) from the collector to the ray request register, clocked 105 ps apart, and -2.8 ps on the output `ray_req_valid`; hold -8.5 ps at SS, -1.5 ps at TT, -0.08 ps at FF on a scan input and a sample input | top-r sign-off, FAILS |
-| Top slew and clock slew | 320 ps; 60 ps at register clock pins at TT | 5 pins over at SS (328.3 ps worst), 1 at TT; no clock pin over at TT (39.1 ps worst); port register skew 39.0 ps (limit 47.2 ps) | top-r sign-off, slew FAILS |
-| Top routing, DRC, LVS | no violation, no marker beyond a stock block's, no short | 0 violations; no DRC marker beyond a stock block's (287 of 1,431 windows); LVS clean | top-r sign-off |
-| Top IR drop | 1.0% per rail (the top's share) | VDD 0.666%, VSS 0.615% at 237.0 mW (TT, estimate) | top-r sign-off |
-| Flat timing across the hierarchy | no negative slack | setup at SS -74.0 ps (52 endpoints), the top's ray request path; broadcast +21.9 ps, stall +414.8 ps, tile reset +398.5 ps, from the tiles +130.3 ps; hold at FF -1.8 ps (3 port and scan inputs), into the tiles +13.3 ps, from them +11.7 ps; FAILS | top-r, `make flat-timing` |
+| Top global route | no overflow | 1 (one edge at 136.2, 131.1 um) | top-s, FAILS |
+| Top detailed route | no violation | 5 after the route stage's 20 rounds, 2 after the ECO's 21 (M4 spacing and end of line at map buffer 1's bank 3) | top-s, FAILS |
+| Clock insertion, ECO's trim, routed estimate | at most 595 ps | registers of the top 513.3 to 586.7 ps at SS, of the tiles 506.1 to 548.1 ps; tile clk pins 402.4 to 404.3 ps at the tree stage | top-s ECO |
+| Clock insertion and skew from the top's clk port, routed and flat | at most 595 ps and 100 ps | every register 447.9 to 586.2 ps at SS, skew 74.1 ps; 304.4 to 425.3 ps at FF, skew 75.4 ps | top-s, `make flat-timing` |
+| Top setup and hold, routed and extracted | no negative slack | setup -28.6 ps at SS (44 endpoints, TNS -0.25 ns), to the ray request register, the fill's front buffer and fill slot registers; hold +14.8 ps at SS, +6.3 ps at TT, -4.0 ps at FF on 8 shift paths | top-s sign-off, FAILS |
+| Top slew and clock slew | 320 ps; 60 ps at register clock pins at TT | 6 pins over at SS (337.2 ps worst); no clock pin over at TT (42.1 ps worst); port register skew 32.2 ps (limit 47.2 ps) | top-s sign-off, slew FAILS |
+| Top routing, DRC, LVS | no violation, no marker beyond a stock block's, no short | 2 router violations; no DRC marker beyond a stock block's (287 of 1,431 windows); LVS clean | top-s sign-off, routing FAILS |
+| Top IR drop | 1.0% per rail (the top's share) | 0.666% on the worse rail at 237.3 mW (TT, estimate) | top-s sign-off |
+| Flat timing across the hierarchy | no negative slack | setup at SS -28.6 ps (35 endpoints), the top's ray request path; broadcast +17.5 ps, stall +400.4 ps, tile reset +384.1 ps, from the tiles +191.8 ps; hold at FF -15.8 ps on `scan_in[0]` (8 endpoints), into the tiles +36.3 ps, from them +13.3 ps; FAILS | top-s, `make flat-timing` |
 
 ## Layout of the repository
 
@@ -79,7 +79,7 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 | `make -f flow/top.mk detail-route-again` | the top's detailed route again from the database saved after global route |
 | `make -f flow/top.mk eco` | the ECO stage on the routed top: clock trim with the slow corner alone, repair, incremental route, written as `5_eco.odb`, from which the final stage and the GDS start |
 | `make -f flow/top.mk eco-route-again` | the ECO's detailed route again from its global route, after a stop |
-| `make signoff` | both levels to GDS, `signoff run` of each, the floorplan checks on the final databases, the scan shift and flat timing, with independent steps side by side at fixed thread counts (at most 14 threads); 4 hours 20 minutes from an empty build folder on 15 cores in tile-k and top-r, flat timing included, with the tile's stages started 36 minutes ahead by `make tile-routed` (the release run: 4 hours 58 minutes up to the top's sign-off) |
+| `make signoff` | both levels to GDS, `signoff run` of each, the floorplan checks on the final databases, the scan shift and flat timing, with independent steps side by side at fixed thread counts (at most 14 threads); 4 hours 20 minutes from an empty build folder on 15 cores in tile-k and top-r, flat timing included, with the tile's stages started 36 minutes ahead by `make tile-routed` (the release run: 4 hours 58 minutes up to the top's sign-off); top-s from its tree stage: 3 hours 18 minutes of stages to the GDS, with two of the ECO's detailed routes stopped on pins without access point, then 34 minutes of sign-off and flat timing |
 | `make handoff`, `make handoff-selftest` | the views of both levels for chip integration in `build/handoff/` (GDS, databases, netlists, SPEF by corner, SDC by mode, LEF and Liberty at three corners), each read back by the tool that consumes it, 2 minutes 41 seconds in the release run; and the read-backs on nine bad inputs |
 | `make scan-shift`, `make scan-shift-selftest` | scan shift through every chain of the routed levels, and its failing inputs |
 | `make flat-timing` | flat timing and clock insertion and skew across the hierarchy, from the sign-off runs' netlists and parasitics |
@@ -88,11 +88,12 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 ## Open items
 
-Closed in the release run (top-p): the floorplan (check 12 of 12), static IR drop at both levels, the port register skew, the scan shift through all 176 chains, the tile's sign-off, and a `make signoff` of under five hours. Closed in top-q: the misses at the west edge's sample registers. Closed in top-r: routing (0 violations after both detailed routes, no overflow), hold within 8.5 ps of zero at every corner, the broadcast, stall and tile reset paths in flat timing at both corners, and the feeder's cycle for each further window. Top-r reopened the top's setup and the flat clock insertion, both by larger margins than top-q's.
+Closed in the release run (top-p): the floorplan (check 12 of 12), static IR drop at both levels, the port register skew, the scan shift through all 176 chains, the tile's sign-off, and a `make signoff` of under five hours. Closed in top-q: the misses at the west edge's sample registers. Closed in top-r: the feeder's cycle for each further window. Closed in top-s: the clock insertion across the hierarchy (586.2 ps at SS against 595 ps; top-r 634.0 ps, top-q 599.3 ps), the broadcast, stall and tile reset paths in flat timing at both corners, and the top's hold at SS and TT.
 
-- The top is not signed off (runs/top-feeder.rst). Setup at SS misses by 74.0 ps on 52 endpoints, from the collector's rayed bits and the stall copy to the ray request data register. The tree stage clocks that register, behind the ray link's output gate, 94 ps before the collector after the route stage and 105 ps before it after the ECO, and the ECO's trim kept six delay buffers above the collector's lane 2, since taking one out would put another sink of the branch under its floor. Hold misses by 8.5 ps at SS on a scan input path and by 0.08 ps at FF on a sample input; 5 pins miss the slew limit at SS.
-- Flat timing: the clock insertion is 634.0 ps at SS against 595 ps. The tree stage aims the tile clk pins at the top registers' median, which came 11.5 ps later than on top-q, and put the pins 24 ps later; the top's own untrimmable sinks end at 603.0 ps by the trim's estimate, so the ECO's new tile trunk step took nothing out. The skew (83.6 ps) and the fast corner pass.
-- The tiles' views give each input one setup and hold value at the edge of the SDC's BUFx4 driver, while the top drives the broadcast inputs with slower edges (up to 223 ps, probed on top-p), so the top's own sign-off can be optimistic on the broadcast. Top-r's flat timing reads the broadcast at +21.9 ps at SS; top-p and top-q read it at -45.0 and -52.5 ps.
+- The top is not signed off (runs/top-clock-mend.rst). Setup at SS misses by 28.6 ps on 44 endpoints: to the ray request data register from the ray queue's arbitration bits and the stall copy, from the feeder's waiting bits to the fill's front buffer (-13.6 ps), and from `fill_data` to fill slot registers (within -5.2 ps). That is worse than top-q's -16.8 ps on 30 endpoints, the figure stated before the feeder change, and better than top-r's -74.0 ps. The ECO's repair read +0.2 ps on its global route where the routed top reads -28.6 ps; where the difference arises was not traced. Hold misses by 4.0 ps at FF on 8 shift paths inside the top; 6 pins miss the slew limit at SS.
+- Routing: 2 router violations (M4 spacing and end of line between map buffer 1's bank 3 and `read_window[824]`) after the ECO's 21 rounds; top-r had none.
+- Flat timing: setup at SS -28.6 ps on the same paths; hold at FF -15.8 ps on `scan_in[0]` to a sample register's scan input, which the top's own sign-off reads at +6.3 ps at TT and within -4.0 ps at FF. The clock tree passes at both corners.
+- The tiles' views give each input one setup and hold value at the edge of the SDC's BUFx4 driver, while the top drives the broadcast inputs with slower edges (up to 223 ps, probed on top-p), so the top's own sign-off can be optimistic on the broadcast. Top-s's flat timing reads the broadcast at +17.5 ps at SS, top-r's at +21.9 ps; top-p and top-q read it at -45.0 and -52.5 ps.
 - The record check fails until a passing top is recorded in `runs/signoff.csv`.
 - The workload's figure of 1,000 groups per 1,000 cycles holds for the ray latencies that the seeds draw. With the latencies that the stitched netlist's run drew before the testbench's fix, all legal (60 to 110 cycles), the design retired 768 groups in 770 cycles. No test holds the design to every legal latency sequence.
 - Scan ports in func keep a tenth of the period outside (the shift mode keeps half of its 5 ns period): half the period left the tiles' `scan_out` paths 133 to 228 ps short across the spine, for data that nothing reads with `scan_en` low. The change follows the requirements' scan shift rate and is recorded in the func constraints.
@@ -101,7 +102,7 @@ Closed in the release run (top-p): the floorplan (check 12 of 12), static IR dro
 
 ## Release 1.0
 
-Release 1.0 is the release run of commit `2678cdc` (runs/release.rst): `make signoff` from an empty build folder, then `make handoff`. **The block is not signed off.** `signoff run --release` passes for `shr_tile` (SIGNOFF PASS, 28 checks); it was not run for `shr_top`, whose plain `signoff run` already fails, with the pending rows `shr_top:slack`, `electrical`, `clocks`, `routing`, `drc`, `lvs`, `record` and `flat_timing` standing, as given in Open items. The hand-off views were built from these databases and every read-back passed (22 of 22). They serve chip integration for floorplanning, timing budgets and the grid, and are not for tape-out. Top-q and top-r, the later runs, changed the top's placement and the feeder's RTL; `make handoff` was not run on either.
+Release 1.0 is the release run of commit `2678cdc` (runs/release.rst): `make signoff` from an empty build folder, then `make handoff`. **The block is not signed off.** `signoff run --release` passes for `shr_tile` (SIGNOFF PASS, 28 checks); it was not run for `shr_top`, whose plain `signoff run` already fails, with the pending rows `shr_top:slack`, `electrical`, `clocks`, `routing`, `drc`, `lvs`, `record` and `flat_timing` standing, as given in Open items. The hand-off views were built from these databases and every read-back passed (22 of 22). They serve chip integration for floorplanning, timing budgets and the grid, and are not for tape-out. Top-q, top-r and top-s, the later runs, changed the top's placement, the feeder's RTL and the top's clock tree; `make handoff` was not run on any of them.
 
 `make handoff` writes them to `build/handoff/` with a manifest of sources and checksums (`build/handoff/manifest.txt`); nothing built is committed.
 
