@@ -50,7 +50,9 @@ ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 PLACE_VIEWS = $(PLACE_VIEW_DIR)/shr_tile.lef $(PLACE_VIEW_DIR)/shr_tile_slow.lib $(PLACE_VIEW_DIR)/shr_tile_fast.lib
 TILE_VIEWS = $(ABSTRACT_DIR)/shr_tile.lef $(ABSTRACT_DIR)/shr_tile_slow.lib $(ABSTRACT_DIR)/shr_tile_fast.lib
 
-.PHONY: abstract views synth floorplan place congestion shift-report check cts route eco final picture
+TIMING_ECO_DIR = $(BUILD_DIR)/timing_eco
+
+.PHONY: abstract views synth floorplan place congestion shift-report check cts route eco timing-eco final picture
 abstract: $(PLACE_VIEWS) $(PLACE_VIEW_DIR)/shr_tile_typical.lib
 views: $(TILE_VIEWS) $(ABSTRACT_DIR)/shr_tile_typical.lib
 synth: $(BUILD_DIR)/1_synth.v
@@ -62,6 +64,7 @@ check: $(BUILD_DIR)/reports/check_floorplan.txt
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
+timing-eco: $(TIMING_ECO_DIR)/5_eco.odb
 final: $(BUILD_DIR)/6_final.gds
 picture: $(BUILD_DIR)/6_final.png
 
@@ -96,6 +99,10 @@ $(BUILD_DIR)/sig/eco: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_eco.tcl \
 	  $(FLOW_DIR)/scripts/top_clock_trim.tcl $(FLOW_DIR)/scripts/top_eco_route.tcl \
 	  $(FLOW_DIR)/$(DESIGN)/eco_access_pins.txt $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/gate_scan_enable.tcl $(FLOW_DIR)/scripts/top_repair.tcl
+$(BUILD_DIR)/sig/timing_eco: FORCE
+	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_timing_eco.tcl \
+	  $(FLOW_DIR)/scripts/top_eco_route.tcl $(FLOW_DIR)/$(DESIGN)/eco_access_pins.txt \
+	  $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/report.tcl $(FLOW_DIR)/scripts/clock_report.tcl
 $(BUILD_DIR)/sig/final: FORCE
 	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/final.tcl
 $(BUILD_DIR)/sig/gds: FORCE
@@ -201,7 +208,7 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/
 	for try in 1 2 3; do \
 	  test $$status -eq 3 || break; \
 	  status=0; \
-	  $(call eco_route_again,$$try) || status=$$?; \
+	  $(call eco_route_again,$$try,$(BUILD_DIR)) || status=$$?; \
 	done; \
 	exit $$status
 
@@ -210,18 +217,37 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/
 # stop on a pin without access point (exit code 3), up to three times
 ECO_LIBS = SLOW_LIB_FILES="$(CELL_LIBS_slow) $(ABSTRACT_DIR)/shr_tile_slow.lib $(MEMORY_LIBS)" \
            FAST_LIB_FILES="$(CELL_LIBS_fast) $(ABSTRACT_DIR)/shr_tile_fast.lib $(MEMORY_LIBS)"
-eco_route_again = ROUTE_LOG=$(BUILD_DIR)/logs/5_eco_droute_$(1).log $(ECO_LIBS) \
-  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_eco_droute.tcl > $(BUILD_DIR)/logs/5_eco_droute_$(1).log 2>&1
+eco_route_again = BUILD_DIR=$(2) ROUTE_LOG=$(2)/logs/5_eco_droute_$(1).log $(ECO_LIBS) \
+  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_eco_droute.tcl > $(2)/logs/5_eco_droute_$(1).log 2>&1
 .PHONY: eco-route-again
 eco-route-again: $(TILE_VIEWS)
-	$(call eco_route_again,again)
+	$(call eco_route_again,again,$(BUILD_DIR))
+
+# second round on the extracted top
+# The ECO's repair reads the nets that it changes by their global route, and
+# its detailed route moves wires elsewhere too, so the extraction after it
+# finds paths that the repair took as met. This round repairs against that
+# extraction in a folder of its own, where the ECO's route scripts write its
+# database, parasitics and reports under the ECO's names.
+$(TIMING_ECO_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/timing_eco
+	mkdir -p $(TIMING_ECO_DIR)/logs $(TIMING_ECO_DIR)/reports
+	rm -f $(TIMING_ECO_DIR)/eco_access_pins_found.txt
+	status=0; \
+	BUILD_DIR=$(TIMING_ECO_DIR) ROUTE_LOG=$(TIMING_ECO_DIR)/logs/5_eco.log $(ECO_LIBS) \
+	  $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/top_timing_eco.tcl > $(TIMING_ECO_DIR)/logs/5_eco.log 2>&1 || status=$$?; \
+	for try in 1 2 3; do \
+	  test $$status -eq 3 || break; \
+	  status=0; \
+	  $(call eco_route_again,$$try,$(TIMING_ECO_DIR)) || status=$$?; \
+	done; \
+	exit $$status
 
 # fill, netlist and parasitics
 # The filler placer matches each gap to its neighbours' implant, so every
 # flavour needs its own fill.
 export FILL_CELLS = $(foreach vt,$(ASAP7_USE_VT:%VT=%),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-export FINAL_SOURCE = 5_eco.odb
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/sig/final
+export FINAL_SOURCE = timing_eco/5_eco.odb
+$(BUILD_DIR)/6_final.odb: $(TIMING_ECO_DIR)/5_eco.odb $(BUILD_DIR)/sig/final
 	$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1
 
 # GDS

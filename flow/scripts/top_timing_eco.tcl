@@ -1,0 +1,130 @@
+# A second ECO round on the routed top, against the parasitics extracted
+# after the ECO. It runs with BUILD_DIR set to a folder of its own, so that
+# the ECO's route script (top_eco_route.tcl) writes this round's database,
+# parasitics and reports there under the ECO's names.
+set database ../5_eco.odb
+set constraints_later 1
+source $::env(FLOW_DIR)/scripts/top_open.tcl
+
+set block [ord::get_db_block]
+set summary [open $::env(BUILD_DIR)/reports/5_eco_summary.txt w]
+
+# extracted parasitics, then the constraints, then the parasitics again
+# (the order of top_eco.tcl, for the same reason)
+proc extracted_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(BUILD_DIR)/../5_eco.spef
+    }
+}
+extracted_parasitics
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+extracted_parasitics
+set report_name 5_timing_eco_before
+source $::env(FLOW_DIR)/scripts/report.tcl
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+estimate_parasitics -global_routing
+extracted_parasitics
+
+# slews
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# setup
+# The ECO's repair read its changed nets by their global route and the
+# trimmed clock nets by the route stage's parasitics, and ended at +0.2 ps
+# where the extraction after it found -28.6 ps on top-s. Here every unchanged
+# net has its extracted parasitics, and the margin covers the reading of the
+# changed ones.
+repair_timing -setup -setup_margin 5 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+
+# hold
+# Flat timing picks the ports' reference register among the tiles' registers
+# too, and on top-s that read scan_in[0] 20 ps worse at FF than the top's own
+# sign-off. For this repair alone the core clock's inputs arrive that much
+# earlier at the minimum, so that their paths keep hold in both readings.
+set input_hold_margin 20
+set outside [at_mean_arrival clk]
+set core_inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {clk cfg_clk rst_n cfg_rst_n scan_en {scan_in[47]}} && ![string match cfg_* $name]} {
+        lappend core_inputs $port
+    }
+}
+set_input_delay {*}$outside -min [expr {-$input_hold_margin}] $core_inputs
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+unset_dont_use $::env(HOLD_BUFFERS)
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1} message]} {
+    utl::warn FLW 320 "hold repair stopped: $message"
+}
+set_dont_use $::env(HOLD_BUFFERS)
+set_case_analysis 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 $core_inputs
+
+# cells to legalize and nets to route again
+# Cells that kept their master are locked, so that only new and resized
+# cells move. The nets of the first ECO's router violations are routed again
+# too (reports/5_eco_drc.rpt).
+set torn [dict create]
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set torn [$net getName] $net
+        }
+    }
+}
+detailed_placement -max_displacement {150 150}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set violations $::env(BUILD_DIR)/../reports/5_eco_drc.rpt
+if {![file exists $violations]} {
+    utl::error FLW 321 "no router violation report $violations"
+}
+set channel [open $violations]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set torn [$net getName] $net
+    }
+}
+close $channel
+set wires 0
+dict for {name net} $torn {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr wires
+    }
+}
+puts $summary "timing eco: $changed new or resized cells, wires of $wires nets taken up"
+global_route -end_incremental -allow_congestion \
+    -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+
+estimate_parasitics -global_routing
+set report_name 5_eco_grt
+source $::env(FLOW_DIR)/scripts/report.tcl
+write_db $::env(BUILD_DIR)/5_eco_grt.odb
+
+source $::env(FLOW_DIR)/scripts/top_eco_route.tcl

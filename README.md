@@ -77,7 +77,8 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 | `make -f flow/common.mk DESIGN=shr_tile cts route final views` | the tile from its clock tree to GDS and its views for the top |
 | `make -f flow/top.mk congestion cts route final picture` | the top's global route check, clock tree, routing, GDS and a picture of the routed top |
 | `make -f flow/top.mk detail-route-again` | the top's detailed route again from the database saved after global route |
-| `make -f flow/top.mk eco` | the ECO stage on the routed top: clock trim with the slow corner alone, repair, incremental route, written as `5_eco.odb`, from which the final stage and the GDS start |
+| `make -f flow/top.mk eco` | the ECO stage on the routed top: clock trim with the slow corner alone, repair, incremental route, written as `5_eco.odb` |
+| `make -f flow/top.mk timing-eco` | a second ECO round on `5_eco.odb` against its extraction: slews, setup and hold repaired, the first round's router violations routed again, written as `timing_eco/5_eco.odb`, from which the final stage and the GDS start |
 | `make -f flow/top.mk eco-route-again` | the ECO's detailed route again from its global route, after a stop |
 | `make signoff` | both levels to GDS, `signoff run` of each, the floorplan checks on the final databases, the scan shift and flat timing, with independent steps side by side at fixed thread counts (at most 14 threads); 4 hours 20 minutes from an empty build folder on 15 cores in tile-k and top-r, flat timing included, with the tile's stages started 36 minutes ahead by `make tile-routed` (the release run: 4 hours 58 minutes up to the top's sign-off); top-s from its tree stage: 3 hours 18 minutes of stages to the GDS, with two of the ECO's detailed routes stopped on pins without access point, then 34 minutes of sign-off and flat timing |
 | `make handoff`, `make handoff-selftest` | the views of both levels for chip integration in `build/handoff/` (GDS, databases, netlists, SPEF by corner, SDC by mode, LEF and Liberty at three corners), each read back by the tool that consumes it, 2 minutes 41 seconds in the release run; and the read-backs on nine bad inputs |
