@@ -636,6 +636,24 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      - 2
      - SIGNOFF FAIL, 26 checks pass; routing (2 violations) failed, slack, electrical (6 slews), record open; flat clock 447.9 to 586.2 ps at SS (passes), skew 74.1 ps; flat setup -28.6 ps (ray request paths), broadcast +17.5 ps, hold -15.8 ps at FF (``scan_in[0]``); scan shift 176 of 176 (runs/top-clock-mend.rst)
+   * - top-t route stage
+     - shr_top
+     - ``make`` of ``6e5858f`` from an empty build folder on a new machine: tile as tile-k (SIGNOFF PASS, 28 checks), top placement and tree stage equal to top-s's, route stage
+     - -0.0688
+     - -3.01
+     - -0.0215 (FF), -0.0163 (SS)
+     - 1
+     - 7
+     - global route and repair equal to top-s's; detailed route 37,688 after the first round (top-s 30,511), 2 hours; route stage 2 hours 46 minutes (runs/top-clock-mend.rst)
+   * - top-t ECO
+     - shr_top
+     - ECO of ``077c271`` (top-s's two access pins listed): trim, repair, incremental global route; detailed route running when recorded
+     - -0.0280
+     - -1.18
+     - -0.0192 (FF), -0.0016 (SS)
+     -
+     -
+     - figures of the ECO's global route; 144 delay buffers trimmed; repair read setup +0.1 ps, 290 hold buffers; sample inputs -28.0 ps at the global route (runs/top-clock-mend.rst)
 
 The records below give the cause and the fix of each.
 

@@ -1,5 +1,5 @@
-Clock tree and ECO after the feeder change (top-s)
-==================================================
+Clock tree and ECO after the feeder change (top-s, top-t)
+=========================================================
 
 Top-s is the top rebuilt from its tree stage on the placement of top-r (runs/top-feeder.rst), with the tree stage of commit ``9fb002a`` and the ECO of commit ``b2f30a6``. The tile is tile-k's: its files did not change, and its ``signoff run`` inside the first ``make signoff`` of this run passed again (SIGNOFF PASS, 28 checks). The RTL is that of ``dda5303``.
 
@@ -181,3 +181,44 @@ What it shows
 * The remaining setup misses are the ray request data paths from the ray queue's arbitration bits and the stall copy (27 endpoints, to -28.6 ps), the feeder's waiting bits to the fill's front buffer, valid and the feeder's beat address (to -13.6 ps), and the ``fill_data`` inputs to 14 fill slot registers (within -5.2 ps). The trim kept delay buffers above 147 registers that missed setup as capture, and the ECO's repair, timing its changed nets by their global route, ended at +0.2 ps, where the routed top reads -28.6 ps in the flow's extraction and in sign-off alike. Where those 28.6 ps go between the repair's reading and the routed one was not traced.
 * Worse than top-r: two router violations at a map macro's pin edge, one slew more (6), and the flat hold at FF on ``scan_in[0]`` (-15.8 ps), which the top's own sign-off reads at +6.3 ps at TT and within -4.0 ps at FF.
 * Not run on top-s: ``make handoff``, ``signoff run --release``, ``make model``.
+
+Top-t: a second ECO round
+-------------------------
+
+Top-s's ECO repaired setup to +0.2 ps by its own reading and the extraction after its detailed route read -28.6 ps. Commit ``077c271`` adds a second ECO round, the timing ECO (``top_timing_eco.tcl``), which starts from the ECO's database and repairs against that extraction: slews, setup with 5 ps of margin, hold with the core inputs' minimum delays made earlier for the flat reading (below), and the nets of the ECO's router violations routed again. It works in ``build/shr_top/timing_eco``, where the ECO's route scripts write its database, parasitics and reports, and the final stage starts from it. The same commit lists top-s's two pins without access point, so that the ECO's detailed route does not stop on them again.
+
+Top-t is the first run of that flow: ``make -k -j 2 top-routed tile-signoff`` on ``6e5858f`` from an empty build folder on a new machine at 21:57, stopped when the ECO began at 01:45, and ``make -f flow/top.mk final`` on ``077c271`` from there. The tile came out as tile-k (setup +28.5 ps, hold +7.5 ps, 0 router violations), and its ``signoff run`` from the project's checkout gave SIGNOFF PASS with 28 checks. The top's placement and tree stage equal top-s's line for line (placement setup +2.2 ps; 852 delay buffers, latest 623.3 ps; setup -7.4 ps, hold -2.5 ps at FF), and so does the route stage's global route and repair (overflow 1; setup 0.0 ps, hold +13.6 ps at SS and +0.5 ps at FF). Its detailed route does not: with the same 14 threads it read 37,688 violations after the first round where top-s read 30,511, and ended at 7 after 20 rounds (top-s 5). It took 2 hours, where top-s's whole route stage took 1 hour 45 minutes. The detailed route is therefore not repeatable across machines at a fixed thread count, and ``make`` no longer rebuilds top-s exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the route stage, extracted
+     - Top-s
+     - Top-t
+   * - router violations
+     - 5
+     - 7
+   * - setup at SS
+     - -63.9 ps (TNS -2.91 ns)
+     - -68.8 ps (TNS -3.01 ns)
+   * - hold at SS and FF
+     - -17.4 and -22.5 ps
+     - -16.3 and -21.5 ps
+
+The ECO's trim took out the same 144 delay buffers (top registers 513.3 to 586.7 ps, tiles 506.1 to 547.7 ps by the routed estimate). Its repair inserted 178 buffers for slews, mended setup on 72 endpoints to +0.1 ps by its own reading (111 cells resized, 16 buffers) and hold on 529 endpoints from -15.7 ps to +5.0 ps at FF (290 buffers). The ECO's report after its incremental global route, which estimates every net by its global route, already reads setup -28.0 ps at SS, on the sample inputs:
+
+::
+
+   Startpoint: smp_data[709] (input port clocked by clk)
+   Endpoint: u_sample_in.g_entry[1].value[709]$_DFF_P_
+                           628.50  628.50   clock network delay (propagated)
+                           425.00 1053.50 ^ input external delay
+                  266.43   87.96 1405.51 ^ u_sample_in.g_entry[1].value[709]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                           515.93 1458.93   clock network delay (propagated)
+                                  -28.04   slack (VIOLATED)
+
+So the gap between the repair's reading and the routed top is seen before the detailed route, once the nets that the ECO takes up are estimated by their global route. There the port budgets' reference register reads 628.5 ps, later than any register by the routed estimate. Top-s's extraction read the same gap on other paths (the ray request data). Which of the taken-up nets moves the reference was not traced.
+
+Flat timing reads the ports' hold worse than the top does, because its reference register for the port budgets is picked among the tiles' registers too. A probe on top-t's route stage database at FF (``sta`` with both netlists for the flat reading, OpenROAD on the top with the tile's views for the top's own) read every core input 20.9 ps worse flat, ``scan_in[0]`` at -28.2 ps against -7.4 ps: the top's reference register is ``u_broadcast.g_copy[0].window[877]``, the flat one a register of tile 0. The timing ECO's hold repair therefore makes the core inputs arrive 25 ps earlier at the minimum.
+
+When this record was written, the ECO's detailed route was still running, and the timing ECO, the final stage, sign-off and flat timing had not run on top-t. The figures of the README and of ``signoff/pending`` stay top-s's.

@@ -46,10 +46,11 @@ repair_timing -setup -setup_margin 5 -max_iterations $::env(SETUP_REPAIR_ITERATI
 
 # hold
 # Flat timing picks the ports' reference register among the tiles' registers
-# too, and on top-s that read scan_in[0] 20 ps worse at FF than the top's own
-# sign-off. For this repair alone the core clock's inputs arrive that much
-# earlier at the minimum, so that their paths keep hold in both readings.
-set input_hold_margin 20
+# too, and on top-t's route stage it read the hold of every core input 20.9
+# ps worse at FF than the top's own reading (scan_in[0] -28.2 against -7.4
+# ps). For this repair alone those inputs arrive 25 ps earlier at the
+# minimum, so that their paths keep hold in both readings.
+set input_hold_margin 25
 set outside [at_mean_arrival clk]
 set core_inputs {}
 foreach port [all_inputs] {

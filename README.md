@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Routed top (top-s), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_s.png)
 
-**Status: not signed off.** The figures come from tile-k (runs/top-feeder.rst) and top-s (runs/top-clock-mend.rst). Top-s is the top rebuilt from its tree stage on top-r's placement with the clock tree of commit `9fb002a` and the ECO of commit `b2f30a6`; the flow of this commit runs the same steps (its later changes are comments and a signature list), so `make` from it rebuilds top-s (the tree stage was rebuilt once from it and gave the same figures). The tree stage to the route stage ran in a `make signoff` (1 hour 51 minutes), the ECO and final stages in `make -f flow/top.mk final` (1 hour 27 minutes), and the top's `signoff run`, floorplan check, scan shift and flat timing after them by hand with the commands of `make signoff`. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks, run again in this `make signoff`. The top is not: its `signoff run` gives SIGNOFF FAIL with 26 checks passing. The clock insertion now meets its limit across the hierarchy (586.2 ps at SS against 595 ps), LVS is clean, DRC shows no marker beyond a stock block's, and the clocks pass. The top misses setup at SS by 28.6 ps on 44 endpoints, most on the ray request path, hold at FF by 4.0 ps on shift paths, slew at 6 pins, and keeps 2 router violations at a map macro's pin edge; flat timing misses setup at SS by 28.6 ps and hold at FF by 15.8 ps on `scan_in[0]`. Against the figures stated before the feeder change (top-q), top-s is better in flat setup, top hold and flat insertion, and worse in the top's own setup (-16.8 ps on 30 endpoints then). Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. Release 1.0 (below) is still the release run's. This README is of the commit that carries it. `make test`, the CI test, passed on a clean clone of `53f20c5` with an empty HOME in 8 minutes 25 seconds; the commits since change only flow stages after placement, the cell models of the scan shift, records and documents.
+**Status: not signed off.** The figures come from tile-k (runs/top-feeder.rst) and top-s (runs/top-clock-mend.rst). Top-s is the top rebuilt from its tree stage on top-r's placement with the clock tree of commit `9fb002a` and the ECO of commit `b2f30a6`, in the flow of commit `6e5858f`. The flow of this commit adds a second ECO round after the ECO, the timing ECO, which repairs against the extraction of the ECO's detailed route, and lists top-s's two pins without access point for the ECO. No run of it has reached its end: top-t, a `make` from an empty build folder on a new machine, gave the tile again (SIGNOFF PASS, 28 checks) and the top's placement and tree stage equal to top-s's, but its detailed route differed from top-s's (7 router violations after the route stage, top-s 5), and its ECO's detailed route was still running when this commit was made (runs/top-clock-mend.rst). So `make` from this commit does not rebuild top-s exactly, and no figure of the timing ECO is known. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks. The top is not: top-s's `signoff run` gives SIGNOFF FAIL with 26 checks passing. The clock insertion meets its limit across the hierarchy (586.2 ps at SS against 595 ps), LVS is clean, DRC shows no marker beyond a stock block's, and the clocks pass. The top misses setup at SS by 28.6 ps on 44 endpoints, most on the ray request path, hold at FF by 4.0 ps on shift paths, slew at 6 pins, and keeps 2 router violations at a map macro's pin edge; flat timing misses setup at SS by 28.6 ps and hold at FF by 15.8 ps on `scan_in[0]`. Against the figures stated before the feeder change (top-q), top-s is better in flat setup, top hold and flat insertion, and worse in the top's own setup (-16.8 ps on 30 endpoints then). Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. Release 1.0 (below) is still the release run's. This README is of the commit that carries it. `make test`, the CI test, passed on a clean clone of `6e5858f` with an empty HOME in 11 minutes 30 seconds, beside the top's build.
 
 ## RTL freeze
 
@@ -80,7 +80,7 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 | `make -f flow/top.mk eco` | the ECO stage on the routed top: clock trim with the slow corner alone, repair, incremental route, written as `5_eco.odb` |
 | `make -f flow/top.mk timing-eco` | a second ECO round on `5_eco.odb` against its extraction: slews, setup and hold repaired, the first round's router violations routed again, written as `timing_eco/5_eco.odb`, from which the final stage and the GDS start |
 | `make -f flow/top.mk eco-route-again` | the ECO's detailed route again from its global route, after a stop |
-| `make signoff` | both levels to GDS, `signoff run` of each, the floorplan checks on the final databases, the scan shift and flat timing, with independent steps side by side at fixed thread counts (at most 14 threads); 4 hours 20 minutes from an empty build folder on 15 cores in tile-k and top-r, flat timing included, with the tile's stages started 36 minutes ahead by `make tile-routed` (the release run: 4 hours 58 minutes up to the top's sign-off); top-s from its tree stage: 3 hours 18 minutes of stages to the GDS, with two of the ECO's detailed routes stopped on pins without access point, then 34 minutes of sign-off and flat timing |
+| `make signoff` | both levels to GDS, `signoff run` of each, the floorplan checks on the final databases, the scan shift and flat timing, with independent steps side by side at fixed thread counts (at most 14 threads); 4 hours 20 minutes from an empty build folder on 15 cores in tile-k and top-r, flat timing included, with the tile's stages started 36 minutes ahead by `make tile-routed` (the release run: 4 hours 58 minutes up to the top's sign-off); top-s from its tree stage: 3 hours 18 minutes of stages to the GDS, with two of the ECO's detailed routes stopped on pins without access point, then 34 minutes of sign-off and flat timing; top-t on a slower machine: 3 hours 46 minutes from an empty build folder to the end of the top's route stage, whose detailed route took 2 hours |
 | `make handoff`, `make handoff-selftest` | the views of both levels for chip integration in `build/handoff/` (GDS, databases, netlists, SPEF by corner, SDC by mode, LEF and Liberty at three corners), each read back by the tool that consumes it, 2 minutes 41 seconds in the release run; and the read-backs on nine bad inputs |
 | `make scan-shift`, `make scan-shift-selftest` | scan shift through every chain of the routed levels, and its failing inputs |
 | `make flat-timing` | flat timing and clock insertion and skew across the hierarchy, from the sign-off runs' netlists and parasitics |
@@ -91,9 +91,9 @@ The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` (synth
 
 Closed in the release run (top-p): the floorplan (check 12 of 12), static IR drop at both levels, the port register skew, the scan shift through all 176 chains, the tile's sign-off, and a `make signoff` of under five hours. Closed in top-q: the misses at the west edge's sample registers. Closed in top-r: the feeder's cycle for each further window. Closed in top-s: the clock insertion across the hierarchy (586.2 ps at SS against 595 ps; top-r 634.0 ps, top-q 599.3 ps), the broadcast, stall and tile reset paths in flat timing at both corners, and the top's hold at SS and TT.
 
-- The top is not signed off (runs/top-clock-mend.rst). Setup at SS misses by 28.6 ps on 44 endpoints: to the ray request data register from the ray queue's arbitration bits and the stall copy, from the feeder's waiting bits to the fill's front buffer (-13.6 ps), and from `fill_data` to fill slot registers (within -5.2 ps). That is worse than top-q's -16.8 ps on 30 endpoints, the figure stated before the feeder change, and better than top-r's -74.0 ps. The ECO's repair read +0.2 ps on its global route where the routed top reads -28.6 ps; where the difference arises was not traced. Hold misses by 4.0 ps at FF on 8 shift paths inside the top; 6 pins miss the slew limit at SS.
+- The top is not signed off (runs/top-clock-mend.rst). Setup at SS misses by 28.6 ps on 44 endpoints: to the ray request data register from the ray queue's arbitration bits and the stall copy, from the feeder's waiting bits to the fill's front buffer (-13.6 ps), and from `fill_data` to fill slot registers (within -5.2 ps). That is worse than top-q's -16.8 ps on 30 endpoints, the figure stated before the feeder change, and better than top-r's -74.0 ps. The ECO's repair read +0.2 ps where the routed top reads -28.6 ps. On top-t the gap shows already in the ECO's report after its incremental global route (-28.0 ps on the sample inputs, whose reference register reads 628.5 ps there); which taken-up net moves it was not traced. The timing ECO repairs against the extraction after the ECO, and has not yet run to its end. Hold misses by 4.0 ps at FF on 8 shift paths inside the top; 6 pins miss the slew limit at SS.
 - Routing: 2 router violations (M4 spacing and end of line between map buffer 1's bank 3 and `read_window[824]`) after the ECO's 21 rounds; top-r had none.
-- Flat timing: setup at SS -28.6 ps on the same paths; hold at FF -15.8 ps on `scan_in[0]` to a sample register's scan input, which the top's own sign-off reads at +6.3 ps at TT and within -4.0 ps at FF. The clock tree passes at both corners.
+- Flat timing: setup at SS -28.6 ps on the same paths; hold at FF -15.8 ps on `scan_in[0]` to a sample register's scan input, which the top's own sign-off reads at +6.3 ps at TT and within -4.0 ps at FF. Flat timing picks the port budgets' reference register among the tiles' registers too, and on top-t's route stage it read every core input's hold 20.9 ps worse at FF than the top's own reading; the timing ECO's hold repair allows 25 ps for it. The clock tree passes at both corners.
 - The tiles' views give each input one setup and hold value at the edge of the SDC's BUFx4 driver, while the top drives the broadcast inputs with slower edges (up to 223 ps, probed on top-p), so the top's own sign-off can be optimistic on the broadcast. Top-s's flat timing reads the broadcast at +17.5 ps at SS, top-r's at +21.9 ps; top-p and top-q read it at -45.0 and -52.5 ps.
 - The record check fails until a passing top is recorded in `runs/signoff.csv`.
 - The workload's figure of 1,000 groups per 1,000 cycles holds for the ray latencies that the seeds draw. With the latencies that the stitched netlist's run drew before the testbench's fix, all legal (60 to 110 cycles), the design retired 768 groups in 770 cycles. No test holds the design to every legal latency sequence.
