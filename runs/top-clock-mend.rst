@@ -221,4 +221,6 @@ So the gap between the repair's reading and the routed top is seen before the de
 
 Flat timing reads the ports' hold worse than the top does, because its reference register for the port budgets is picked among the tiles' registers too. A probe on top-t's route stage database at FF (``sta`` with both netlists for the flat reading, OpenROAD on the top with the tile's views for the top's own) read every core input 20.9 ps worse flat, ``scan_in[0]`` at -28.2 ps against -7.4 ps: the top's reference register is ``u_broadcast.g_copy[0].window[877]``, the flat one a register of tile 0. The timing ECO's hold repair therefore makes the core inputs arrive 25 ps earlier at the minimum.
 
+The timing ECO was tried once outside the build, as far as its global route, on top-t's route stage database and parasitics in place of the ECO's (``build`` inputs linked into a scratch folder, two threads, 16 minutes). Its repair inserted 118 buffers for slews, took setup from -68.8 ps to +5.2 ps by its own reading (233 cells resized, 17 buffers), and its report after the incremental global route read setup -5.5 ps at SS (TNS -0.01 ns) and hold +13.6 ps at SS and -4.1 ps at FF. With the inputs' 25 ps, hold repair found 1,031 endpoints, inserted 4 buffers and stopped with RSZ-0064 at -13.0 ps: the sample inputs have no room for that margin between their setup and hold, and ``smp_data[765]`` keeps -4.1 ps at FF in the top's own reading.
+
 When this record was written, the ECO's detailed route was still running, and the timing ECO, the final stage, sign-off and flat timing had not run on top-t. The figures of the README and of ``signoff/pending`` stay top-s's.
