@@ -647,13 +647,13 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      - global route and repair equal to top-s's; detailed route 37,688 after the first round (top-s 30,511), 2 hours; route stage 2 hours 46 minutes (runs/top-clock-mend.rst)
    * - top-t ECO
      - shr_top
-     - ECO of ``077c271`` (top-s's two access pins listed): trim, repair, incremental global route; detailed route running when recorded
-     - -0.0280
-     - -1.18
-     - -0.0192 (FF), -0.0016 (SS)
+     - ECO of ``077c271`` (top-s's two access pins listed): trim, repair, incremental global and detailed route (21 rounds), extraction
+     - -0.0387
+     - -0.62
+     - -0.0040 (FF), +0.0147 (SS)
      -
-     -
-     - figures of the ECO's global route; 144 delay buffers trimmed; repair read setup +0.1 ps, 290 hold buffers; sample inputs -28.0 ps at the global route (runs/top-clock-mend.rst)
+     - 3
+     - 144 delay buffers trimmed; repair read setup +0.1 ps and the ECO's global route -28.0 ps (sample inputs); 290 hold buffers; no stop on a pin without access point; 1 hour 33 minutes (runs/top-clock-mend.rst)
 
 The records below give the cause and the fix of each.
 

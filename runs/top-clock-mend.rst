@@ -223,4 +223,25 @@ Flat timing reads the ports' hold worse than the top does, because its reference
 
 The timing ECO was tried once outside the build, as far as its global route, on top-t's route stage database and parasitics in place of the ECO's (``build`` inputs linked into a scratch folder, two threads, 16 minutes). Its repair inserted 118 buffers for slews, took setup from -68.8 ps to +5.2 ps by its own reading (233 cells resized, 17 buffers), and its report after the incremental global route read setup -5.5 ps at SS (TNS -0.01 ns) and hold +13.6 ps at SS and -4.1 ps at FF. With the inputs' 25 ps, hold repair found 1,031 endpoints, inserted 4 buffers and stopped with RSZ-0064 at -13.0 ps: the sample inputs have no room for that margin between their setup and hold, and ``smp_data[765]`` keeps -4.1 ps at FF in the top's own reading.
 
-When this record was written, the ECO's detailed route was still running, and the timing ECO, the final stage, sign-off and flat timing had not run on top-t. The figures of the README and of ``signoff/pending`` stay top-s's.
+The ECO's detailed route did not stop (no pin without access point), read 9,488 violations after the first round (top-s 8,193) and 3 after 21 (the same M4 spacing and end-of-line pair at map buffer 1's bank 3 and ``read_window[824]`` as top-s, and an M3 spacing between ``read_window[354]`` and VDD). The ECO took 1 hour 33 minutes, from the trim at 01:45 to its extraction at 03:18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the ECO, the flow's extraction
+     - Top-s
+     - Top-t
+   * - router violations
+     - 2
+     - 3
+   * - setup at SS
+     - -28.6 ps (TNS -0.39 ns), ray request data
+     - -38.7 ps (TNS -0.62 ns), ``u_stall.stall_collector`` to ``u_ray_link.ray_req_data[3]``
+   * - hold at SS and FF
+     - +14.8 and -4.0 ps
+     - +14.7 and -4.0 ps
+   * - pins over the slew limit at SS
+     - 6 (337.2 ps)
+     - 6 (337.2 ps at ``place24552/Y``, as on top-s)
+
+The timing ECO began on this database at 03:19. It had not reached its global route when this record was written, and its detailed route, the final stage, sign-off and flat timing had not run on top-t. The figures of the README and of ``signoff/pending`` stay top-s's.
