@@ -228,7 +228,9 @@ eco-route-again: $(TILE_VIEWS)
 # its detailed route moves wires elsewhere too, so the extraction after it
 # finds paths that the repair took as met. This round repairs against that
 # extraction in a folder of its own, where the ECO's route scripts write its
-# database, parasitics and reports under the ECO's names.
+# database, parasitics and reports under the ECO's names. The final stage
+# does not start from it yet: on top-t's ECO database it stopped in its
+# repair (runs/top-clock-mend.rst).
 $(TIMING_ECO_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/timing_eco
 	mkdir -p $(TIMING_ECO_DIR)/logs $(TIMING_ECO_DIR)/reports
 	rm -f $(TIMING_ECO_DIR)/eco_access_pins_found.txt
@@ -246,8 +248,8 @@ $(TIMING_ECO_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.odb $(TILE_VIEWS) $(BUILD_DIR)/s
 # The filler placer matches each gap to its neighbours' implant, so every
 # flavour needs its own fill.
 export FILL_CELLS = $(foreach vt,$(ASAP7_USE_VT:%VT=%),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-export FINAL_SOURCE = timing_eco/5_eco.odb
-$(BUILD_DIR)/6_final.odb: $(TIMING_ECO_DIR)/5_eco.odb $(BUILD_DIR)/sig/final
+export FINAL_SOURCE = 5_eco.odb
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/sig/final
 	$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1
 
 # GDS

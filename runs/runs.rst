@@ -654,6 +654,15 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      - 3
      - 144 delay buffers trimmed; repair read setup +0.1 ps and the ECO's global route -28.0 ps (sample inputs); 290 hold buffers; no stop on a pin without access point; 1 hour 33 minutes (runs/top-clock-mend.rst)
+   * - top-t timing ECO
+     - shr_top
+     - timing ECO on top-t's ECO database, twice: changed nets by their global route, then by their placement estimate
+     - -0.0387
+     - -0.60
+     - -0.0040 (FF), +0.0147 (SS)
+     -
+     -
+     - figures read before its repair; stopped in the slew repair with RSZ-0074, then in the setup repair with GRT-0703; not in the final stage's path (runs/top-clock-mend.rst)
 
 The records below give the cause and the fix of each.
 

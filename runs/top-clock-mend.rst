@@ -244,4 +244,4 @@ The ECO's detailed route did not stop (no pin without access point), read 9,488 
      - 6 (337.2 ps)
      - 6 (337.2 ps at ``place24552/Y``, as on top-s)
 
-The timing ECO began on this database at 03:19. It had not reached its global route when this record was written, and its detailed route, the final stage, sign-off and flat timing had not run on top-t. The figures of the README and of ``signoff/pending`` stay top-s's.
+The timing ECO began on this database at 03:19 and stopped in its first slew repair with RSZ-0074 (``Failed to build tree from global routes for pin '_54163_/Y' and net '_23118_' ... found route to 1 pins, expected 2``), which the try on the route stage's database had not met. Run again at 03:29 with the changed nets read by their placement estimate under the extraction, it mended 7 slews with 6 buffers and stopped in the setup repair of 116 endpoints with GRT-0703 (``No segment was found in the routing that connects to the pin position``), as the ECO's placement estimates once did on top-r. The final stage therefore still starts from the ECO's database, and the timing ECO stays outside its path until it runs through. The final stage, sign-off and flat timing were not run on top-t, and the figures of the README and of ``signoff/pending`` stay top-s's.

@@ -27,8 +27,13 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# Nets that the repair changes are read by their placement estimate. Taken
+# from the incremental global route, on top-t's ECO database the resizer
+# stopped on a net whose global route reached one of its two pins
+# (RSZ-0074). With placement estimates the setup repair there stopped with
+# GRT-0703, so the stage is not yet in the final stage's path.
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 extracted_parasitics
 
 # slews
