@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Routed top (top-s), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_s.png)
 
-**Status: not signed off.** The figures come from tile-k (runs/top-feeder.rst) and top-s (runs/top-clock-mend.rst). Top-s is the top rebuilt from its tree stage on top-r's placement with the clock tree of commit `9fb002a` and the ECO of commit `b2f30a6`, in the flow of commit `6e5858f`. The flow of this commit adds a second ECO round after the ECO, the timing ECO, which repairs against the extraction of the ECO's detailed route, and lists top-s's two pins without access point for the ECO. The timing ECO stopped in its repair on top-t's ECO database (RSZ-0074 with the changed nets read by their global route, GRT-0703 with them read by their placement estimate), so the final stage still starts from the ECO's database. No run of this flow has reached its end: top-t, a `make` from an empty build folder on a new machine, gave the tile again (SIGNOFF PASS, 28 checks) and the top's placement and tree stage equal to top-s's, but its detailed route differed from top-s's (7 router violations after the route stage, top-s 5), and after its ECO the top read setup -38.7 ps at SS and hold -4.0 ps at FF with 3 router violations (top-s -28.6 ps, -4.0 ps, 2). The final stage, sign-off and flat timing were not run on top-t (runs/top-clock-mend.rst). So `make` from this commit does not rebuild top-s exactly, and no routed figure of the timing ECO is known. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks. The top is not: top-s's `signoff run` gives SIGNOFF FAIL with 26 checks passing. The clock insertion meets its limit across the hierarchy (586.2 ps at SS against 595 ps), LVS is clean, DRC shows no marker beyond a stock block's, and the clocks pass. The top misses setup at SS by 28.6 ps on 44 endpoints, most on the ray request path, hold at FF by 4.0 ps on shift paths, slew at 6 pins, and keeps 2 router violations at a map macro's pin edge; flat timing misses setup at SS by 28.6 ps and hold at FF by 15.8 ps on `scan_in[0]`. Against the figures stated before the feeder change (top-q), top-s is better in flat setup, top hold and flat insertion, and worse in the top's own setup (-16.8 ps on 30 endpoints then). Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. Release 1.0 (below) is still the release run's. This README is of the commit that carries it. `make test`, the CI test, passed on a clean clone of `694e22d` with an empty HOME in 23 minutes 53 seconds, beside the ECO's detailed route; the commits after it change only the timing ECO, which CI does not run, the final stage's source in `flow/top.mk`, records and documents.
+**Status: not signed off.** The figures come from tile-k (runs/top-feeder.rst) and top-s (runs/top-clock-mend.rst). Top-s is the top rebuilt from its tree stage on top-r's placement with the clock tree of commit `9fb002a` and the ECO of commit `b2f30a6`, in the flow of commit `6e5858f`. The flow of this commit adds a second ECO round after the ECO, the timing ECO, which repairs against the extraction of the ECO's detailed route, and lists top-s's two pins without access point for the ECO. The timing ECO stopped in its repair on top-t's ECO database (RSZ-0074 with the changed nets read by their global route, GRT-0703 with them read by their placement estimate), so the final stage still starts from the ECO's database. No run of this flow has reached its end: top-t, a `make` from an empty build folder on a new machine, gave the tile again (SIGNOFF PASS, 28 checks) and the top's placement and tree stage equal to top-s's, but its detailed route differed from top-s's (7 router violations after the route stage, top-s 5), and after its ECO the top read setup -38.7 ps at SS and hold -4.0 ps at FF with 3 router violations (top-s -28.6 ps, -4.0 ps, 2). The final stage, sign-off and flat timing were not run on top-t (runs/top-clock-mend.rst). So `make` from this commit does not rebuild top-s exactly, and no routed figure of the timing ECO is known. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks. The top is not: top-s's `signoff run` gives SIGNOFF FAIL with 26 checks passing. The clock insertion meets its limit across the hierarchy (586.2 ps at SS against 595 ps), LVS is clean, DRC shows no marker beyond a stock block's, and the clocks pass. The top misses setup at SS by 28.6 ps on 44 endpoints, most on the ray request path, hold at FF by 4.0 ps on shift paths, slew at 6 pins, and keeps 2 router violations at a map macro's pin edge; flat timing misses setup at SS by 28.6 ps and hold at FF by 15.8 ps on `scan_in[0]`. Against the figures stated before the feeder change (top-q), top-s is better in flat setup, top hold and flat insertion, and worse in the top's own setup (-16.8 ps on 30 endpoints then). Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. Release 1.0 (below) is still the release run's. This README is of the commit that carries it. `make test`, the CI test, passed on a clean clone of `5163cf4` with an empty HOME in 12 minutes 47 seconds; the commit after it changes only this README.
 
 ## RTL freeze
 
