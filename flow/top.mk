@@ -194,8 +194,8 @@ detail-route-again: $(TILE_VIEWS)
 # A session with the slow corner alone first takes the tree stage's excess
 # delay buffers out of the clock branches. Timing and slews are then
 # repaired against the route stage's parasitics, and only the nets of new,
-# resized and trimmed cells are routed again. The final stage and the GDS
-# start from its database. Its detailed route reroutes the whole die in its
+# resized and trimmed cells are routed again. The timing ECO below starts
+# from its database. Its detailed route reroutes the whole die in its
 # first rounds (about 40 minutes a round with eight threads on top-l), so it
 # takes the router's thread count.
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/eco
@@ -229,8 +229,7 @@ eco-route-again: $(TILE_VIEWS)
 # finds paths that the repair took as met. This round repairs against that
 # extraction in a folder of its own, where the ECO's route scripts write its
 # database, parasitics and reports under the ECO's names. The final stage
-# does not start from it yet: on top-t's ECO database it stopped in its
-# repair (runs/top-clock-mend.rst).
+# starts from its database.
 $(TIMING_ECO_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.odb $(TILE_VIEWS) $(BUILD_DIR)/sig/timing_eco
 	mkdir -p $(TIMING_ECO_DIR)/logs $(TIMING_ECO_DIR)/reports
 	rm -f $(TIMING_ECO_DIR)/eco_access_pins_found.txt
@@ -248,8 +247,8 @@ $(TIMING_ECO_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.odb $(TILE_VIEWS) $(BUILD_DIR)/s
 # The filler placer matches each gap to its neighbours' implant, so every
 # flavour needs its own fill.
 export FILL_CELLS = $(foreach vt,$(ASAP7_USE_VT:%VT=%),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-export FINAL_SOURCE = 5_eco.odb
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/sig/final
+export FINAL_SOURCE = timing_eco/5_eco.odb
+$(BUILD_DIR)/6_final.odb: $(TIMING_ECO_DIR)/5_eco.odb $(BUILD_DIR)/sig/final
 	$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1
 
 # GDS

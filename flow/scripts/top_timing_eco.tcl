@@ -27,12 +27,12 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-# Nets that the repair changes are read by their placement estimate. Taken
-# from the incremental global route, on top-t's ECO database the resizer
-# stopped on a net whose global route reached one of its two pins
-# (RSZ-0074). With placement estimates the setup repair there stopped with
-# GRT-0703, so the stage is not yet in the final stage's path.
-global_route -start_incremental
+# Nets that the repair changes are read by their placement estimate, and
+# the rest keep their extracted parasitics. The incremental global route
+# starts only after the repair: started before it, on top-t's ECO database
+# the resizer stopped on a net whose global route reached one of its two
+# pins (RSZ-0074) with global route estimates, and the setup repair stopped
+# with GRT-0703 with placement estimates.
 estimate_parasitics -placement
 extracted_parasitics
 
@@ -45,16 +45,20 @@ set_case_analysis 0 [get_ports scan_en]
 # The ECO's repair read its changed nets by their global route and the
 # trimmed clock nets by the route stage's parasitics, and ended at +0.2 ps
 # where the extraction after it found -28.6 ps on top-s. Here every unchanged
-# net has its extracted parasitics, and the margin covers the reading of the
-# changed ones.
-repair_timing -setup -setup_margin 5 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+# net has its extracted parasitics. The margin covers the reading of the
+# changed ones: on a try on top-t's route stage database, a repair to +5.2 ps
+# read -5.5 ps at the global route after it (runs/top-clock-mend.rst).
+repair_timing -setup -setup_margin 15 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 
 # hold
-# Flat timing picks the ports' reference register among the tiles' registers
-# too, and on top-t's route stage it read the hold of every core input 20.9
-# ps worse at FF than the top's own reading (scan_in[0] -28.2 against -7.4
-# ps). For this repair alone those inputs arrive 25 ps earlier at the
-# minimum, so that their paths keep hold in both readings.
+# First against the constraints as they are. Then, as far as setup allows,
+# with the core inputs' minimum delays earlier: flat timing picks the ports'
+# reference register among the tiles' registers too, and on top-t's route
+# stage it read the hold of every core input 20.9 ps worse at FF than the
+# top's own reading (scan_in[0] -28.2 against -7.4 ps). In one pass with
+# both, the resizer stopped at the sample inputs, which have no room between
+# setup and that allowance (RSZ-0064), after 4 buffers, with paths inside
+# the top still short.
 set input_hold_margin 25
 set outside [at_mean_arrival clk]
 set core_inputs {}
@@ -64,16 +68,60 @@ foreach port [all_inputs] {
         lappend core_inputs $port
     }
 }
-set_input_delay {*}$outside -min [expr {-$input_hold_margin}] $core_inputs
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 unset_dont_use $::env(HOLD_BUFFERS)
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1} message]} {
     utl::warn FLW 320 "hold repair stopped: $message"
 }
+set_input_delay {*}$outside -min [expr {-$input_hold_margin}] $core_inputs
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1} message]} {
+    utl::warn FLW 322 "hold repair with the inputs' allowance stopped: $message"
+}
+set_input_delay {*}$outside -min 0 $core_inputs
 set_dont_use $::env(HOLD_BUFFERS)
 set_case_analysis 0 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 $core_inputs
+
+# nets of the changed cells, made again for the incremental global route
+# The incremental global route routes the nets that change while it runs.
+# Nets that the repair made before it started got no guides (96 of them on
+# a try on top-t's ECO database), so every net of a new or resized cell is
+# made again under the same name, with the same pins, once it has started.
+global_route -start_incremental
+set remade [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set remade [$net getName] $net
+        }
+    }
+}
+dict for {name net} $remade {
+    set type [$net getSigType]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
+    foreach bterm $bterms {
+        $bterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    foreach bterm $bterms {
+        $bterm connect $net
+    }
+}
+puts $summary "timing eco: [dict size $remade] nets of new or resized cells made again"
 
 # cells to legalize and nets to route again
 # Cells that kept their master are locked, so that only new and resized
@@ -99,7 +147,23 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set origin [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set origin [$inst getName] [$inst getLocation]
+    }
+}
 detailed_placement -max_displacement {150 150}
+# cells that the legalizer moved more than 5 um from where the repair put them
+set microns [$block getDbUnitsPerMicron]
+dict for {name location} $origin {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])) / double($microns)}]
+    if {$distance > 5} {
+        puts $summary [format "timing eco: %s (%s) legalized %.1f um away" $name [[$inst getMaster] getName] $distance]
+    }
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
