@@ -102,6 +102,7 @@ $(BUILD_DIR)/sig/eco: FORCE
 $(BUILD_DIR)/sig/timing_eco: FORCE
 	@$(SIGNATURE) $@ $(SDC_FILE) $(FLOW_DIR)/$(DESIGN)/backend.mk $(FLOW_DIR)/scripts/top_timing_eco.tcl \
 	  $(FLOW_DIR)/scripts/top_eco_route.tcl $(FLOW_DIR)/$(DESIGN)/eco_access_pins.txt \
+	  $(FLOW_DIR)/$(DESIGN)/timing_eco_access_pins.txt \
 	  $(FLOW_DIR)/scripts/top_open.tcl $(FLOW_DIR)/scripts/report.tcl $(FLOW_DIR)/scripts/clock_report.tcl
 $(BUILD_DIR)/sig/final: FORCE
 	@$(SIGNATURE) $@ $(FLOW_DIR)/scripts/final.tcl

@@ -27,6 +27,29 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# The pins of each net, so that nets whose pins the repair changes without
+# changing a cell's master are routed again too: a removed buffer merges its
+# two nets, and a pin swap moves nets between a cell's pins. Kept with their
+# wires, such nets broke the router's connectivity check on top-u (DRT-0206,
+# 40 nets with a pin not visited).
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set list {}
+        foreach iterm [$net getITerms] {
+            lappend list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend list [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+set pins_before [net_pins $block]
 # Nets that the repair changes are read by their placement estimate, and
 # the rest keep their extracted parasitics. The incremental global route
 # starts only after the repair: started before it, on top-t's ECO database
@@ -82,13 +105,21 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_dont_use $::env(HOLD_BUFFERS)
 set_case_analysis 0 [get_ports scan_en]
 
-# nets of the changed cells, made again for the incremental global route
+# nets of the changed cells and nets with changed pins, made again for the
+# incremental global route
 # The incremental global route routes the nets that change while it runs.
 # Nets that the repair made before it started got no guides (96 of them on
-# a try on top-t's ECO database), so every net of a new or resized cell is
-# made again under the same name, with the same pins, once it has started.
-global_route -start_incremental
+# a try on top-t's ECO database), so every net of a new or resized cell, and
+# every net whose pins changed, is made again under the same name, with the
+# same pins, once it has started.
 set remade [dict create]
+dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set remade $name [$block findNet $name]
+    }
+}
+puts $summary "timing eco: [dict size $remade] nets with pins changed"
+global_route -start_incremental
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
@@ -196,5 +227,16 @@ estimate_parasitics -global_routing
 set report_name 5_eco_grt
 source $::env(FLOW_DIR)/scripts/report.tcl
 write_db $::env(BUILD_DIR)/5_eco_grt.odb
+
+# Pins that this round's detailed route found without an access point
+# (DRT-1231) go to the build folder's list that the ECO's route script reads,
+# so that the wires of every net on their cells are taken up. They are kept
+# apart from the ECO's own list, whose change would run the ECO again.
+set channel [open $::env(FLOW_DIR)/$::env(DESIGN_NAME)/timing_eco_access_pins.txt]
+set pins [read $channel]
+close $channel
+set channel [open $::env(BUILD_DIR)/eco_access_pins_found.txt a]
+puts -nonewline $channel $pins
+close $channel
 
 source $::env(FLOW_DIR)/scripts/top_eco_route.tcl
