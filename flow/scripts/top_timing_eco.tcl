@@ -71,10 +71,18 @@ set_case_analysis 0 [get_ports scan_en]
 # net has its extracted parasitics. The margin covers the reading of the
 # changed ones: on a try on top-t's route stage database, a repair to +5.2 ps
 # read -5.5 ps at the global route after it (runs/top-clock-mend.rst).
-repair_timing -setup -setup_margin 15 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+# Buffers are not removed: on top-u, 45 of the 47 buffers that the setup
+# repair removed were the ECO's hold buffers, the hold repair then inserted
+# 259 others on the sample inputs, and the extraction read those inputs'
+# setup at -65.6 ps (a hold buffer's output at 452 ps of slew) and hold at
+# -3.6 ps at FF.
+set setup_margin 15
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal \
+    -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 
 # hold
-# First against the constraints as they are. Then, as far as setup allows,
+# Hold buffers keep the setup repair's margin. First against the
+# constraints as they are. Then, as far as setup allows,
 # with the core inputs' minimum delays earlier: flat timing picks the ports'
 # reference register among the tiles' registers too, and on top-t's route
 # stage it read the hold of every core input 20.9 ps worse at FF than the
@@ -94,11 +102,13 @@ foreach port [all_inputs] {
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 unset_dont_use $::env(HOLD_BUFFERS)
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $setup_margin \
+        -max_buffer_percent 1} message]} {
     utl::warn FLW 320 "hold repair stopped: $message"
 }
 set_input_delay {*}$outside -min [expr {-$input_hold_margin}] $core_inputs
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $setup_margin \
+        -max_buffer_percent 1} message]} {
     utl::warn FLW 322 "hold repair with the inputs' allowance stopped: $message"
 }
 set_input_delay {*}$outside -min 0 $core_inputs
