@@ -72,46 +72,24 @@ set_case_analysis 0 [get_ports scan_en]
 # changed ones: on a try on top-t's route stage database, a repair to +5.2 ps
 # read -5.5 ps at the global route after it (runs/top-clock-mend.rst).
 # Buffers are not removed: on top-u, 45 of the 47 buffers that the setup
-# repair removed were the ECO's hold buffers, the hold repair then inserted
-# 259 others on the sample inputs, and the extraction read those inputs'
-# setup at -65.6 ps (a hold buffer's output at 452 ps of slew) and hold at
-# -3.6 ps at FF.
+# repair removed were the ECO's hold buffers.
 set setup_margin 15
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal \
     -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 
 # hold
-# Hold buffers keep the setup repair's margin. First against the
-# constraints as they are. Then, as far as setup allows,
-# with the core inputs' minimum delays earlier: flat timing picks the ports'
-# reference register among the tiles' registers too, and on top-t's route
-# stage it read the hold of every core input 20.9 ps worse at FF than the
-# top's own reading (scan_in[0] -28.2 against -7.4 ps). In one pass with
-# both, the resizer stopped at the sample inputs, which have no room between
-# setup and that allowance (RSZ-0064), after 4 buffers, with paths inside
-# the top still short.
-set input_hold_margin 25
-set outside [at_mean_arrival clk]
-set core_inputs {}
-foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name ni {clk cfg_clk rst_n cfg_rst_n scan_en {scan_in[47]}} && ![string match cfg_* $name]} {
-        lappend core_inputs $port
-    }
-}
+# Against the constraints as they are, without the flow's hold margin, and
+# keeping the setup repair's margin. On top-u, the 5 ps margin gave 259 hold
+# buffers on 288 endpoints, most of them on the sample inputs, where the
+# extraction after the route read setup at -65.6 ps (a hold buffer's output
+# at 452 ps of slew), and hold stayed at -3.6 ps at FF.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 unset_dont_use $::env(HOLD_BUFFERS)
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $setup_margin \
+if {[catch {repair_timing -hold -hold_margin 0 -setup_margin $setup_margin \
         -max_buffer_percent 1} message]} {
     utl::warn FLW 320 "hold repair stopped: $message"
 }
-set_input_delay {*}$outside -min [expr {-$input_hold_margin}] $core_inputs
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $setup_margin \
-        -max_buffer_percent 1} message]} {
-    utl::warn FLW 322 "hold repair with the inputs' allowance stopped: $message"
-}
-set_input_delay {*}$outside -min 0 $core_inputs
 set_dont_use $::env(HOLD_BUFFERS)
 set_case_analysis 0 [get_ports scan_en]
 
@@ -215,8 +193,9 @@ if {![file exists $violations]} {
     utl::error FLW 321 "no router violation report $violations"
 }
 set channel [open $violations]
+# The report writes a net's name as the database holds it, escapes and all.
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-    set net [$block findNet [string map {\\ {}} $name]]
+    set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
         dict set torn [$net getName] $net
     }
