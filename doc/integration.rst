@@ -166,7 +166,7 @@ Clocks
 
 Both corners meet the limits, with 14.3 ps of insertion and 16.4 ps of skew to spare at SS. The tile ``clk`` pins stand at 418.0 to 419.9 ps at SS by the tree stage's estimate, later than the plan's 280 to 300 ps, and the tile's own tree adds 153.1 to 183.5 ps. The top's own registers are placed inside that window by the tree stage's delay buffers and the ECO's clock trim, which took out 10 delay buffers on the routed top. Before that, top-n read every register 507.8 to 684.2 ps after the port at SS, 176.4 ps of skew, because the tree stage had padded every branch to one late leaf. The top's timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``. Twelve register clock pins, sample input registers at the west edge, reach 65.7 ps of slew at TT, over the 60 ps limit.
 
-After the release, top-s (runs/top-clock-mend.rst) hangs the top's clock gates on taps of their own beside the registers' taps and aims the tile ``clk`` pins so that the tiles' registers end inside the limit; flat timing reads every register 447.9 to 586.2 ps at SS (skew 74.1 ps) and 304.4 to 425.3 ps at FF. The views of release 1.0 are top-p's.
+After the release, top-s (runs/top-clock-mend.rst) hangs the top's clock gates on taps of their own beside the registers' taps and aims the tile ``clk`` pins so that the tiles' registers end inside the limit; flat timing read every register 447.9 to 586.2 ps at SS (skew 74.1 ps) and 304.4 to 425.3 ps at FF there, and reads 449.2 to 587.1 ps at SS (skew 73.6 ps) and 305.7 to 426.0 ps at FF in top-v, the current top, whose tree stage is the same. The views of release 1.0 are top-p's.
 
 ``cfg_clk`` is the register bus clock, 4.0 ns, asynchronous to ``clk``. It enters on the south edge at the register port and clocks 82 registers (top-l). In scan shift both clocks run at 5.0 ns with ``scan_en`` high. In the func mode ``scan_en`` is held low.
 

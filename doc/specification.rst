@@ -186,7 +186,7 @@ The insertion delay from the top's ``clk`` port to every register of the hierarc
 
 The top's port registers (sample, fill, ray and retire) must lie within 5% of the period of each other, and the port budgets count from their mean arrival. A stage of the trunk costs about 45 ps at SS and 100 um of its wire about 15 ps, so the trunk has as few stages as the slew limit allows.
 
-As built in top-s (runs/top-clock-mend.rst), the H brings the tile ``clk`` pins to 402.4 to 404.3 ps by the tree stage's estimate, about 100 ps later than budgeted, because the top's own tree reaches its registers later than the plan's 445 to 500 ps: its latest branch without padding, a ray queue head gate's, ends at 586.7 ps on the routed top. The tile's own tree (153.1 to 183.5 ps) places the tile registers by 587.8 ps by that estimate, and the top's registers are padded to 619.4 ps by it and trimmed on the routed top. Flat timing from the ``clk`` port reads every register of the hierarchy at 447.9 to 586.2 ps at SS, a window of 74.1 ps ending 8.8 ps before the limit, and 304.4 to 425.3 ps at FF. So the limit is held by the window of the whole hierarchy, not by the budget of each part. In the release run (top-p) the same window was 497.1 to 580.7 ps.
+As built in top-s (runs/top-clock-mend.rst), the H brings the tile ``clk`` pins to 402.4 to 404.3 ps by the tree stage's estimate, about 100 ps later than budgeted, because the top's own tree reaches its registers later than the plan's 445 to 500 ps: its latest branch without padding, a ray queue head gate's, ends at 586.7 ps on the routed top. The tile's own tree (153.1 to 183.5 ps) places the tile registers by 587.8 ps by that estimate, and the top's registers are padded to 619.4 ps by it and trimmed on the routed top. Flat timing from the ``clk`` port reads every register of the hierarchy at 447.9 to 586.2 ps at SS, a window of 74.1 ps ending 8.8 ps before the limit, and 304.4 to 425.3 ps at FF; in top-v, the current top with the same tree stage, 449.2 to 587.1 ps at SS and 305.7 to 426.0 ps at FF. So the limit is held by the window of the whole hierarchy, not by the budget of each part. In the release run (top-p) the same window was 497.1 to 580.7 ps.
 
 Scan
 ----

@@ -663,6 +663,33 @@ Each row is a run that decided something. WNS and TNS are setup at the SS corner
      -
      -
      - figures read before its repair; stopped in the slew repair with RSZ-0074, then in the setup repair with GRT-0703; not in the final stage's path (runs/top-clock-mend.rst)
+   * - top-u timing ECO
+     - shr_top
+     - timing ECO of ``1f1ef9b`` on top-t's ECO database: repair with placement estimates, changed nets made again for the incremental global route, detailed route (18 rounds), extraction
+     - -0.0656
+     - -0.62
+     - -0.0036 (FF), +0.0133 (SS)
+     -
+     - 3
+     - repair read setup +15.0 ps; 45 of the ECO's hold buffers removed, 259 hold buffers inserted, sample inputs -65.6 ps; 16 slews; two earlier tries stopped in the detailed route (DRT-1231 on ``231de63``, DRT-0206 in its route again); not signed off (runs/top-clock-mend.rst)
+   * - top-v timing ECO
+     - shr_top
+     - timing ECO of ``e8193b2`` on top-t's ECO database: setup without buffer removal, hold without margin, detailed route (18 rounds), extraction
+     - -0.0386
+     - -0.40
+     - -0.0037 (FF), +0.0133 (SS)
+     -
+     - 3
+     - repair read setup +15.0 ps (154 resized, 7 buffers), 8 hold buffers; ray request data within -2.2 ps; worst now the sample input buffer's field pointers; 2 slews; detailed route 50 minutes; final stage and GDS after it (runs/top-clock-mend.rst)
+   * - top-v
+     - shr_top
+     - ``signoff run`` of top-v from the project's checkout, floorplan check, scan shift, ``make flat-timing``
+     - -0.0386
+     - -0.40
+     - -0.0035 (FF), +0.0144 (SS)
+     -
+     - 3
+     - SIGNOFF OPEN, 26 checks pass (44 minutes); slews 2 pins; flat setup -38.6 ps, flat hold -17.6 ps on ``smp_data[378]``, flat insertion 587.1 ps (passes); floorplan 12 of 12, scan shift 176 of 176 (runs/top-clock-mend.rst)
 
 The records below give the cause and the fix of each.
 

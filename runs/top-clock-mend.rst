@@ -245,3 +245,117 @@ The ECO's detailed route did not stop (no pin without access point), read 9,488 
      - 6 (337.2 ps at ``place24552/Y``, as on top-s)
 
 The timing ECO began on this database at 03:19 and stopped in its first slew repair with RSZ-0074 (``Failed to build tree from global routes for pin '_54163_/Y' and net '_23118_' ... found route to 1 pins, expected 2``), which the try on the route stage's database had not met. Run again at 03:29 with the changed nets read by their placement estimate under the extraction, it mended 7 slews with 6 buffers and stopped in the setup repair of 116 endpoints with GRT-0703 (``No segment was found in the routing that connects to the pin position``), as the ECO's placement estimates once did on top-r. The final stage therefore still starts from the ECO's database, and the timing ECO stays outside its path until it runs through. The final stage, sign-off and flat timing were not run on top-t, and the figures of the README and of ``signoff/pending`` stay top-s's.
+
+Top-u: the timing ECO through to its extraction
+-----------------------------------------------
+
+Commit ``231de63`` changes the timing ECO so that it runs on top-t's ECO database. The repair reads the nets that it changes by their placement estimate and the rest by the ECO's extraction, and the incremental global route starts only after it: started before the repair, it had stopped the resizer with RSZ-0074 and GRT-0703 (above). Nets that the repair had made before the incremental route started then got no guides (96 on a try outside the build), so each net of a new or resized cell is made again under its name and with its pins once that route has started, and the route gives it guides. Hold is repaired first against the constraints as they are, then with the inputs' 25 ps allowance, since in one pass with both the resizer stopped at the sample inputs after 4 buffers. The setup margin went from 5 to 15 ps, since the try on the route stage's database lost 10.7 ps between its repair and its global route. A try of that script outside the build, up to its global route, ran through, and every net without a wire had guides reaching each of its pins. Commit ``231de63`` also sets the final stage to start from the timing ECO's database again.
+
+Top-u is ``make -f flow/top.mk final`` on the build folder of top-t. Its repair (the same in each of the runs below):
+
+* slews: 7 nets, 6 buffers;
+* setup: 336 endpoints under the 15 ps margin, to +15.0 ps by the resizer's reading (47 buffers removed, 10 inserted, 110 cells resized, 3 pin swaps);
+* hold: 288 endpoints within the 5 ps hold margin, 259 buffers, to -0.2 ps against the margin; with the inputs' allowance, 1 more buffer, and RSZ-0064 at -25.2 ps on ``u_sample_in.landed_fields[50]``;
+* legalization: 12 of the 436 new or resized cells moved more than 5 um, the furthest a slew buffer (``wire38666``) by 57.8 um and a hold buffer by 21.2 um.
+
+Its detailed route stopped twice. On ``231de63`` (04:35) it read 4,781 violations after the first round and 347 after the second, and stopped in the third with DRT-1231 on ``u_ray_queue.g_lane[1].head_value[54]$_DFF_P_/SE``. The stage's route again from its global route read 4,798, 359 and 268, and stopped after the fourth round with DRT-0206 (a failed connectivity check, 40 nets with a pin not visited, at 06:07). Those nets had kept their wires while the repair changed their pins: a removed buffer merges its two nets, and a pin swap moves nets between a cell's pins, with no cell's master changed. Commit ``1f1ef9b`` makes every net whose pins the repair changed again too (693 nets; 953 made again in all), and takes up the wires of the nets at that pin through a list of the timing ECO's own (``flow/shr_top/timing_eco_access_pins.txt``), since a change of the ECO's list would run the ECO again.
+
+On ``1f1ef9b`` (06:42) the detailed route read 4,770 violations after the first round and 3 after 18 (47 minutes 49 seconds): the same M4 pair at map buffer 1's bank 3 and ``read_window[824]`` and the M3 spacing of ``read_window[354]`` to VDD as top-t's ECO. The nets of those violations were meant to be routed again, but the stage looks them up with the escapes of their names taken out, so it found none (``wires of 0 nets taken up``); this is not mended in the flow of this record. The timing ECO wrote its database at 07:42 and its reports at 07:44, and the final stage and the GDS after it ended at 07:47.
+
+.. list-table::
+   :header-rows: 1
+
+   * - The flow's extraction
+     - Top-t ECO
+     - Top-u timing ECO
+   * - router violations
+     - 3
+     - 3 (the same)
+   * - setup at SS
+     - -38.7 ps (TNS -0.62 ns), ``u_stall.stall_collector`` to ``u_ray_link.ray_req_data[3]``
+     - -65.6 ps (TNS -0.62 ns), ``smp_data[382]`` to a sample register; the ray request data to -10.8 ps; ``u_sample_in.group_landed`` to the field pointers -34.0 ps
+   * - hold at SS and FF
+     - +14.7 and -4.0 ps
+     - +13.3 and -3.6 ps
+   * - pins over the slew limit at SS
+     - 6 (337.2 ps)
+     - 16 (454.2 ps at a sample register's D, behind ``hold38997``)
+
+The ray request paths that the issue names improved (``ray_req_data[17]`` -29.9 to -10.8 ps, ``ray_req_data[47]`` -28.0 to -9.4 ps), but the sample inputs got worse, and so did the top as a whole. Read from the two databases: 45 of the 47 buffers that the setup repair removed were the ECO's hold buffers (``hold33174`` to ``hold33989``), and the hold repair inserted 259 others, most on the sample inputs; one of them (``hold38997``, HB4xp67) drives 19.3 fF to its register, 276 ps with 452 ps of slew in the extraction. Hold did not improve (-3.6 ps at FF). Top-u was not signed off, and its flat timing was not run.
+
+Commit ``a27ebbf`` repaired setup without removing buffers and made the hold repair keep the setup margin. Its run was stopped after its repair (07:47 to 07:57): setup reached +15.0 ps again with no buffer removed (154 cells resized, 7 buffers), and the hold repair still put 259 buffers on 288 endpoints. So the hold buffers came from the 5 ps hold margin on endpoints that already met hold, not from the removal. Commit ``e8193b2`` repairs hold without that margin, drops the inputs' allowance, which had added at most one buffer in each try, and looks the router violation nets up by their names as the report writes them.
+
+Top-v: the timing ECO of ``e8193b2``
+------------------------------------
+
+Top-v is ``make -f flow/top.mk final`` on ``e8193b2``, on top-t's ECO database again, from 07:57. Its repair: slews as on top-u (7 nets, 6 buffers); setup from -38.7 ps to +15.0 ps by the resizer's reading with no buffer removed (154 cells resized, 130 of them to a faster flavour, 7 buffers, 3 pin swaps); hold on 11 endpoints from -4.0 ps (``u_ray_queue.g_lane[5].g_slot[1].value[15]`` SI) with 8 buffers, ending at -0.2 ps on ``u_sample_in.landed_fields[50]``, where setup leaves no room (RSZ-0066). 43 nets had their pins changed, and 409 nets were made again for the incremental global route; 4 of the 173 new or resized cells were legalized more than 5 um away, again the slew buffer ``wire38666`` by 57.8 um. The nets of the first ECO's router violations were found this time (2 nets taken up). The detailed route read 4,142 violations after the first round and 3 after 18, in 50 minutes 28 seconds, and did not stop; the 3 are the same as top-t's ECO's, so routing those nets again brought them back. The timing ECO wrote its reports at 09:00 and the final stage and the GDS ended at 09:02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - The flow's extraction
+     - Top-t ECO
+     - Top-u timing ECO
+     - Top-v timing ECO
+   * - router violations
+     - 3
+     - 3
+     - 3 (the same)
+   * - setup at SS
+     - -38.7 ps (TNS -0.62 ns)
+     - -65.6 ps (TNS -0.62 ns)
+     - -38.6 ps (TNS -0.40 ns)
+   * - hold at SS and FF
+     - +14.7 and -4.0 ps
+     - +13.3 and -3.6 ps
+     - +13.3 and -3.7 ps
+   * - pins over the slew limit at SS
+     - 6 (337.2 ps)
+     - 16 (454.2 ps)
+     - 2 (337.2 ps at ``place24552/Y``, 322.3 ps at ``place24546/Y``)
+
+The ray request paths that the issue names are mended to within -2.2 ps (``u_collector.g_lane[0].rayed`` to ``u_ray_link.ray_req_data[17]``; -29.9 ps on top-t's ECO). The worst paths are now the sample input buffer's own, from ``u_sample_in.group_landed`` to the field pointers (-38.6 ps, 19 levels) and from ``u_sample_in.landed_fields[64]`` to the feeder's waiting bits (-25.8 ps). On the worst of them the launching register is clocked 85.8 ps after the capturing one (557.2 against 471.4 ps at SS), and a buffer that the setup repair inserted (``rebuffer38668``, BUFx6f) drives 14.6 fF. The repair read these paths at +15 ps or better; what moves them by some 50 ps between its placement estimates and the extraction was not traced.
+
+Top-v was signed off from the project's checkout at 09:03 (``signoff run -j 12 signoff/shr_top.toml --out build/signoff/shr_top``, 44 minutes), beside the floorplan check (12 of 12) and the scan shift (176 of 176 chains, through the routed tiles); ``make flat-timing`` followed at 09:47. SIGNOFF OPEN, 26 checks pass; routing, slack, electrical and record open. The tile's sign-off is tile-k's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (issue 27's rows first)
+     - Before the feeder change (top-q)
+     - Top-s
+     - Top-v
+   * - top setup at SS, routed and extracted
+     - -16.8 ps, 30 endpoints
+     - -28.6 ps, 44 endpoints
+     - -38.6 ps, 26 of 38,672 endpoints, TNS -0.40 ns: ``u_sample_in.group_landed`` to the field pointers (worse)
+   * - top hold, worst corner
+     - -7.0 ps at FF
+     - -4.0 ps at FF, 8 endpoints
+     - -3.5 ps at FF, 1 endpoint (``smp_data[378]`` to ``u_sample_in.landed_fields[50]``); +14.4 ps at SS, +4.8 ps at TT
+   * - flat setup at SS
+     - -52.5 ps
+     - -28.6 ps
+     - -38.6 ps (25 endpoints); broadcast +18.5, stall +400.6, tile reset +382.9, from the tiles +192.2 ps
+   * - flat clock insertion at SS
+     - 599.3 ps
+     - 586.2 ps, skew 74.1 ps
+     - 449.2 to 587.1 ps, skew 73.6 ps (passes); FF 305.7 to 426.0 ps, skew 74.5 ps
+   * - flat hold at FF
+     - -7.0 ps
+     - -15.8 ps, ``scan_in[0]``
+     - -17.6 ps, ``smp_data[378]`` (1 endpoint; every other path +0.3 ps or more)
+   * - slews at SS
+     - not among the issue's rows
+     - 6 pins (337.2 ps)
+     - 2 pins (337.2 ps)
+   * - router violations
+     - not among the issue's rows
+     - 2
+     - 3
+   * - IR drop, clocks, LVS, DRC
+     - not among the issue's rows
+     - pass
+     - pass (0.666% and 0.615%, port register skew 30.5 ps, clock slew 42.8 ps at TT)
+
+Against the issue's "before" column, top-v is better in top hold, flat setup and flat insertion, and worse in the top's own setup (-38.6 against -16.8 ps), so issue 27 stays open. The picture is ``runs/top_route_v.png``. Not run on top-v: ``make handoff``, ``signoff run --release``, ``make model``.
