@@ -4,7 +4,7 @@ Adamello-SHR is the hybrid shadow resolver of a shader core: it filters eight sc
 
 ![Routed top (top-v), 523.8 x 261.9 um: the map macros at the west end, eight tiles in two rows around the spine, the register files at the east end](runs/top_route_v.png)
 
-**Status: not signed off.** The figures come from tile-k (runs/top-feeder.rst) and top-v (runs/top-clock-mend.rst), built by the flow of commit `e8193b2`; this README is of the commit that carries it, which changes only records and documents after that. Top-v is top-t's placement, tree stage and ECO (a `make` from an empty build folder on this machine, whose detailed route differs from top-s's) followed by the timing ECO, a second ECO round that repairs against the extraction after the ECO. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks. The top is not: top-v's `signoff run` gives SIGNOFF OPEN with 26 checks passing and routing, slack, electrical and record open. Setup at SS misses by 38.6 ps on 26 endpoints (TNS -0.40 ns), now on the sample input buffer's own paths; the ray request paths that the feeder change had broken are within -2.2 ps. Hold misses by 3.5 ps at FF on one sample input; 2 pins miss the slew limit at SS; 3 router violations stand at a map macro's pin edge and beside a VDD strap. LVS is clean, DRC shows no marker beyond a stock block's, the clocks and the IR drop pass, the floorplan check passes 12 of 12 and the scan shift 176 of 176 chains. Against the figures stated before the feeder change (top-q), top-v is better in top hold (-3.5 against -7.0 ps) and worse in the top's own setup (-38.6 against -16.8 ps); top-s, the best routed run, read -28.6 ps, and its database is no longer on this machine. So issue 27 is not resolved. Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. Release 1.0 (below) is still the release run's. `make test`, the CI test, passed on a clean clone of `1f1ef9b` with an empty HOME in 13 minutes 38 seconds; the commits after it change only the timing ECO's script and the records and documents, none of which `make test` reads.
+**Status: not signed off.** The figures come from tile-k (runs/top-feeder.rst) and top-v (runs/top-clock-mend.rst), built by the flow of commit `e8193b2`; this README is of the commit that carries it, which changes only records and documents after that. Top-v is top-t's placement, tree stage and ECO (a `make` from an empty build folder on this machine, whose detailed route differs from top-s's) followed by the timing ECO, a second ECO round that repairs against the extraction after the ECO. The tile is signed off: its `signoff run` gives SIGNOFF PASS with 28 checks. The top is not: top-v's `signoff run` gives SIGNOFF OPEN with 26 checks passing and routing, slack, electrical and record open. Setup at SS misses by 38.6 ps on 26 endpoints (TNS -0.40 ns), now on the sample input buffer's own paths; the ray request paths that the feeder change had broken are within -2.2 ps. Hold misses by 3.5 ps at FF on one sample input; 2 pins miss the slew limit at SS; 3 router violations stand at a map macro's pin edge and beside a VDD strap. LVS is clean, DRC shows no marker beyond a stock block's, the clocks and the IR drop pass, the floorplan check passes 12 of 12 and the scan shift 176 of 176 chains. Against the figures stated before the feeder change (top-q), top-v is better in top hold (-3.5 against -7.0 ps) and worse in the top's own setup (-38.6 against -16.8 ps); top-s, the best routed run, read -28.6 ps, and its database is no longer on this machine. So issue 27 is not resolved. Each miss stands in `signoff/pending` with its figure and cause, and the Open items below say what is closed and what is not. Release 1.0 (below) is still the release run's. `make test`, the CI test, passed on a clean clone of `a309472` with an empty HOME in 12 minutes 32 seconds; the commit after it changes only this README.
 
 ## RTL freeze
 
